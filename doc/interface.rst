@@ -1,0 +1,250 @@
+==========================
+Eskolaite-FPE interface
+==========================
+
+The engine (``fpe_top``) has three streams on ck_core, an AHB-Lite slave on
+ck_fab, and scan. Every stream uses valid and ready: a beat moves on a rising
+edge of ck_core where both are high, and a source holds its beat until it
+moves. Formats and arithmetic are in the plan; this page gives what is seen at
+the ports and registers.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - meaning
+   * - ck_core
+     - in
+     -
+     - 133.3 MHz core clock
+   * - rst_core_n
+     - in
+     - async
+     - core reset, active low
+   * - ck_fab
+     - in
+     -
+     - 100 MHz AHB-Lite clock
+   * - rst_fab_n
+     - in
+     - ck_fab
+     - fabric reset, active low, asserted asynchronously and released
+       synchronously to ck_fab
+   * - node_valid, node_ready
+     - in, out
+     - ck_core
+     - node stream handshake
+   * - node_data[63:0]
+     - in
+     - ck_core
+     - one quarter of a node record, beat b carries bits [64b+63:64b]
+   * - node_last
+     - in
+     - ck_core
+     - on beat 3 of a list's last node; ignored on beats 0 to 2
+   * - tgt_valid, tgt_ready
+     - in, out
+     - ck_core
+     - target stream handshake
+   * - tgt_data[63:0]
+     - in
+     - ck_core
+     - beat 0 {pos_y, pos_x}, beat 1 {reserved, pos_z}
+   * - tgt_last
+     - in
+     - ck_core
+     - on beat 1 of a group's last target; ignored on beat 0
+   * - res_valid, res_ready
+     - out, in
+     - ck_core
+     - result stream handshake
+   * - res_data[63:0]
+     - out
+     - ck_core
+     - acc_x, acc_y, acc_z of one target
+   * - res_ovf
+     - out
+     - ck_core
+     - overflow flag of the component on res_data
+   * - res_last
+     - out
+     - ck_core
+     - on the acc_z beat of a group's last target
+   * - ahb_hsel, ahb_haddr[4:0], ahb_htrans[1:0], ahb_hwrite, ahb_hsize[2:0],
+       ahb_hwdata[31:0], ahb_hready
+     - in
+     - ck_fab
+     - AHB-Lite slave inputs
+   * - ahb_hrdata[31:0], ahb_hreadyout, ahb_hresp
+     - out
+     - ck_fab
+     - AHB-Lite slave outputs
+   * - scan_en, scan_mode
+     - in
+     -
+     - scan shift enable and test mode, 0 in functional use
+   * - scan_in[18:0], scan_out[18:0]
+     - in, out
+     -
+     - chains: 4t+c for tile t chain c, 16 and 17 top ck_core, 18 top ck_fab
+
+Streams
+=======
+
+Node ingest
+-----------
+
+Four beats make one node and a list ends with ``node_last``. ``node_ready`` is
+low while the core is in reset and while CTRL.ENABLE is 0, except that a list
+in progress when ENABLE is written to 0 completes. With both banks holding
+lists that wait for their groups, ``node_ready`` stays high until the staging
+buffer is full and then falls.
+
+Targets
+-------
+
+Two beats make one target and a group ends with ``tgt_last``. ``tgt_ready``
+is low while the core is in reset and while CTRL.ENABLE is 0, except that a
+group in progress when ENABLE is written to 0 completes. The SCALE that the
+core holds when a group's first target is accepted serves the whole group.
+
+Results
+-------
+
+Results leave in the order in which their targets were accepted, three beats a
+target. ``res_valid`` is low while the core is in reset. ``res_ready`` may be
+held low for any time; passes continue until both result slots of the tiles
+are taken, then wait without losing anything.
+
+AHB-Lite slave
+==============
+
+Transfers with ``ahb_hsel`` and ``ahb_hready`` high and ``ahb_htrans`` NONSEQ
+or SEQ start an address phase. Word transfers (``ahb_hsize`` = 2) at
+word-aligned addresses complete with no wait state and an OKAY response. Any
+other size or alignment gets a two-cycle ERROR response and changes nothing.
+Addresses 0x14 to 0x1C read as zero and ignore writes. IDLE and BUSY
+transfers get a zero-wait OKAY.
+
+The slave takes an address phase in the first cycle after ``rst_fab_n`` is
+released.
+
+Registers
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - register
+     - bits
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - CTRL
+     - 0
+     - RW
+     - 0
+     - ENABLE: accept lists and targets; cleared by either reset
+   * - 0x04
+     - SCALE
+     - 7:0
+     - RW
+     - 0
+     - signed binary point of the accumulated terms
+   * - 0x08
+     - LIST_LEN
+     - 8:0
+     - RO
+     - 0
+     - nodes kept of the last complete list (1 to 256)
+   * - 0x0C
+     - STATUS
+     - 0
+     - RO
+     - 1
+     - CORE_RESET: the core is in reset
+   * -
+     -
+     - 1
+     - RO
+     - 0
+     - BUSY: a list, pass or result is in the core
+   * -
+     -
+     - 3:2, 5:4
+     - RO
+     - 0
+     - BANK0, BANK1: 0 empty, 1 filling, 2 full, 3 replaying
+   * -
+     -
+     - 6
+     - RO
+     - 0
+     - SYNC_PENDING: a CTRL or SCALE write has not yet reached the core
+   * -
+     -
+     - 8
+     - W1C
+     - 0
+     - LIST_OVF: a list had more than 256 nodes
+   * - 0x10
+     - OVF
+     - 2:0
+     - W1C
+     - 0
+     - sticky overflow of z, y and x (bit 0 is x)
+
+Bits not listed read as zero and ignore writes. STATUS bits 0 to 6 and
+LIST_LEN are copies of core state and lag it by a few ck_fab cycles.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - SCALE written while a group runs
+     - The running group keeps the SCALE it started with. The new value serves
+       the first group whose first target is accepted after SYNC_PENDING has
+       cleared. A group started while SYNC_PENDING is 1 may use either value.
+   * - CTRL.ENABLE written to 0 in mid-list or mid-group
+     - The node stream closes after the list's last beat, the target stream
+       after the group's last target. Accepted work completes.
+   * - Overflow event in the same ck_fab cycle as a write of 1 to its OVF or
+       LIST_OVF bit
+     - The bit stays set: the event wins over the clear.
+   * - Result backpressure
+     - Each tile holds two result slots. Passes continue while a slot is free
+       and then wait. No result is lost or reordered.
+   * - A list of more than 256 nodes
+     - Nodes after the 256th are dropped; the list replays with 256 nodes,
+       LIST_LEN reads 256 and STATUS.LIST_OVF is set.
+   * - rst_core_n or rst_fab_n during a transfer on any stream
+     - Every list, group, pass and result in the core is discarded and the
+       streams close. A beat in the cycle where the reset asserts is lost. The
+       host must restart both sources at a list and group boundary and set
+       CTRL.ENABLE.
+   * - rst_core_n alone while an overflow toggle is set
+     - OVF does not change: the ck_fab side takes the new toggle level as its
+       reference.
+   * - rst_fab_n alone
+     - All registers return to their reset values and the core discards its
+       state. No false OVF or LIST_OVF bit is raised afterwards.
+   * - AHB access in the first cycle after rst_fab_n is released
+     - It completes normally.
+   * - AHB access in the first cycle after rst_core_n is released
+     - It completes normally; STATUS.CORE_RESET may still read 1 for up to
+       four ck_fab cycles.
+   * - A new target's first beat in the first ck_core cycle after the core's
+       reset ends
+     - It is accepted only once CTRL.ENABLE has been set again and has reached
+       the core; ``tgt_ready`` is low until then.

@@ -1,0 +1,460 @@
+=======================
+Eskolaite-FPE plan
+=======================
+
+Eskolaite-FPE computes the acceleration that an interaction list of tree nodes
+exerts on a group of target particles, to quadrupole order. The SDRAM
+controller streams one list for each group of targets. The engine writes a list
+into one of two SRAM banks and replays it once for every pass of up to
+NUM_TILES targets, while the other bank fills with the next list. Each of the
+NUM_TILES identical tiles holds one target and takes one node per cycle, so the
+engine does NUM_TILES interactions per cycle at 133.3 MHz. NUM_TILES is 4 (see
+Sizing).
+
+This document is the specification. The ports and registers, with the outcome
+of every request that can meet another on one address or resource, are in the
+interface description. The review of this plan and the test that covers each
+finding are in the design review table.
+
+Operation
+=========
+
+A list is a run of node records that ends with ``node_last``. A group is a run
+of targets that ends with ``tgt_last``. Lists and groups pair up in order, so
+list k serves group k. A pass is one replay of a list with up to NUM_TILES
+targets loaded, one per tile, and a group of G targets takes ceil(G/NUM_TILES)
+passes. A pass broadcasts the list's N nodes on consecutive cycles. When the
+next pass is ready there is no idle cycle between passes, between groups or
+across a bank swap.
+
+Ingest takes four 64-bit beats per node, so a list fills in 4N cycles while the
+other bank replays for ceil(G/NUM_TILES)·N cycles. Ingest keeps pace when
+ceil(G/NUM_TILES) is at least 4, which is G of 16 or more. A pass returns three
+result beats for each of its targets. Each tile has two result slots, and a pass
+starts only when a slot is free for its results, so results never stall a pass
+while ``res_ready`` is high and N is at least the tile latency plus 3·NUM_TILES.
+
+A list may hold 1 to 256 nodes. The nodes of a longer list after the 256th are
+dropped, the list ends at its ``node_last`` as usual and replays with 256 nodes,
+and STATUS.LIST_OVF is set.
+
+Throughput
+----------
+
+The sustained workload uses lists of 256 nodes and groups of 4·NUM_TILES
+targets, so that every pass is full, with every stream source always valid and
+the result sink always ready. The testbench prints
+``FIGURE interactions_per_tile_cycle R``, where R is the number of interactions
+(nodes broadcast times tiles that hold a target) divided by NUM_TILES times the
+cycles from the first node broadcast to the last, both included. The
+specification's limit is R of at least 1.0.
+
+Formats
+=======
+
+Positions
+---------
+
+Node and target positions are signed 32-bit fixed point with 16 fraction bits,
+so one length unit is 65,536 LSB and positions span ±32,768 units. The
+softening length squared (eps2) and the quadrupole components use that length
+unit, and mass is in the units that make the force come out in length units
+(the gravitational constant is folded into mass by the host). For example, a
+node at x = 3.0 units (0x0003_0000) with unit mass, no quadrupole and eps2 = 0
+acting on a target at the origin gives acc_x of about 1/9 of a unit, or about
+1,864,000 at SCALE 24 before the BF16 rounding below is applied.
+
+Node record
+-----------
+
+A node record is 256 bits and is stored as one word across the four macros of a
+bank. Ingest beat b (0 to 3) carries record bits [64b+63:64b].
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 31:0, 63:32, 95:64
+     - pos_x, pos_y, pos_z
+     - signed 32-bit, 16 fraction bits
+   * - 111:96
+     - mass
+     - BF16
+   * - 127:112, 143:128, 159:144, 175:160, 191:176
+     - q_xx, q_xy, q_xz, q_yy, q_yz
+     - BF16 each; q_zz = -(q_xx + q_yy)
+   * - 207:192
+     - eps2
+     - BF16
+   * - 255:208
+     - reserved
+     - written as zero by the source, stored, not broadcast
+
+Target and result
+-----------------
+
+A target is two beats on ``tgt_data``: {pos_y, pos_x}, then {32 reserved bits,
+pos_z}. The reserved bits are ignored. A result is three beats on
+``res_data``: acc_x, acc_y and acc_z, each a 64-bit two's complement sum, with
+``res_ovf`` giving that component's overflow flag on the same beat.
+
+BF16 arithmetic
+===============
+
+BF16 has a sign bit, an 8-bit biased exponent E (bias 127) and 7 fraction bits
+F. The engine follows these rules in every operation, and the reference model
+follows them bit for bit.
+
+* An operand with E = 0 is a zero of its sign, whatever F holds (subnormals
+  flush to zero on input).
+* E = 255 with F = 0 is an infinity; E = 255 with F not zero is a NaN. Every
+  NaN that an operation produces is 0x7FC0.
+* A finite non-zero result is the exact result rounded to 8 significant bits,
+  to nearest with ties to even, with an unbounded exponent. If the rounded
+  magnitude is 2^128 or more it becomes an infinity of its sign. If it is below
+  2^-126 it becomes a zero of its sign (subnormal results flush to zero).
+* Multiply: a NaN operand, or zero times infinity, gives NaN. Otherwise an
+  infinity operand gives an infinity, and a zero operand gives a zero, with the
+  sign the exclusive OR of the operands' signs.
+* Add: a NaN operand, or infinities of opposite signs, give NaN. Otherwise an
+  infinity operand gives that infinity. Two zeros give -0 only if both are -0,
+  and +0 otherwise. An exact sum of zero from non-zero operands gives +0.
+* Subtraction a - b is a + (-b), where negation flips the sign bit.
+
+Double precision represents every BF16 value, every product of two and every
+sum of two exactly or with a single rounding that cannot change the BF16
+result, so the model computes each operation in double and then rounds as
+above.
+
+Interaction
+===========
+
+For a node and a target, with all names BF16 unless stated:
+
+#. Displacement. d_k = node pos_k - target pos_k is formed exactly as a 33-bit
+   signed integer and converted to BF16 as d_k · 2^-16 with the rounding above.
+   The conversion cannot overflow or flush.
+#. Distance. r2 = ((dx·dx + dy·dy) + dz·dz) + eps2.
+#. Inverse square root. rinv = rsqrt(r2), defined below.
+#. Powers. w = rinv·rinv, g = rinv·w.
+#. Quadrupole contraction. With q_zz = -(q_xx + q_yy),
+
+   * q_x = (q_xx·dx + q_xy·dy) + q_xz·dz
+   * q_y = (q_xy·dx + q_yy·dy) + q_yz·dz
+   * q_z = (q_xz·dx + q_yz·dy) + q_zz·dz
+   * dqd = (dx·q_x + dy·q_y) + dz·q_z
+
+#. Combine. c = ((2.5·(dqd·w))·w), m = mass + c, and for each component
+   f_k = m·d_k - w·q_k and a_k = g·f_k.
+#. Conversion. a_k converts to a 64-bit two's complement integer
+   t_k = a_k · 2^SCALE, rounded to nearest with ties to even, and adds into the
+   accumulator of its component (see Accumulation).
+
+Each product and each sum above is one BF16 operation, in the order and
+grouping written. This is (mass·rinv³ + 2.5·dqd·rinv⁷)·d - rinv⁵·q, but no
+intermediate grows beyond rinv³, so rinv⁷ never overflows or flushes on its own
+(a softened self-interaction at r = 2^-20 would give rinv⁷ = 2^140).
+
+Inverse square root
+-------------------
+
+For r2 of exponent field E and fraction F, rsqrt returns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - r2
+     - rinv
+   * - zero (either sign, and every flushed input)
+     - +0, so that a zero distance with zero softening gives a zero term
+   * - negative non-zero, or NaN
+     - NaN (0x7FC0)
+   * - +infinity
+     - +0
+   * - positive, finite
+     - the Newton step below
+
+The seed y0 comes from a 32-entry table indexed by {p, F[6:3]}, where p = 1
+when E is even (the unbiased exponent is odd) and 0 when E is odd. Every entry
+has exponent field 126, so the table stores only its 7 fraction bits. The seed
+is y0 = {0, E0, S[p, F[6:3]]} with E0 = 126 - (E - 127 - p)/2, which is exact.
+Each entry is the BF16 rounding of 1/sqrt(u) at the midpoint u of its interval,
+where the interval is [1 + i/16, 1 + (i+1)/16) scaled by 2^p. The values below
+are generated by ``model/seed_table.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - index {p, F[6:3]}
+     - fraction bits (hex), entries 0 to 15 of that p
+   * - p = 0
+     - 7C 75 6E 68 62 5D 58 53 4F 4B 47 43 40 3D 39 36
+   * - p = 1
+     - 32 2D 28 24 20 1C 19 15 12 0F 0D 0A 08 05 03 01
+
+The Newton step is, in BF16 operations in this order:
+
+* h = r2·0.5
+* s = y0·y0
+* e = h·s
+* t = 1.5 - e
+* rinv = y0·t
+
+Special operands
+----------------
+
+An infinity or NaN in a node's mass, quadrupole or eps2 flows through the
+operations above. A term a_k that is an infinity or NaN does not fit the
+accumulator: it sets the component's overflow flag and adds zero. A negative
+eps2 large enough to make r2 negative gives NaN terms in the same way.
+
+Accumulation
+============
+
+Each tile has three 64-bit accumulators, one per component. The first term of
+a pass loads the accumulator, and every later term adds to it, so a one-node
+pass works. The select between load and add, the 64-bit add and the sticky
+overflow update sit in one cycle, and the sum is plain binary in the next. No
+carry-save form and no multicycle path is used on this loop.
+
+A term t_k does not fit when its rounded magnitude lies outside [-2^63,
+2^63 - 1], or a_k is an infinity or NaN. Such a term sets the flag and adds
+zero. A sum that overflows the signed 64-bit range sets the flag and keeps the
+wrapped low 64 bits. The flag of each component is cleared by a pass's first
+term and is sticky for the rest of the pass. The pass's last term moves the
+three sums and their flags into a free result slot.
+
+SCALE is a signed 8-bit binary point (-128 to 127). A group uses one SCALE: the
+value that the core holds when the group's first target is accepted travels
+with each of the group's targets into its tile and to the conversion stage.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period in func and capture
+     - period in shift
+     - source
+   * - ck_core
+     - 7.5 ns
+     - 40 ns
+     - board SDRAM clock
+   * - ck_fab
+     - 10 ns
+     - 40 ns
+     - AHB-Lite fabric, asynchronous to ck_core
+
+The modes are ``func`` (scan_mode 0, scan_en 0), ``shift`` (scan_mode 1,
+scan_en 1) and ``capture`` (scan_mode 1, scan_en 0, at the functional
+periods). Only ``fpe_cdc`` crosses between the clocks.
+
+Crossings
+---------
+
+CTRL and SCALE move from ck_fab to ck_core as one snapshot through a request
+and acknowledge handshake with toggles. A CTRL or SCALE write sets
+STATUS.SYNC_PENDING, which clears once the core has acknowledged a snapshot
+taken after the last such write. Software waits for SYNC_PENDING to clear
+before it starts the next group, and the core takes a new SCALE at the first
+target of a group.
+
+LIST_LEN, the busy bit and the bank states return by a second handshake that
+the core repeats continuously. Overflow events (x, y, z and the list overflow)
+return as toggles that set sticky bits on the ck_fab side. Each crossing is
+bounded by set_max_delay of 7.5 ns with set_false_path -hold.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fab_n`` are active low and asserted asynchronously.
+``rst_fab_n`` must be released synchronously to ck_fab by the fabric's own
+reset logic, because the AHB-Lite slave must take an address phase in the
+first cycle after the release. Its recovery and removal are timed as an input
+of ck_fab.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ck_core side
+     - ck_fab side
+     - minimum length
+   * - rst_core_n alone
+     - every stream, bank, pass, tile and result is discarded; the core's
+       copies of CTRL and SCALE return to 0
+     - CTRL.ENABLE clears; SCALE, OVF and STATUS.LIST_OVF keep their values;
+       STATUS.CORE_RESET reads 1 until the core is out of reset
+     - 16 cycles of ck_core and of ck_fab (160 ns)
+   * - rst_fab_n alone
+     - the same as rst_core_n: all list, group and result state is discarded
+     - every register returns to its reset value
+     - 16 cycles of ck_core and of ck_fab (160 ns)
+
+A reset of either domain therefore puts the core's streaming logic into reset,
+because ``rst_fab_n`` joins ``rst_core_n`` at the core's reset synchronizer.
+This is on purpose. After a ck_fab reset the core cannot be told where the
+sources stand, and a partial list kept across it would join the next list.
+
+While the core is in reset, ``node_ready``, ``tgt_ready`` and ``res_valid``
+are low, and the AHB-Lite side still answers (unless it is in reset itself),
+with STATUS.CORE_RESET at 1. After either reset the streams stay closed until
+software has restarted both sources at a list and group boundary and set
+CTRL.ENABLE again. Writing 0 to CTRL.ENABLE closes the node stream after the
+current list's last beat and the target stream after the current group's last
+target. Results of accepted targets are still delivered.
+
+Both halves of every handshake stay idle while either domain is in reset. The
+ck_fab side sees the core's reset through an asynchronous-assert reset
+synchronizer, so the indication is raised before any toggle from the core can
+be seen, and it has at least one flop fewer than the toggle synchronizers.
+While it is raised, and when it falls, the receiving side of each toggle takes
+the sender's level as its reference without raising an event. The same holds
+on the core side, whose reset covers both domains.
+
+Tiles take their ``rst_n`` from a register stage in the top, released one
+ck_core cycle after the core's reset synchronizer.
+
+Scan
+----
+
+Scan is full scan. In scan_mode every asynchronous reset pin is driven from its
+reset port, through a mux after the last register of the reset path (the reset
+synchronizers and the register stage that feeds the tiles' ``rst_n``), so no
+shifting flop can reset a chain. Each tile has 4 chains, and the top has 2 on
+ck_core and 1 on ck_fab. Each tile chain goes straight to its own top-level
+port: tile t's chain c uses scan_in[4t+c] and scan_out[4t+c], the ck_core
+chains of the top use ports 16 and 17 and the ck_fab chain port 18. No chain
+mixes clocks, crosses a partition edge except at its ends, or ends on a
+synchronizer's first stage, and none is longer than 1,500 flops. Clock gates
+are sg13g2_slgcp_1 with scan_en on SCE.
+
+Pipeline and timing
+===================
+
+The period is 7.5 ns. After 225 ps of setup uncertainty, about 0.4 ns of
+clock-to-Q, 0.2 ns of setup, 0.18 ns for the scan mux and 5% derate, a stage
+has about 6 ns of logic at the slow corner. A BF16 multiply of 8-bit
+significands with its rounding fits in one stage. An add takes two stages
+(alignment, then addition, normalization and rounding), and each conversion
+one. Stage registers are clock-gated by their valid bit.
+
+The quadrupole contraction runs beside the distance and inverse square root,
+so Q is never carried down the pipeline, only q and dqd.
+
+The accumulate loop is a parallel-prefix adder. The 256x64 macro's
+clock-to-DOUT is 5.2 to 5.4 ns at the slow corner, which leaves about 1.3 ns
+for the wire and the capture flop. The capture flops sit within 100 um of the
+DOUT pins, and the bank select waits for the next stage. The broadcast carries
+208 bits plus valid, first and last. It is registered once near the SRAMs (B1)
+and once per arm (B2), and then at each tile's input, so every tile sees the
+same latency.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - function
+   * - top
+     - fpe_ingest
+     - node stream skid buffer, beat assembly, staging of at least two records
+   * - top
+     - fpe_list_buffer
+     - two banks of four fpe_sram_256x64, fill and replay addresses, bank states
+   * - top
+     - fpe_broadcast
+     - SRAM read capture, bank select, broadcast stages B1 and B2
+   * - top
+     - fpe_sequencer
+     - pairs lists with groups, starts passes, takes a result slot for each pass
+   * - top
+     - fpe_target_loader
+     - target stream into each tile's shadow target register
+   * - top
+     - fpe_result_unloader
+     - tile results onto the result stream, in target order
+   * - top
+     - fpe_ahb_regs
+     - AHB-Lite slave and registers, on ck_fab
+   * - top
+     - fpe_cdc
+     - every crossing between ck_fab and ck_core
+   * - tile
+     - fpe_displace
+     - displacement and fixed-to-BF16 conversion
+   * - tile
+     - fpe_rsqrt
+     - r2, seed table, Newton step, powers of rinv
+   * - tile
+     - fpe_quad
+     - q = Q·d and dqd
+   * - tile
+     - fpe_combine
+     - force combine
+   * - tile
+     - fpe_accum
+     - conversion, three 64-bit accumulators, shadow and active targets with
+       their SCALE, two result slots
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``fpe_sram_256x64`` (RM_IHPSG13_1P_256x64_c2_bm_bist, A_DLY tied to 1, BIST
+inputs tied off), ``fpe_clock_gate`` (sg13g2_slgcp_1), ``fpe_sync`` and
+``fpe_reset_sync``.
+
+Tile interface
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - meaning
+   * - ck_core, rst_n
+     - in
+     - clock, asynchronous active-low reset
+   * - nd_valid, nd_first, nd_last, nd_data[207:0]
+     - in
+     - one node a cycle, never stalled; nd_first and nd_last mark a pass's
+       first and last node (both on a one-node pass); nd_data is record bits
+       207:0
+   * - tl_valid, tl_word[1:0], tl_data[31:0]
+     - in
+     - writes one word of the shadow target: 0 pos_x, 1 pos_y, 2 pos_z,
+       3 SCALE in bits 7:0; word 3 marks the shadow as loaded
+   * - rs_valid, rs_ready, rs_data[63:0], rs_last, rs_ovf
+     - in and out
+     - the oldest result slot as three beats (acc_x, acc_y, acc_z); rs_last on
+       the third; rs_ovf is the beat's flag
+   * - scan_en, scan_mode, scan_in[3:0], scan_out[3:0]
+     - in and out
+     - scan
+
+When a node with nd_first enters the tile, the shadow target, its SCALE and its
+loaded bit move to the active target and the loaded bit clears. A word written
+in the same cycle belongs to the next pass. A tile whose active target is not
+loaded computes nothing that is kept and writes no result slot. The top
+guarantees that no more than two passes have results outstanding in a tile.
+
+Floorplan
+=========
+
+The floorplan is derived in the section below once the first synthesis has
+given the cell areas.
+
+Sizing
+======
+
+The first synthesis counts a tile's cells with scan flops in, and NUM_TILES is
+set to 4 or 5, whichever brings 12,000 plus NUM_TILES tiles nearer 88,000
+placed cells (the synthesized count plus about 15% for the clock tree and
+repair). NUM_TILES = 6 is excluded, because a group of 16 would take three
+passes and ingest would fall behind.
