@@ -1,0 +1,166 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock, reset and power plans, and the design's own
+hazards. The first table holds the findings of the first review, the second
+those of a second reading of the plan. Each row names the testbench run
+(``test=NAME``) or flow run that covers it.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With one result register per tile, a pass that starts while the host
+       holds res_ready low for 280 cycles overwrites the previous pass's sums.
+       Waiting for the drain instead costs about 45 idle cycles in 256.
+     - critical
+     - Two result slots per tile. The sequencer takes a slot when it starts a
+       pass and stalls only when none is free.
+     - ``test=backpressure`` (res_ready low for 300 cycles in sustained
+       traffic), ``test=workload`` (R)
+   * - 2
+     - Macros block Metal1 to Metal4. Two macros side by side in the corner
+       region leave 71 to 151 um for about 450 nets, over 100% of the tracks.
+     - critical
+     - Banks stand as two columns with a corridor of at least 250 um between
+       them, so the corner region is at least 1,860 um wide.
+     - Global route of the top floorplan with no overflow, under runs/
+   * - 3
+     - The corner region is always two tile footprints, so the top's area is
+       (2W + c)(H + 2s); at W = H = 850 um the top is at 55.6%, not 52%.
+     - major
+     - W, H and s are derived from that formula and the measured areas.
+     - The floorplan check in CI, both levels
+   * - 4
+     - A 35-stage tile carries 4,200 to 5,000 flops, so an 850 um tile starts at
+       55 to 61%.
+     - major
+     - Size from the first synthesis with scan flops; carry few values down
+       the pipeline.
+     - First synthesis record under runs/, sizing in the plan
+   * - 5
+     - With 5 tiles a group of 16 runs passes of 5, 5, 5 and 1 (R of 0.80);
+       with 6 it takes three passes and ingest falls behind (R of 0.67).
+     - major
+     - NUM_TILES is 4 or 5 by placed-cell count; 6 is excluded; the workload's
+       group is 4·NUM_TILES.
+     - Sizing in the plan, ``test=workload``
+   * - 6
+     - A SCALE written during group k switched at group k+1's first node while
+       group k's last nodes were still ahead of the conversion stage.
+     - major
+     - SCALE is taken at a group's first target and travels with each target
+       and pass to the conversion stage.
+     - ``test=scale``
+   * - 7
+     - With OVF as an engine-wide sticky bit only, a host clearing it after
+       group k erases group k+1's overflow.
+     - major
+     - res_ovf carries each beat's flag; OVF remains the summary.
+     - ``test=overflow``
+   * - 8
+     - A ck_core reset in mid-list makes the rest of list 8 pair with the rest
+       of group 7, and every later group takes the wrong list.
+     - major
+     - Either reset clears CTRL.ENABLE; software restarts both sources at a
+       boundary and sets ENABLE.
+     - ``test=core_reset``
+   * - 9
+     - rinv⁷ leaves the BF16 range: 2^140 at r = 2^-20 gives NaN for a true
+       zero, and at r = 2^20 it flushes a 16% quadrupole term.
+     - major
+     - The force is computed as g·[(mass + 2.5·(dqd·w)·w)·d - w·q], so no
+       intermediate grows beyond rinv³.
+     - ``test=extremes``
+   * - 10
+     - The register that drives the tiles' rst_n is a scan flop; a 0 shifted
+       through it clears every tile chain.
+     - major
+     - In scan_mode every asynchronous reset pin is driven from its port
+       through a mux after the last register of the reset path.
+     - Scan shift simulation through every chain at the top level
+   * - 11
+     - An obstruction on every layer over the notch in the abstract makes the
+       SDRAM controller overlap the engine and leaves no wire to the node pins.
+     - major
+     - The notch is blocked only in the partition's own floorplan; the
+       abstract has an OVERLAP polygon and no routing obstruction there.
+     - The floorplan check reads the written abstract
+   * - 12
+     - A ck_fab reset alone clears the receiving edge detector while the core's
+       toggle stays at 1, which raises a false OVF bit.
+     - minor
+     - After either reset the receiving side takes the sender's level as its
+       reference.
+     - ``test=fab_reset``
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - A ck_fab reset alone cleared ENABLE but left the core's partial list.
+       After the only recovery the plan gave, the new list's first beats
+       completed the old record.
+     - major
+     - rst_fab_n joins the core's reset, so the core discards list, group and
+       result state. A written ENABLE of 0 closes each stream only at its next
+       boundary.
+     - ``test=fab_reset``, ``test=regs``
+   * - 14
+     - A reset cleared a toggle in one domain, and the toggle could be seen in
+       the other domain one cycle before the reset indication, raising a false
+       OVF bit or a settings request.
+     - major
+     - The reset indication asserts asynchronously and has fewer flops than
+       the toggle synchronizers; edges are ignored and the reference retaken
+       while it is raised.
+     - ``test=reset_cross``; reasoning only for metastable ordering, which
+       zero-delay simulation cannot show
+   * - 15
+     - Software could not know when a written SCALE had reached the core, so a
+       group sent right after the write could use the old value.
+     - major
+     - STATUS.SYNC_PENDING, set by a CTRL or SCALE write and cleared once the
+       core has acknowledged later values; software waits for it.
+     - ``test=scale``
+   * - 16
+     - The first AHB access after rst_fab_n was released was lost while the
+       slave's flops were still held by a reset synchronizer.
+     - major
+     - rst_fab_n is released synchronously to ck_fab and resets the ck_fab
+       domain directly, with recovery and removal timed.
+     - ``test=fab_reset``
+   * - 17
+     - The 4,000-flop tile budget was out of reach with two-stage multiplies,
+       and the plan's fallback gave up the 52% target.
+     - major
+     - One-stage multiplies, a pipeline budgeted stage by stage, and the
+       floorplan derived from the first synthesis.
+     - First synthesis record under runs/, the floorplan check
+   * - 18
+     - The binary point of positions was not given, so eps2 and Q could be
+       written for another length unit with no test able to tell.
+     - major
+     - Positions have 16 fraction bits, and eps2 and Q use that length unit.
+     - ``test=extremes`` (hand-worked softened and quadrupole cases)
