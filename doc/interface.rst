@@ -175,7 +175,7 @@ Registers
      - 1
      - RO
      - 0
-     - BUSY: a list, pass or result is in the core
+     - BUSY: a list, target, pass or result is in the core
    * -
      -
      - 3:2, 5:4
@@ -243,7 +243,13 @@ Where requests meet
      - It completes normally.
    * - AHB access in the first cycle after rst_core_n is released
      - It completes normally; STATUS.CORE_RESET may still read 1 for up to
-       four ck_fab cycles.
+       six ck_fab cycles.
+   * - CTRL or SCALE written while the core is in reset
+     - CTRL.ENABLE stays 0 and reads back 0. SCALE keeps the written value
+       and reaches the core after the reset, with SYNC_PENDING set until then.
+   * - A CTRL or SCALE snapshot in flight when the core is reset
+     - It is dropped; the core's copies return to 0, and the next write sends
+       a new snapshot.
    * - A new target's first beat in the first ck_core cycle after the core's
        reset ends
      - It is accepted only once CTRL.ENABLE has been set again and has reached

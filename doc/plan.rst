@@ -32,7 +32,10 @@ other bank replays for ceil(G/NUM_TILES)·N cycles. Ingest keeps pace when
 ceil(G/NUM_TILES) is at least 4, which is G of 16 or more. A pass returns three
 result beats for each of its targets. Each tile has two result slots, and a pass
 starts only when a slot is free for its results, so results never stall a pass
-while ``res_ready`` is high and N is at least the tile latency plus 3·NUM_TILES.
+while ``res_ready`` is high and N is at least the latency from the SRAM read to
+the tile's result slot plus 3·NUM_TILES. With the present pipeline that is N of
+42 or more; shorter lists are processed correctly with idle cycles between
+passes.
 
 A list may hold 1 to 256 nodes. The nodes of a longer list after the 256th are
 dropped, the list ends at its ``node_last`` as usual and replays with 256 nodes,
