@@ -1,0 +1,141 @@
+# Eskolaite-FPE: synthesis, layout, checks and sign-off of fpe_tile and fpe_top
+
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+BUILD  := build
+STAMPS := $(BUILD)/stamps
+
+# Sources
+design_list = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["$(2)"]["files"] if "$(2)" else d["files"]))' designs/$(1).json)
+TILE_RTL   := $(call design_list,fpe_tile,)
+TOP_RTL    := $(call design_list,fpe_top,)
+BENCH_SRC  := $(call design_list,fpe_top,bench) $(wildcard tb/* model/* tests/cases/*)
+TILE_SDC   := constraints/fpe_tile.sdc constraints/fpe_tile_func.sdc constraints/fpe_tile_shift.sdc constraints/fpe_tile_capture.sdc
+TOP_SDC    := constraints/fpe_top.sdc constraints/fpe_top_func.sdc constraints/fpe_top_shift.sdc constraints/fpe_top_capture.sdc
+SDC_HELPER := /opt/signoff/sdc.tcl
+TILE_VIEWS := $(wildcard build/fpe_tile/fpe_tile.lef build/fpe_tile/fpe_tile_*.lib)
+TILE_SETUP := designs/fpe_tile.json signoff/fpe_tile.toml signoff/fpe_tile.limits.toml $(wildcard signoff/pending tb/pending)
+TOP_SETUP  := designs/fpe_top.json signoff/fpe_top.toml signoff/fpe_top.limits.toml $(wildcard signoff/pending tb/pending)
+
+TILE_NET := $(BUILD)/fpe_tile/synth/fpe_tile.v
+TOP_NET  := $(BUILD)/fpe_top/synth/fpe_top.v
+
+SYNTH_VERSION   := $(call tool_version,$(SYNTH))
+EQUIV_VERSION   := $(call tool_version,$(EQUIV))
+SIGNOFF_VERSION := $(call tool_version,$(SIGNOFF))
+
+# Content stamps
+# $(STAMPS)/NAME.md5 holds the checksums of a stage's inputs and its tool's version, and is rewritten only
+# when they change. A stage that depends on it therefore reruns when the content of an input changes, and
+# never for a date alone.
+define content_stamp
+$(STAMPS)/$(1).md5: $(2) FORCE
+	@mkdir -p $(STAMPS)
+	@{ md5sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Layout stages
+include flow/flow.mk
+
+TILE_FLOW_DEF     ?= $(BUILD)/fpe_tile/6_detail_place.def
+TILE_FLOW_NETLIST ?= $(BUILD)/fpe_tile/6_detail_place.v
+TILE_EARLY        ?= $(TILE_FLOW_DEF)
+TOP_EARLY         ?= $(TOP_NET)
+FLOW_CI_TARGETS   ?= tile-check
+FLOW_ALL_TARGETS  ?= tile-place tile-picture
+
+.PHONY: all ci signoff synth-tile synth-top equiv-tile equiv-top equiv-tile-placed bench \
+	check-tile check-top early-tile early-top signoff-tile signoff-top FORCE
+
+all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-tile early-top
+
+# Synthesis
+synth-tile: $(TILE_NET)
+synth-top: $(TOP_NET)
+
+$(eval $(call content_stamp,synth-tile,$(TILE_RTL) $(TILE_SDC) $(SDC_HELPER) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(TILE_NET): $(STAMPS)/synth-tile.md5
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,fpe_tile,constraints/fpe_tile.sdc,$(@D),,$(TILE_RTL),rst_n) || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(@D)/synth.log
+
+# The tile stands as a black box in the top until its timing views come from its layout
+$(eval $(call content_stamp,synth-top,$(TOP_RTL) $(TOP_SDC) $(SDC_HELPER) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(TOP_NET): $(STAMPS)/synth-top.md5
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,fpe_top,constraints/fpe_top.sdc,$(@D),fpe_tile,$(TOP_RTL),rst_core_n rst_fab_n) || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(@D)/synth.log
+
+# Equivalence with the RTL
+equiv-tile: $(STAMPS)/equiv-tile.pass
+equiv-top: $(STAMPS)/equiv-top.pass
+equiv-tile-placed: $(STAMPS)/equiv-tile-placed.pass
+
+$(eval $(call content_stamp,equiv-tile,$(TILE_NET) $(TILE_RTL) tools/eqcheck_job.sh tools/tools.mk,$(EQUIV_VERSION)))
+$(STAMPS)/equiv-tile.pass: $(STAMPS)/equiv-tile.md5
+	$(call prove_equal,fpe_tile,$(TILE_NET),$(BUILD)/fpe_tile/synth/stages,$(BUILD)/fpe_tile/equiv,,$(TILE_RTL))
+	touch $@
+
+$(eval $(call content_stamp,equiv-top,$(TOP_NET) $(TOP_RTL) tools/eqcheck_job.sh tools/tools.mk,$(EQUIV_VERSION)))
+$(STAMPS)/equiv-top.pass: $(STAMPS)/equiv-top.md5
+	$(call prove_equal,fpe_top,$(TOP_NET),$(BUILD)/fpe_top/synth/stages,$(BUILD)/fpe_top/equiv,fpe_tile,$(TOP_RTL))
+	touch $@
+
+$(eval $(call content_stamp,equiv-tile-placed,$(TILE_FLOW_NETLIST) $(TILE_RTL) tools/eqcheck_job.sh tools/tools.mk,$(EQUIV_VERSION)))
+$(STAMPS)/equiv-tile-placed.pass: $(STAMPS)/equiv-tile-placed.md5
+	$(call prove_equal,fpe_tile,$(TILE_FLOW_NETLIST),$(BUILD)/fpe_tile/synth/stages,$(BUILD)/fpe_tile/equiv_placed,,$(TILE_RTL))
+	touch $@
+
+# Testbench
+$(eval $(call content_stamp,bench,$(TOP_RTL) $(BENCH_SRC) tools/poppy.mk tools/tools.mk,$(call tool_version,$(SIM))))
+bench: $(STAMPS)/bench.pass
+$(STAMPS)/bench.pass: $(STAMPS)/bench.md5
+	$(MAKE) --no-print-directory -f tools/poppy.mk bench
+	touch $@
+
+# Sign-off configuration, design and bench at each level
+check-tile: $(STAMPS)/check-tile.pass
+check-top: $(STAMPS)/check-top.pass
+
+$(eval $(call content_stamp,check-tile,$(TILE_SETUP) $(TOP_RTL) $(BENCH_SRC),$(SIGNOFF_VERSION)))
+$(STAMPS)/check-tile.pass: $(STAMPS)/check-tile.md5
+	$(SIGNOFF) run signoff/fpe_tile.toml --only lock,design,bench --out $(BUILD)/signoff_ci/tile
+	touch $@
+
+$(eval $(call content_stamp,check-top,$(TOP_SETUP) $(TOP_RTL) $(BENCH_SRC),$(SIGNOFF_VERSION)))
+$(STAMPS)/check-top.pass: $(STAMPS)/check-top.md5
+	$(SIGNOFF) run signoff/fpe_top.toml --only lock,design,bench --out $(BUILD)/signoff_ci/top
+	touch $@
+
+# Constraints against the limits, on the placed tile and the synthesized top
+early-tile: $(STAMPS)/early-tile.pass
+early-top: $(STAMPS)/early-top.pass
+
+$(eval $(call content_stamp,early-tile,$(TILE_EARLY) $(TILE_SETUP) $(TILE_SDC) $(TILE_RTL),$(SIGNOFF_VERSION)))
+$(STAMPS)/early-tile.pass: $(STAMPS)/early-tile.md5
+	$(SIGNOFF) run signoff/fpe_tile.toml --early $(TILE_EARLY) --out $(BUILD)/signoff_ci/tile_early
+	touch $@
+
+$(eval $(call content_stamp,early-top,$(TOP_EARLY) $(TOP_SETUP) $(TOP_SDC) $(TOP_RTL) $(TILE_VIEWS),$(SIGNOFF_VERSION)))
+$(STAMPS)/early-top.pass: $(STAMPS)/early-top.md5
+	$(SIGNOFF) run signoff/fpe_top.toml --early $(TOP_EARLY) --out $(BUILD)/signoff_ci/top_early
+	touch $@
+
+# Continuous integration
+# Order: configuration and bench, synthesis, the tile's layout to detailed placement with its floorplan
+# check, equivalence of the placed tile, and the constraints of both levels.
+ci: check-tile check-top synth-tile synth-top $(FLOW_CI_TARGETS) equiv-tile-placed early-tile early-top
+
+# Sign-off of both levels, tile first; outside CI
+signoff-tile: all
+	$(SIGNOFF) run signoff/fpe_tile.toml
+
+signoff-top: signoff-tile
+	$(SIGNOFF) run signoff/fpe_top.toml
+
+signoff: signoff-top
+
+FORCE:

@@ -1,0 +1,89 @@
+{
+  "top": "fpe_tile",
+  "files": [
+    "rtl/fpe_bf16_to_fix.sv",
+    "rtl/fpe_clock_gate.sv",
+    "rtl/fpe_prefix_adder.sv",
+    "rtl/fpe_accum.sv",
+    "rtl/fpe_bf16_add_align.sv",
+    "rtl/fpe_bf16_add_round.sv",
+    "rtl/fpe_carry_save.sv",
+    "rtl/fpe_bf16_mul.sv",
+    "rtl/fpe_combine.sv",
+    "rtl/fpe_delay_line.sv",
+    "rtl/fpe_fix_to_bf16.sv",
+    "rtl/fpe_displace.sv",
+    "rtl/fpe_quad.sv",
+    "rtl/fpe_rsqrt.sv",
+    "rtl/fpe_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "ck_core",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "fpe_tb",
+    "files": [
+      "rtl/fpe_ahb_regs.sv",
+      "rtl/fpe_broadcast.sv",
+      "rtl/fpe_reset_sync.sv",
+      "rtl/fpe_sync.sv",
+      "rtl/fpe_cdc.sv",
+      "rtl/fpe_skid_buffer.sv",
+      "rtl/fpe_ingest.sv",
+      "rtl/fpe_sram_256x64.sv",
+      "rtl/fpe_list_buffer.sv",
+      "rtl/fpe_result_unloader.sv",
+      "rtl/fpe_sequencer.sv",
+      "rtl/fpe_target_loader.sv",
+      "rtl/fpe_top.sv",
+      "model/fpe_model_pkg.sv",
+      "tb/fpe_tb_pkg.sv",
+      "tb/fpe_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_tile[0].u_tile",
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=backpressure",
+      "+test=scale",
+      "+test=overflow",
+      "+test=core_reset",
+      "+test=fab_reset",
+      "+test=extremes",
+      "+test=short",
+      "+test=regs",
+      "+test=reset_cross"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/fpe_model_pkg.sv",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/tile.mk",
+    "sdc": [
+      "constraints/fpe_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
