@@ -1,0 +1,1 @@
+include flow/tile.mk flow/top.mk

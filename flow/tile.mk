@@ -1,0 +1,109 @@
+# fpe_tile layout stages
+
+TILE_DIR := build/fpe_tile
+TILE_NETLIST ?= $(TILE_DIR)/synth/fpe_tile.v
+TILE_FLOW_SDC ?= constraints/fpe_tile.sdc
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+TILE_PNR_VERSION := $(call tool_version,$(firstword $(PNR)))
+
+TILE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(TILE_DIR) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_FLOW_SDC)
+
+# Each stage reads the database of the one before and reruns only when the
+# content stamp of its inputs changes. $(1) is the stage's script name.
+tile_stage = @mkdir -p $(TILE_DIR)/logs; \
+	start=$$(date +%s); \
+	if ! $(TILE_ENV) $(PNR) -exit flow/tile/$(1).tcl >$(TILE_DIR)/logs/$(1).log 2>&1; then \
+	  tail -n 20 $(TILE_DIR)/logs/$(1).log; echo "fpe_tile $(1) failed, see $(TILE_DIR)/logs/$(1).log"; exit 1; \
+	fi; \
+	echo "fpe_tile $(1): $$(( $$(date +%s) - start )) s"
+
+tile_floorplan_inputs := flow/tile/1_floorplan.tcl flow/outline.tcl flow/scan_swap.tcl $(TILE_NETLIST) $(TILE_FLOW_SDC)
+tile_scan_swap_inputs := flow/tile/2_scan_swap.tcl flow/scan_swap.tcl $(TILE_DIR)/1_floorplan.odb
+tile_power_grid_inputs := flow/tile/3_power_grid.tcl $(TILE_DIR)/2_scan_swap.odb
+tile_global_place_inputs := flow/tile/4_global_place.tcl $(TILE_DIR)/3_power_grid.odb $(TILE_FLOW_SDC)
+tile_scan_stitch_inputs := flow/tile/5_scan_stitch.tcl flow/scan_stitch.tcl $(TILE_DIR)/4_global_place.odb
+tile_detail_place_inputs := flow/tile/6_detail_place.tcl $(TILE_DIR)/5_scan_stitch.odb $(TILE_FLOW_SDC)
+
+$(eval $(call content_stamp,tile-floorplan,$(tile_floorplan_inputs),$(TILE_PNR_VERSION)))
+$(TILE_DIR)/1_floorplan.odb: $(STAMPS)/tile-floorplan.md5
+	$(call tile_stage,1_floorplan)
+
+$(eval $(call content_stamp,tile-scan-swap,$(tile_scan_swap_inputs),$(TILE_PNR_VERSION)))
+$(TILE_DIR)/2_scan_swap.odb: $(STAMPS)/tile-scan-swap.md5
+	$(call tile_stage,2_scan_swap)
+
+$(eval $(call content_stamp,tile-power-grid,$(tile_power_grid_inputs),$(TILE_PNR_VERSION)))
+$(TILE_DIR)/3_power_grid.odb: $(STAMPS)/tile-power-grid.md5
+	$(call tile_stage,3_power_grid)
+
+$(eval $(call content_stamp,tile-global-place,$(tile_global_place_inputs),$(TILE_PNR_VERSION)))
+$(TILE_DIR)/4_global_place.odb: $(STAMPS)/tile-global-place.md5
+	$(call tile_stage,4_global_place)
+
+$(eval $(call content_stamp,tile-scan-stitch,$(tile_scan_stitch_inputs),$(TILE_PNR_VERSION)))
+$(TILE_DIR)/5_scan_stitch.odb: $(STAMPS)/tile-scan-stitch.md5
+	$(call tile_stage,5_scan_stitch)
+
+$(eval $(call content_stamp,tile-detail-place,$(tile_detail_place_inputs),$(TILE_PNR_VERSION)))
+$(TILE_DIR)/6_detail_place.odb: $(STAMPS)/tile-detail-place.md5
+	$(call tile_stage,6_detail_place)
+
+$(TILE_DIR)/2_scan_swap.def: $(TILE_DIR)/2_scan_swap.odb
+$(TILE_DIR)/6_detail_place.def $(TILE_DIR)/6_detail_place.v $(TILE_DIR)/fpe_tile.lef: $(TILE_DIR)/6_detail_place.odb
+
+# Timing views of the placed tile, one session and one Liberty file a corner.
+# Their SDC drops the ports' driving cells, because the clock port's driving
+# cell would otherwise be counted into every arc. The top drives the ports
+# itself. Until the tile has a clock tree and routes, the views are estimates
+# with an ideal clock.
+TILE_VIEW_SDC := $(TILE_DIR)/views/fpe_tile_views.sdc
+TILE_CORNERS := slow typ fast
+tile_corner_slow := slow_1p08V_125C
+tile_corner_typ := typ_1p20V_25C
+tile_corner_fast := fast_1p32V_m40C
+
+$(TILE_VIEW_SDC): $(TILE_FLOW_SDC)
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< >$@
+	@! grep -q set_driving_cell $@
+
+define tile_view
+$(eval $(call content_stamp,tile-view-$(1),flow/tile/views.tcl $(TILE_DIR)/6_detail_place.odb $(TILE_VIEW_SDC) \
+  $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(tile_corner_$(1)).lib,$(TILE_PNR_VERSION)))
+$(TILE_DIR)/fpe_tile_$(1).lib: $(STAMPS)/tile-view-$(1).md5
+	@mkdir -p $(TILE_DIR)/logs
+	$(TILE_ENV) TILE_VIEW_SDC=$(TILE_VIEW_SDC) TILE_CORNER=$(tile_corner_$(1)) TILE_VIEW=$$@ \
+	  $(PNR) -exit flow/tile/views.tcl >$(TILE_DIR)/logs/views_$(1).log 2>&1 \
+	  || { tail -n 20 $(TILE_DIR)/logs/views_$(1).log; exit 1; }
+endef
+$(foreach corner,$(TILE_CORNERS),$(eval $(call tile_view,$(corner))))
+
+# picture of the placed tile, drawn by KLayout since the router draws none
+$(TILE_DIR)/fpe_tile_placed.png: flow/tile/picture.py $(TILE_DIR)/6_detail_place.def
+	@mkdir -p $(TILE_DIR)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(TILE_DIR) klayout -zz -r flow/tile/picture.py >$(TILE_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(TILE_DIR)/logs/picture.log; exit 1; }
+
+tile_check = python3 scripts/check_tile_floorplan.py --platform $(PLATFORM_DIR) --flow flow/tile \
+	--floorplan-def $(TILE_DIR)/2_scan_swap.def
+
+.PHONY: tile-floorplan tile-place tile-views tile-picture tile-check tile-check-bad FORCE
+tile-floorplan: $(TILE_DIR)/3_power_grid.odb
+tile-place: $(TILE_DIR)/6_detail_place.odb
+tile-views: $(TILE_DIR)/fpe_tile.lef $(TILE_DIR)/6_detail_place.def $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/fpe_tile_$(corner).lib)
+tile-picture: $(TILE_DIR)/fpe_tile_placed.png
+tile-check: $(TILE_DIR)/2_scan_swap.def $(TILE_DIR)/6_detail_place.def
+	$(tile_check) --placed-def $(TILE_DIR)/6_detail_place.def
+
+# The check must fail on a placed tile with one node pin moved to the north
+# edge, and on a shared outline wider than the tile was built for.
+tile-check-bad: $(TILE_DIR)/2_scan_swap.def $(TILE_DIR)/6_detail_place.def
+	awk '/^DIEAREA/ {top = $$8} /- nd_data\[0\] / {pin = 1} pin && /PLACED|FIXED/ {$$5 = top - 360; $$7 = "S"; pin = 0} {print}' \
+	  $(TILE_DIR)/6_detail_place.def >$(TILE_DIR)/bad_pin_side.def
+	$(tile_check) --placed-def $(TILE_DIR)/bad_pin_side.def >$(TILE_DIR)/bad_pin_side.txt; test $$? = 1
+	grep '^FAIL pin side' $(TILE_DIR)/bad_pin_side.txt
+	awk '/^set tile_width_sites/ {$$3 += 100} {print}' flow/outline.tcl >$(TILE_DIR)/bad_outline.tcl
+	$(tile_check) --placed-def $(TILE_DIR)/6_detail_place.def --outline $(TILE_DIR)/bad_outline.tcl \
+	  >$(TILE_DIR)/bad_outline.txt; test $$? = 1
+	grep '^FAIL width' $(TILE_DIR)/bad_outline.txt
+FORCE:
