@@ -347,7 +347,43 @@ significands with its rounding fits in one stage. An add takes two stages
 one. Stage registers are clock-gated by their valid bit.
 
 The quadrupole contraction runs beside the distance and inverse square root,
-so Q is never carried down the pipeline, only q and dqd.
+so Q is never carried down the pipeline, only q and dqd. Two shortcuts give the
+same bits as the operations they replace. The square s = y0·y0 of the Newton
+step is read from a second 32-entry table beside the seed, because y0 has only
+32 significands. The SCALE of a pass is kept in one of two entries at the
+accumulator, chosen by counting pass openings, rather than carried down the
+pipe, which is safe because no more than two passes have results outstanding.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - 0
+     - node and active target registered at the tile's input
+   * - 1
+     - displacement d
+   * - 8
+     - r2
+   * - 9
+     - e = h·s
+   * - 12
+     - rinv
+   * - 13, 14
+     - w, g
+   * - 18
+     - m
+   * - 22
+     - a
+   * - 23
+     - terms converted at SCALE
+   * - 24
+     - accumulators
+   * - 25
+     - result slot written
+
+A pass's first result beat can leave the tile on the 26th ck_core edge after
+the tile takes the pass's last node.
 
 The accumulate loop is a parallel-prefix adder. The 256x64 macro's
 clock-to-DOUT is 5.2 to 5.4 ns at the slow corner, which leaves about 1.3 ns
@@ -441,11 +477,52 @@ Tile interface
      - in and out
      - scan
 
+Each tile port connects through the top's wiring to a register in the top.
+The top's share of the period covers that register's clock-to-Q (about
+0.5 ns), the wire with its repeaters and any logic before it, and the tile
+keeps the rest of the 7.5 ns less 0.225 ns of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top's share (func, capture)
+     - tile's share
+     - source or sink in the top
+   * - nd_*
+     - 4.0 ns
+     - 3.275 ns
+     - broadcast register B2, one hop of at most 1.2 mm
+   * - tl_*
+     - 4.5 ns
+     - 2.775 ns
+     - the target loader's output register, up to about 2.5 mm away
+   * - rs_*
+     - 4.5 ns in and out
+     - 2.775 ns
+     - the unloader's select and skid registers
+   * - rst_n
+     - 4.5 ns
+     - 2.775 ns
+     - the tile's reset register stage
+   * - scan_*
+     - 5.5 ns
+     - 1.775 ns
+     - the top's scan port at 3.75 ns plus up to 1.75 ns of wiring
+
+Minimum delays are zero. In shift every tile port takes 9.75 ns, the top's
+8 ns plus 1.75 ns of wiring. The driver is sg13g2_buf_4 and the load 20 fF,
+as at the top.
+
 When a node with nd_first enters the tile, the shadow target, its SCALE and its
 loaded bit move to the active target and the loaded bit clears. A word written
 in the same cycle belongs to the next pass. A tile whose active target is not
 loaded computes nothing that is kept and writes no result slot. The top
 guarantees that no more than two passes have results outstanding in a tile.
+Writing words 0 to 2 after word 3 changes the loaded target and leaves it
+marked loaded. A first term that does not fit loads zero and sets its flag. A
+zero displacement converts to +0, and the negation that forms q_zz turns a
+NaN into 0xFFC0, which every later operation reads as NaN.
 
 Floorplan
 =========
