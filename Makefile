@@ -40,6 +40,9 @@ endef
 # Layout stages
 include flow/flow.mk
 
+# Own checks beside sign-off
+include scripts/checks.mk
+
 TILE_FLOW_DEF     ?= $(BUILD)/fpe_tile/6_detail_place.def
 TILE_FLOW_NETLIST ?= $(BUILD)/fpe_tile/6_detail_place.v
 TILE_EARLY        ?= $(TILE_FLOW_DEF)

@@ -7,7 +7,6 @@
     "rtl/fpe_accum.sv",
     "rtl/fpe_bf16_add_align.sv",
     "rtl/fpe_bf16_add_round.sv",
-    "rtl/fpe_carry_save.sv",
     "rtl/fpe_bf16_mul.sv",
     "rtl/fpe_combine.sv",
     "rtl/fpe_delay_line.sv",

@@ -1,0 +1,168 @@
+# Project checks beside sign-off: unknown outputs after reset, and scan shift through every chain
+
+include tools/sim_checks.mk
+
+CHECKS_DIR := build/checks
+CHECK_SECONDS := 120
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# The layouts are read as the flows left them. These targets never start a
+# flow, so run scan-tile after tile-place and scan-top after top-place.
+SCAN_TILE_NETLIST ?= build/fpe_tile/6_detail_place.v
+SCAN_TILE_REPORT ?= build/fpe_tile/scan_chains.txt
+SCAN_TILE_LEF ?= build/fpe_tile/fpe_tile.lef
+SCAN_TOP_DEF ?= build/fpe_top/7_detail_place.def
+SCAN_TOP_REPORT ?= build/fpe_top/scan_chains.txt
+
+checks_top_rtl := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpe_top.json"))["files"]))')
+checks_kit_files := $(filter-out -%,$(SIM_KIT_MODELS))
+
+# Stops on a missing input. $(call require_files,NAME,FILES)
+require_files = for file in $(2) -; do \
+	  if [ "$$file" != - ] && [ ! -f "$$file" ]; then echo "$(1): FAIL, missing $$file"; exit 1; fi; \
+	done; \
+	if [ -z "$(strip $(2))" ]; then echo "$(1): FAIL, no input files"; exit 1; fi
+
+# A run passes only when it ends by itself with exit code 0 and prints its
+# PASS line and no FAIL line. $(call sim_pass,NAME,COMMAND,LOG,WORD)
+sim_pass = start=$$(date +%s); status=0; \
+	timeout $(CHECK_SECONDS) $(2) >$(3) 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 124 ]; then echo "$(1): FAIL, time-out after $(CHECK_SECONDS) s, see $(3)"; exit 1; fi; \
+	if [ $$status -ne 0 ] || ! grep -q '^$(4) PASS' $(3) || grep -q '$(4) FAIL' $(3); then \
+	  grep -m 12 '$(4) FAIL\|rror' $(3); echo "$(1): FAIL (exit code $$status), see $(3)"; exit 1; \
+	fi; \
+	grep -h '^$(4) PASS' $(3); echo "$(1): PASS in $$seconds s"
+
+# A run on a faulty input must fail by itself with the line given.
+# $(call sim_rejects,NAME,COMMAND,LOG,LINE)
+sim_rejects = start=$$(date +%s); status=0; \
+	timeout $(CHECK_SECONDS) $(2) >$(3) 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ] || ! grep -q '$(4)' $(3); then \
+	  echo "$(1): FAIL, the faulty input was not rejected (exit code $$status), see $(3)"; exit 1; \
+	fi; \
+	grep -m 3 '$(4)' $(3); echo "$(1): rejected as it must be, in $$seconds s"
+
+# Plusargs of the scan bench from the traced lengths: span is the longest chain
+scan_plusargs = $$(awk '$$1 == "chain" { printf "+length_%d=%d +inverted_%d=%d ", $$2, $$4, $$2, $$6; \
+	if ($$4 > span) span = $$4 } END { printf "+span=%d", span }' $(1))
+
+.PHONY: checks checks-bad xcheck xcheck-bad scan-tile scan-tile-routed scan-tile-bad scan-top scan-top-bad
+
+checks: xcheck scan-tile scan-top
+checks-bad: xcheck-bad scan-tile-bad scan-top-bad
+
+# Four-state outputs of the RTL after resets of minimum length
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_BENCH := tests/xcheck/fpe_xcheck_tb.sv
+
+xcheck:
+	@$(call require_files,xcheck,$(checks_top_rtl) $(checks_kit_files) $(XCHECK_BENCH))
+	@rm -rf $(XCHECK_DIR) && mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(checks_top_rtl) $(SIM_KIT_MODELS) $(XCHECK_BENCH) >$(XCHECK_DIR)/files.f
+	@$(call sim_pass,xcheck,$(call sim_check,$(XCHECK_DIR)/files.f,fpe_xcheck_tb),$(XCHECK_DIR)/sim.log,XCHECK)
+
+# A copy of the RTL whose ingest framing flop has lost its reset, so that
+# node_ready is unknown after reset
+XCHECK_BAD_DIR := $(CHECKS_DIR)/xcheck_bad
+xcheck_bad_line := in_list_q <= 1'b0;
+
+xcheck-bad:
+	@$(call require_files,xcheck-bad,$(checks_top_rtl) $(checks_kit_files) $(XCHECK_BENCH))
+	@rm -rf $(XCHECK_BAD_DIR) && mkdir -p $(XCHECK_BAD_DIR)/rtl
+	@cp $(checks_top_rtl) $(XCHECK_BAD_DIR)/rtl/
+	@test $$(grep -c "$(xcheck_bad_line)" $(XCHECK_BAD_DIR)/rtl/fpe_ingest.sv) -eq 1
+	@sed -i "/$(xcheck_bad_line)/d" $(XCHECK_BAD_DIR)/rtl/fpe_ingest.sv
+	@! grep -q "$(xcheck_bad_line)" $(XCHECK_BAD_DIR)/rtl/fpe_ingest.sv
+	@printf '%s\n' $(addprefix $(XCHECK_BAD_DIR)/rtl/,$(notdir $(checks_top_rtl))) $(SIM_KIT_MODELS) \
+	  $(XCHECK_BENCH) >$(XCHECK_BAD_DIR)/files.f
+	@$(call sim_rejects,xcheck-bad,$(call sim_check,$(XCHECK_BAD_DIR)/files.f,fpe_xcheck_tb),$(XCHECK_BAD_DIR)/sim.log,XCHECK FAIL.*node_ready x)
+
+# Scan shift of the tile: chains traced in the netlist and held to the flow's
+# list, then a flush pattern through all four. scan-tile reads the placed
+# netlist that CI builds, scan-tile-routed the routed one.
+SCAN_TILE_DIR := $(CHECKS_DIR)/scan_tile
+SCAN_TILE_ROUTED_NETLIST ?= build/fpe_tile/10_finish.v
+SCAN_TILE_BENCH := tests/scan/fpe_scan_chain.sv tests/scan/fpe_tile_scan_tb.sv
+
+# $(call scan_tile_rule,TARGET,DIR,NETLIST)
+define scan_tile_rule
+$(1):
+	@$$(call require_files,$(1),$(3) $$(SCAN_TILE_REPORT) $$(checks_kit_files) $$(SCAN_TILE_BENCH))
+	@rm -rf $(2) && mkdir -p $(2)
+	@python3 scripts/scan_trace.py --netlist $(3) --top fpe_tile --chains 4 --report $$(SCAN_TILE_REPORT) \
+	  --lengths $(2)/lengths.txt --order $(2)/order.txt >$(2)/trace.txt \
+	  || { cat $(2)/trace.txt; echo "$(1): FAIL in the trace"; exit 1; }
+	@tail -n 1 $(2)/trace.txt
+	@printf '%s\n' $$(SIM_KIT_MODELS) $(3) $$(SCAN_TILE_BENCH) >$(2)/files.f
+	@$$(call sim_pass,$(1),$$(call sim_check,$(2)/files.f,fpe_tile_scan_tb,$$(call scan_plusargs,$(2)/lengths.txt)),$(2)/sim.log,SCAN)
+endef
+
+$(eval $(call scan_tile_rule,scan-tile,$(SCAN_TILE_DIR),$(SCAN_TILE_NETLIST)))
+$(eval $(call scan_tile_rule,scan-tile-routed,$(CHECKS_DIR)/scan_tile_routed,$(SCAN_TILE_ROUTED_NETLIST)))
+
+# The tile with one scan connection cut in the middle of chain 2
+SCAN_TILE_BAD_DIR := $(CHECKS_DIR)/scan_tile_bad
+
+scan-tile-bad: scan-tile
+	@rm -rf $(SCAN_TILE_BAD_DIR) && mkdir -p $(SCAN_TILE_BAD_DIR)
+	@python3 scripts/scan_bad_netlist.py --netlist $(SCAN_TILE_NETLIST) --top fpe_tile \
+	  --order $(SCAN_TILE_DIR)/order.txt --cut 2:600 --output $(SCAN_TILE_BAD_DIR)/fpe_tile_cut.v
+	@! python3 scripts/scan_trace.py --netlist $(SCAN_TILE_BAD_DIR)/fpe_tile_cut.v --top fpe_tile --chains 4 \
+	  --lengths $(SCAN_TILE_BAD_DIR)/lengths.txt >$(SCAN_TILE_BAD_DIR)/trace.txt
+	@grep 'FAIL fpe_tile chain from scan_in\[2\]' $(SCAN_TILE_BAD_DIR)/trace.txt
+	@printf '%s\n' $(SIM_KIT_MODELS) $(SCAN_TILE_BAD_DIR)/fpe_tile_cut.v $(SCAN_TILE_BENCH) >$(SCAN_TILE_BAD_DIR)/files.f
+	@$(call sim_rejects,scan-tile-bad,$(call sim_check,$(SCAN_TILE_BAD_DIR)/files.f,fpe_tile_scan_tb,$(call scan_plusargs,$(SCAN_TILE_DIR)/lengths.txt)),$(SCAN_TILE_BAD_DIR)/sim.log,SCAN FAIL chain 2:)
+
+# Scan shift of the placed top with the tiles' netlists inside: its own three
+# chains and the 16 tile chains through their top-level ports. The netlist is
+# written from the top's DEF unless the flow has written one.
+SCAN_TOP_DIR := $(CHECKS_DIR)/scan_top
+SCAN_TOP_BENCH := tests/scan/fpe_scan_chain.sv tests/scan/fpe_top_scan_tb.sv
+scan_top_flow_netlist := $(firstword $(wildcard build/fpe_top/*detail_place*.v))
+SCAN_TOP_NETLIST ?= $(if $(scan_top_flow_netlist),$(scan_top_flow_netlist),$(SCAN_TOP_DIR)/fpe_top.v)
+scan_top_lefs := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) $(SCAN_TILE_LEF)
+scan_top_reports := $(SCAN_TOP_REPORT) $(foreach tile,0 4 8 12,$(tile):$(SCAN_TILE_REPORT))
+
+scan-top:
+	@$(call require_files,scan-top,$(SCAN_TOP_REPORT) $(SCAN_TILE_NETLIST) $(SCAN_TILE_REPORT) $(checks_kit_files) $(SCAN_TOP_BENCH))
+	@rm -rf $(SCAN_TOP_DIR) && mkdir -p $(SCAN_TOP_DIR)
+	@if [ "$(SCAN_TOP_NETLIST)" = "$(SCAN_TOP_DIR)/fpe_top.v" ]; then \
+	  $(call require_files,scan-top,$(SCAN_TOP_DEF) $(scan_top_lefs)); \
+	  CHECK_LEFS="$(scan_top_lefs)" CHECK_DEF=$(SCAN_TOP_DEF) CHECK_NETLIST=$(SCAN_TOP_NETLIST) \
+	    $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/def_to_verilog.tcl >$(SCAN_TOP_DIR)/netlist.log 2>&1 \
+	    || { tail -n 5 $(SCAN_TOP_DIR)/netlist.log; echo "scan-top: FAIL, no netlist from $(SCAN_TOP_DEF)"; exit 1; }; \
+	fi
+	@python3 scripts/scan_trace.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TILE_NETLIST) --top fpe_top \
+	  --chains 19 $(addprefix --report ,$(scan_top_reports)) --lengths $(SCAN_TOP_DIR)/lengths.txt \
+	  --order $(SCAN_TOP_DIR)/order.txt >$(SCAN_TOP_DIR)/trace.txt \
+	  || { cat $(SCAN_TOP_DIR)/trace.txt; echo "scan-top: FAIL in the trace"; exit 1; }
+	@tail -n 1 $(SCAN_TOP_DIR)/trace.txt
+	@awk '{ position[$$1]++ } /u_tile_reset/ { printf "tile reset register %s: chain %s, flop %d\n", $$2, $$1, position[$$1] }' \
+	  $(SCAN_TOP_DIR)/order.txt
+	@printf '%s\n' $(SIM_KIT_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_BENCH) >$(SCAN_TOP_DIR)/files.f
+	@$(call sim_pass,scan-top,$(call sim_check,$(SCAN_TOP_DIR)/files.f,fpe_top_scan_tb,$(call scan_plusargs,$(SCAN_TOP_DIR)/lengths.txt)),$(SCAN_TOP_DIR)/sim.log,SCAN)
+
+# The top with one scan connection cut in chain 17, and the top with tile 1's
+# rst_n taken from the register ahead of its scan-mode mux, whose shifting
+# zeros then clear that tile's chains
+SCAN_TOP_BAD_DIR := $(CHECKS_DIR)/scan_top_bad
+
+scan-top-bad: scan-top
+	@rm -rf $(SCAN_TOP_BAD_DIR) && mkdir -p $(SCAN_TOP_BAD_DIR)
+	@python3 scripts/scan_bad_netlist.py --netlist $(SCAN_TOP_NETLIST) --top fpe_top \
+	  --order $(SCAN_TOP_DIR)/order.txt --cut 17:300 --output $(SCAN_TOP_BAD_DIR)/fpe_top_cut.v
+	@! python3 scripts/scan_trace.py --netlist $(SCAN_TOP_BAD_DIR)/fpe_top_cut.v --netlist $(SCAN_TILE_NETLIST) \
+	  --top fpe_top --chains 19 --lengths $(SCAN_TOP_BAD_DIR)/lengths.txt >$(SCAN_TOP_BAD_DIR)/trace.txt
+	@grep 'FAIL fpe_top chain from scan_in\[17\]' $(SCAN_TOP_BAD_DIR)/trace.txt
+	@printf '%s\n' $(SIM_KIT_MODELS) $(SCAN_TOP_BAD_DIR)/fpe_top_cut.v $(SCAN_TILE_NETLIST) $(SCAN_TOP_BENCH) \
+	  >$(SCAN_TOP_BAD_DIR)/cut.f
+	@$(call sim_rejects,scan-top-bad cut,$(call sim_check,$(SCAN_TOP_BAD_DIR)/cut.f,fpe_top_scan_tb,$(call scan_plusargs,$(SCAN_TOP_DIR)/lengths.txt)),$(SCAN_TOP_BAD_DIR)/cut.log,SCAN FAIL chain 17:)
+	@python3 scripts/scan_bad_netlist.py --netlist $(SCAN_TOP_NETLIST) --top fpe_top \
+	  --reset-bypass-off 'g_tile[1].u_tile' --output $(SCAN_TOP_BAD_DIR)/fpe_top_reset.v
+	@printf '%s\n' $(SIM_KIT_MODELS) $(SCAN_TOP_BAD_DIR)/fpe_top_reset.v $(SCAN_TILE_NETLIST) $(SCAN_TOP_BENCH) \
+	  >$(SCAN_TOP_BAD_DIR)/reset.f
+	@$(call sim_rejects,scan-top-bad reset,$(call sim_check,$(SCAN_TOP_BAD_DIR)/reset.f,fpe_top_scan_tb,$(call scan_plusargs,$(SCAN_TOP_DIR)/lengths.txt)),$(SCAN_TOP_BAD_DIR)/reset.log,SCAN FAIL tile 1: rst_n is 0)
+	@grep '^SCAN chain' $(SCAN_TOP_BAD_DIR)/reset.log | awk '$$9 != 0 { failed = failed " " $$3 } \
+	  END { print "chains that failed:" failed; exit failed != " 4: 5: 6: 7:" }'
