@@ -93,10 +93,10 @@ $(STAMPS)/equiv-tile-placed.pass: $(STAMPS)/equiv-tile-placed.md5
 	touch $@
 
 # Testbench
-$(eval $(call content_stamp,bench,$(TOP_RTL) $(BENCH_SRC) tools/poppy.mk tools/tools.mk,$(call tool_version,$(SIM))))
+$(eval $(call content_stamp,bench,$(TOP_RTL) $(BENCH_SRC) tools/bench.mk tools/tools.mk,$(call tool_version,$(SIM))))
 bench: $(STAMPS)/bench.pass
 $(STAMPS)/bench.pass: $(STAMPS)/bench.md5
-	$(MAKE) --no-print-directory -f tools/poppy.mk bench
+	$(MAKE) --no-print-directory -f tools/bench.mk bench
 	touch $@
 
 # Sign-off configuration, design and bench at each level

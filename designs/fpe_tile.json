@@ -56,6 +56,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
+      "+test=random +seed=2",
       "+test=backpressure",
       "+test=scale",
       "+test=overflow",

@@ -67,6 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random",
+      "+test=random +seed=2",
       "+test=backpressure",
       "+test=scale",
       "+test=overflow",

@@ -205,6 +205,11 @@ The Newton step is, in BF16 operations in this order:
 * t = 1.5 - e
 * rinv = y0·t
 
+Two ends of the range are worth knowing. For r2 of about 2^126 or more, h·s
+flushes to zero, and for r2 of about 2^-126 or less, h itself flushes, so t is
+1.5 and rinv comes out as 1.5 times the seed. Such r2 is reachable only
+through eps2, since displacements lie between 2^-16 and 2^16.
+
 Special operands
 ----------------
 

@@ -75,8 +75,11 @@ package fpe_model_pkg;
   endfunction
 
   // Round a finite double to BF16: ties to even, unbounded exponent, then
-  // overflow to infinity and flush below 2^-126.
+  // overflow to infinity and flush below 2^-126. This and the other larger
+  // functions are kept out of line in Verilator, which otherwise inlines them
+  // at every call and takes many minutes to compile the testbench.
   function automatic bf16_t bf16_round(real value);
+    /*verilator no_inline_task*/
     logic [63:0] bits;
     logic [18:0] kept;
     logic [44:0] rest;
@@ -105,6 +108,7 @@ package fpe_model_pkg;
   endfunction
 
   function automatic bf16_t bf16_mul(bf16_t a, bf16_t b);
+    /*verilator no_inline_task*/
     logic sign;
     sign = a[15] ^ b[15];
     if (bf16_is_nan(a) || bf16_is_nan(b)) begin
@@ -123,6 +127,7 @@ package fpe_model_pkg;
   endfunction
 
   function automatic bf16_t bf16_add(bf16_t a, bf16_t b);
+    /*verilator no_inline_task*/
     real sum;
     if (bf16_is_nan(a) || bf16_is_nan(b)) begin
       return BF16_NAN;
@@ -154,6 +159,7 @@ package fpe_model_pkg;
 
   // Displacement in LSB of 2^-16 to BF16
   function automatic bf16_t fixed_to_bf16(logic signed [32:0] displacement);
+    /*verilator no_inline_task*/
     longint wide;
     if (displacement == 33'sd0) begin
       return BF16_ZERO;
@@ -172,6 +178,7 @@ package fpe_model_pkg;
   endfunction
 
   function automatic bf16_t bf16_rsqrt(bf16_t r2);
+    /*verilator no_inline_task*/
     bf16_t seed;
     bf16_t half;
     bf16_t square;
@@ -199,6 +206,7 @@ package fpe_model_pkg;
   // Node record fields
   function automatic logic [255:0] make_node(position_t position, bf16_t mass, bf16_t q_xx, bf16_t q_xy,
                                              bf16_t q_xz, bf16_t q_yy, bf16_t q_yz, bf16_t eps2);
+    /*verilator no_inline_task*/
     logic [255:0] record;
     record = '0;
     record[31:0] = position.x;
@@ -216,6 +224,7 @@ package fpe_model_pkg;
 
   // One node on one target: the three BF16 terms a_k
   function automatic bf16_vector_t interaction(logic [NODE_BITS-1:0] node, position_t target);
+    /*verilator no_inline_task*/
     bf16_t dx, dy, dz;
     bf16_t mass, q_xx, q_xy, q_xz, q_yy, q_yz, q_zz, eps2;
     bf16_t r2, rinv, w, g;
@@ -263,6 +272,7 @@ package fpe_model_pkg;
   // or a rounded magnitude outside the signed 64-bit range.
   function automatic void bf16_to_fixed(input bf16_t term, input logic signed [7:0] scale,
                                         output logic [63:0] fixed, output logic no_fit);
+    /*verilator no_inline_task*/
     logic [7:0] significand;
     logic [64:0] magnitude;
     logic [8:0] remainder;
@@ -318,6 +328,7 @@ package fpe_model_pkg;
   // wrap; the flag is sticky within the pass.
   function automatic void accumulate(input logic first, input logic [63:0] fixed, input logic no_fit,
                                      inout logic [63:0] sum, inout logic overflow);
+    /*verilator no_inline_task*/
     logic [63:0] previous;
     logic [63:0] addend;
     logic [63:0] next;
@@ -333,6 +344,7 @@ package fpe_model_pkg;
   // A whole list on one target at one SCALE: one result
   function automatic result_t target_result(logic [NODE_BITS-1:0] nodes[$], position_t target,
                                             logic signed [7:0] scale);
+    /*verilator no_inline_task*/
     result_t result;
     bf16_vector_t term;
     logic [63:0] fixed;
