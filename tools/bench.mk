@@ -1,0 +1,49 @@
+# Simulator command lines of the testbench and the reference model's self-test
+
+SIM           ?= poppy
+THREADS       ?= 4
+BENCH_DIR     := build/bench
+BENCH_FILES   := tb/files.f
+BENCH_CELLS   := tb/cells/sg13g2_slgcp_1.v
+BENCH_RUNS    := workload random backpressure scale overflow core_reset fab_reset extremes short regs reset_cross
+BENCH_SEEDS   := 1
+PERIOD_NS     ?= 7.5
+
+# The runs in the simulator: one run per plusargs line
+BENCH_SIM = $(SIM) sim -f $(BENCH_FILES) $(BENCH_CELLS) --top fpe_tb --timescale 1ns/1ps --threads $(THREADS) \
+	+define+FUNCTIONAL -nospecify
+
+bench-%:
+	@mkdir -p $(BENCH_DIR)
+	$(BENCH_SIM) +test=$* +seed=$(or $(SEED),1) +period_ns=$(PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1; \
+	status=$$?; tail -n 4 $(BENCH_DIR)/$*.log; test $$status -eq 0 && tail -n 1 $(BENCH_DIR)/$*.log | grep -qx 'BENCH PASS'
+
+bench-random-seed2:
+	$(MAKE) -f tools/bench.mk bench-random SEED=2 BENCH_DIR=$(BENCH_DIR)/seed2
+
+bench: $(addprefix bench-,$(BENCH_RUNS)) bench-random-seed2
+
+# The same bench built as sign-off builds it
+BENCH_VERILATOR_DIR := $(BENCH_DIR)/verilator
+bench-verilator:
+	@mkdir -p $(BENCH_VERILATOR_DIR)
+	$(SIM) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL -j $(THREADS) \
+		--top-module fpe_tb -f $(BENCH_FILES) $(BENCH_CELLS) -Mdir $(BENCH_VERILATOR_DIR)/obj \
+		> $(BENCH_VERILATOR_DIR)/build.log 2>&1
+	for run in $(BENCH_RUNS) "random +seed=2"; do \
+		$(BENCH_VERILATOR_DIR)/obj/Vfpe_tb +test=$$run +period_ns=$(PERIOD_NS) | tail -n 1 | grep -qx 'BENCH PASS' \
+			|| { echo "run $$run failed"; exit 1; }; \
+	done
+
+# Reference model against the hand-worked cases, and once against a wrong value
+model-check:
+	@mkdir -p $(BENCH_DIR)/model
+	$(SIM) sim model/fpe_model_pkg.sv model/fpe_model_selftest.sv --top fpe_model_selftest \
+		> $(BENCH_DIR)/model/cases.log 2>&1
+	tail -n 1 $(BENCH_DIR)/model/cases.log | grep -q 'MODEL PASS'
+	sed '/^term 00028000/s/ BB96 / BB97 /' tests/cases/model_cases.txt > $(BENCH_DIR)/model/wrong_cases.txt
+	! $(SIM) sim model/fpe_model_pkg.sv model/fpe_model_selftest.sv --top fpe_model_selftest \
+		+cases=$(BENCH_DIR)/model/wrong_cases.txt > $(BENCH_DIR)/model/wrong.log 2>&1
+	grep -q 'MODEL FAIL' $(BENCH_DIR)/model/wrong.log
+
+.PHONY: bench bench-verilator bench-random-seed2 model-check
