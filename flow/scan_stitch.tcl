@@ -113,9 +113,10 @@ proc scan_order_stripe {flops} {
 # location, in stripes from west to east, balanced to within one flop. Chain c
 # runs from port ${in_port}[c] to ${out_port}[c]. No chain may end on a flop
 # whose name, without the database's escapes, contains one of
-# sync_first_registers, or hold more than max_length flops.
+# sync_first_registers, or hold more than max_length flops. order_stripe
+# names the proc that orders one stripe's {inst x y} list.
 # Returns a list of {chain clock length first last}.
-proc scan_stitch {clock_chains in_port out_port sync_first_registers max_length} {
+proc scan_stitch {clock_chains in_port out_port sync_first_registers max_length {order_stripe scan_order_stripe}} {
   set block [ord::get_db_block]
 
   # scan flops by clock
@@ -167,7 +168,7 @@ proc scan_stitch {clock_chains in_port out_port sync_first_registers max_length}
     for {set stripe 0} {$stripe < $stripes} {incr stripe} {
       set first [expr {$stripe * $total / $stripes}]
       set last [expr {($stripe + 1) * $total / $stripes - 1}]
-      set order [scan_order_stripe [lrange $by_x $first $last]]
+      set order [$order_stripe [lrange $by_x $first $last]]
       set chain [lindex $chain_ids $stripe]
 
       # no chain ends on a synchronizer's first stage

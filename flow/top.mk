@@ -1,0 +1,99 @@
+# fpe_top layout stages
+
+TOP_DIR := build/fpe_top
+TOP_NETLIST ?= $(TOP_DIR)/synth/fpe_top.v
+TOP_FLOW_SDC ?= constraints/fpe_top.sdc
+TILE_LEF ?= build/fpe_tile/fpe_tile.lef
+TILE_LIB ?= build/fpe_tile/fpe_tile_slow.lib
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_PNR_VERSION := $(call tool_version,$(firstword $(PNR)))
+
+TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) \
+	TOP_SDC="$(TOP_FLOW_SDC)" TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
+
+# Each stage reads the database of the one before and reruns only when the
+# content stamp of its inputs changes. $(1) is the stage's script name.
+top_stage = @mkdir -p $(TOP_DIR)/logs; \
+	start=$$(date +%s); \
+	if ! $(TOP_ENV) $(PNR) -exit flow/top/$(1).tcl >$(TOP_DIR)/logs/$(1).log 2>&1; then \
+	  tail -n 20 $(TOP_DIR)/logs/$(1).log; echo "fpe_top $(1) failed, see $(TOP_DIR)/logs/$(1).log"; exit 1; \
+	fi; \
+	echo "fpe_top $(1): $$(( $$(date +%s) - start )) s"
+
+top_views := flow/top/common.tcl $(TILE_LIB)
+top_floorplan_inputs := flow/top/1_floorplan.tcl flow/scan_swap.tcl $(top_views) $(TILE_LEF) $(TOP_NETLIST)
+top_macro_pins_inputs := flow/top/2_macro_pins.tcl $(top_views) $(TOP_DIR)/1_floorplan.odb
+top_scan_swap_inputs := flow/top/3_scan_swap.tcl flow/scan_swap.tcl $(top_views) $(TOP_DIR)/2_macro_pins.odb
+top_power_grid_inputs := flow/top/4_power_grid.tcl $(top_views) $(TOP_DIR)/3_scan_swap.odb
+top_global_place_inputs := flow/top/5_global_place.tcl $(top_views) $(TOP_DIR)/4_power_grid.odb $(TOP_FLOW_SDC)
+top_scan_stitch_inputs := flow/top/6_scan_stitch.tcl flow/scan_stitch.tcl $(top_views) $(TOP_DIR)/5_global_place.odb
+top_detail_place_inputs := flow/top/7_detail_place.tcl $(top_views) $(TOP_DIR)/6_scan_stitch.odb $(TOP_FLOW_SDC)
+top_global_route_inputs := flow/top/8_global_route.tcl $(top_views) $(TOP_DIR)/7_detail_place.odb $(TOP_FLOW_SDC)
+top_abstract_inputs := flow/top/abstract.tcl $(top_views) $(TOP_DIR)/7_detail_place.odb
+
+$(eval $(call content_stamp,top-floorplan,$(top_floorplan_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/1_floorplan.odb: $(STAMPS)/top-floorplan.md5
+	$(call top_stage,1_floorplan)
+
+$(eval $(call content_stamp,top-macro-pins,$(top_macro_pins_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/2_macro_pins.odb: $(STAMPS)/top-macro-pins.md5
+	$(call top_stage,2_macro_pins)
+
+$(eval $(call content_stamp,top-scan-swap,$(top_scan_swap_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/3_scan_swap.odb: $(STAMPS)/top-scan-swap.md5
+	$(call top_stage,3_scan_swap)
+
+$(eval $(call content_stamp,top-power-grid,$(top_power_grid_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/4_power_grid.odb: $(STAMPS)/top-power-grid.md5
+	$(call top_stage,4_power_grid)
+
+$(eval $(call content_stamp,top-global-place,$(top_global_place_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/5_global_place.odb: $(STAMPS)/top-global-place.md5
+	$(call top_stage,5_global_place)
+
+$(eval $(call content_stamp,top-scan-stitch,$(top_scan_stitch_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/6_scan_stitch.odb: $(STAMPS)/top-scan-stitch.md5
+	$(call top_stage,6_scan_stitch)
+
+$(eval $(call content_stamp,top-detail-place,$(top_detail_place_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/7_detail_place.odb: $(STAMPS)/top-detail-place.md5
+	$(call top_stage,7_detail_place)
+
+$(eval $(call content_stamp,top-global-route,$(top_global_route_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/8_global_route.odb: $(STAMPS)/top-global-route.md5
+	$(call top_stage,8_global_route)
+
+$(TOP_DIR)/7_detail_place.def $(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/7_detail_place.odb
+
+# abstract of the placed top, until a routed one exists
+$(eval $(call content_stamp,top-abstract,$(top_abstract_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/fpe_top.lef: $(STAMPS)/top-abstract.md5
+	@mkdir -p $(TOP_DIR)/logs
+	$(TOP_ENV) TOP_ABSTRACT_DB=$(TOP_DIR)/7_detail_place.odb $(PNR) -exit flow/top/abstract.tcl \
+	  >$(TOP_DIR)/logs/abstract.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/abstract.log; exit 1; }
+
+# picture of the placed top; the router draws none
+$(eval $(call content_stamp,top-picture,flow/top/image.tcl $(TOP_DIR)/7_detail_place.def $(TILE_LEF),$(call tool_version,$(OPENROAD))))
+$(TOP_DIR)/fpe_top_placed.png: $(STAMPS)/top-picture.md5
+	@mkdir -p $(TOP_DIR)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(TILE_LEF) TOP_IMAGE_DEF=$(TOP_DIR)/7_detail_place.def \
+	  TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/top/image.tcl >$(TOP_DIR)/logs/image.log 2>&1
+
+top_check = python3 scripts/check_top_floorplan.py --platform $(PLATFORM_DIR) --tile-lef $(TILE_LEF) \
+	--scripts flow/top --abstract $(TOP_DIR)/fpe_top.lef
+
+.PHONY: top-floorplan top-place top-route top-abstract top-picture top-check top-check-bad FORCE
+top-floorplan: $(TOP_DIR)/4_power_grid.odb
+top-place: $(TOP_DIR)/7_detail_place.odb
+top-route: $(TOP_DIR)/8_global_route.odb
+top-abstract: $(TOP_DIR)/fpe_top.lef
+top-picture: $(TOP_DIR)/fpe_top_placed.png
+top-check: $(TOP_DIR)/7_detail_place.def $(TOP_DIR)/fpe_top.lef
+	$(top_check) --def $(TOP_DIR)/7_detail_place.def
+
+# The check must fail on a placed top whose tiles are flipped.
+top-check-bad: $(TOP_DIR)/7_detail_place.def $(TOP_DIR)/fpe_top.lef
+	sed '/^COMPONENTS/,/^END COMPONENTS/{/fpe_tile/{s/ N ;$$/ FS ;/}}' $(TOP_DIR)/7_detail_place.def >$(TOP_DIR)/bad_orientation.def
+	! $(top_check) --def $(TOP_DIR)/bad_orientation.def
+FORCE:

@@ -1,0 +1,295 @@
+# fpe_top first global placement, for the scan stitch
+
+source flow/top/common.tcl
+read_db $::env(TOP_DIR)/4_power_grid.odb
+source $::env(TOP_DIR)/floorplan_sizes.tcl
+read_top_constraints
+source $platform/setRC.tcl
+set_routing_layers -signal Metal2-Metal5
+set block [ord::get_db_block]
+set dbu [[$block getTech] getDbUnitsPerMicron]
+
+# every endpoint constrained but the open scan inputs
+set report_dir $::env(TOP_DIR)/reports
+file mkdir $report_dir
+check_constrained $report_dir/5_unconstrained.rpt 0
+
+# Registers whose names match a pattern, with the escapes taken out
+proc registers_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] == 0} {
+    error "fences: no register matches $pattern"
+  }
+  return $found
+}
+
+# The instances and the tie cells that drive their inputs, since each tie
+# belongs beside its one load
+proc with_ties {insts} {
+  set ties {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          lappend ties [$driver getInst]
+        }
+      }
+    }
+  }
+  return [concat $insts [lsort -unique $ties]]
+}
+
+# Area of a list of instances in um2
+proc cell_area {insts} {
+  set dbu [[[ord::get_db_block] getTech] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# Exclusive fence over a box in um
+proc fence {name insts box} {
+  set insts [with_ties $insts]
+  set block [ord::get_db_block]
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "fence %s: %d cells, %.0f um2 in %.1f %.1f %.1f %.1f" $name [llength $insts] [cell_area $insts] {*}$box]
+}
+
+# Box of the given width centred on x, y that holds the cells at half density
+proc half_density_box {insts x y width} {
+  set insts [with_ties $insts]
+  set height [grid_up [expr {2.0 * [cell_area $insts] / $width}] $::row_height]
+  return [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
+}
+
+# Cells between registers and the given pins, found backwards through their
+# drivers (-from) or forwards through their loads (-to); cells in a fence
+# already are left out
+proc logic_between {direction iterms} {
+  set found [dict create]
+  set pending $iterms
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending iterm]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach next [$net getITerms] {
+      set inst [$next getInst]
+      set wanted [expr {$direction eq "-from" ? [$next isOutputSignal] : [$next isInputSignal]}]
+      if {!$wanted || [dict exists $found $inst] || [$inst getGroup] ne "NULL" ||
+          [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set found $inst 1
+      foreach pin [$inst getITerms] {
+        if {$direction eq "-from" ? [$pin isInputSignal] : [$pin isOutputSignal]} {
+          lappend pending $pin
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# Pins of one slice's SRAMs, of both banks or of one, whose names match a
+# pattern
+proc slice_pins {slice pattern {bank ?}} {
+  set pins {}
+  foreach inst [instances_of $::sram_master] {
+    if {[string match "*g_bank?$bank?.g_macro?$slice?.*" [string map {\\ {}} [$inst getName]]]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [string match $pattern [[$iterm getMTerm] getName]]} {
+          lappend pins $iterm
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# x span of a tile's pins whose names match a pattern
+proc tile_pin_span {tile pattern} {
+  set dbu [[[ord::get_db_block] getTech] getDbUnitsPerMicron]
+  set xs {}
+  foreach iterm [$tile getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [string match $pattern [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      lappend xs [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    }
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+}
+
+# Constant inputs. Synthesis drives the SRAMs' 2,144 tied pins through
+# buffer trees from one tie cell each, which would spread over all channels.
+# Those buffers go, and each tied pin then takes a tie cell of its own, which
+# the placer puts beside it.
+set buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set constant_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pending [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [[$load getMaster] getName] in $buffers} {
+        lappend constant_buffers $load
+        lappend pending {*}[lmap output [$load getITerms] {expr {[$output isOutputSignal] ? [$output getNet] : [continue]}}]
+      }
+    }
+  }
+}
+puts "constant nets: [llength $constant_buffers] buffers removed"
+if {[llength $constant_buffers] > 0} {
+  remove_buffers {*}$constant_buffers
+}
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
+# B1 stands at the corridor's top, beside the band, where every slice's read
+# data arrives. Left free, the placer pulls it into the upper channels, whose
+# mouths then carry the lower slices' captured data as well.
+set corridor_x [expr {$die_width - $corridor / 2}]
+set corridor_width [expr {$corridor - 2 * $sram_halo}]
+set b1 [registers_matching {^u_broadcast/select_(data|valid|first|last)_q}]
+fence b1 $b1 [half_density_box $b1 $corridor_x [expr {$column_top + $band / 2}] $corridor_width]
+
+# Channel p holds slice p's read logic and nothing else: bank 0's capture
+# flops and the bank select along the upper macro's pins, bank 1's capture
+# flops along the lower one's, each with its macro's tie cells. The middle
+# third stays free for the write data's buffers. The record slots of lane p
+# and the multiplexer that picks the oldest one stand in the corridor at the
+# channel's mouth, so that the mouth carries 64 write and 64 read wires. Left
+# free, the placer fills the channels with the record slots and the list
+# buffer's control, and their mouths overflow.
+set column_x [expr {$notch_width + $sram_halo}]
+# The record slots keep to the corridor's outer side and leave 60 um beside
+# the column free of cells for the read data rising to B1.
+set rise_lane 60.0
+set edge_band [grid_down [expr {$sram_channel / 3}] $row_height]
+set channel_top [expr {$column_top - $sram_height}]
+set all_captures [registers_matching {^u_broadcast/capture[01]_q\[}]
+for {set slice 0} {$slice < 4} {incr slice} {
+  set channel_bottom [expr {$channel_top - $sram_channel}]
+  foreach bank {0 1} {
+    set captures {}
+    foreach inst $all_captures {
+      regexp {capture([01])_q\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> capture_bank bit
+      if {$bit / 64 == $slice && $capture_bank == $bank} {
+        lappend captures $inst
+      }
+    }
+    set read $captures
+    if {$bank == 0} {
+      set read [concat $read [logic_between -to [lmap inst $captures {$inst findITerm Q}]]]
+    }
+    foreach iterm [slice_pins $slice A_* $bank] {
+      foreach driver [[$iterm getNet] getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+          lappend read [$driver getInst]
+        }
+      }
+    }
+    if {$bank == 0} {
+      set box [list $column_x [expr {$channel_top - $edge_band}] [expr {$column_x + $sram_width}] $channel_top]
+    } else {
+      set box [list $column_x $channel_bottom [expr {$column_x + $sram_width}] [expr {$channel_bottom + $edge_band}]]
+    }
+    fence read_${slice}_$bank $read $box
+  }
+
+  set lane [registers_matching "^u_ingest/g_slot\\\[\\d\\\]\\.g_lane\\\[$slice\\\]\\."]
+  set write [concat $lane [logic_between -from [slice_pins $slice A_DIN*]]]
+  fence lane_$slice $write [half_density_box $write [expr {$corridor_x + $rise_lane / 2}] \
+    [expr {$channel_top - $sram_channel / 2}] [expr {$corridor_width - $rise_lane}]]
+  set channel_top [expr {$channel_bottom - 2 * $sram_height - $sram_back}]
+}
+
+# The list buffer's control and the sequencer stand in the corridor between
+# the record slots of lanes 1 and 2, nearest to all four channels.
+set control {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {(([string match u_list_buffer/* $name] && ![string match *u_sram/* $name]) || [string match u_sequencer/* $name]) &&
+      [$inst getGroup] eq "NULL" && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    lappend control $inst
+  }
+}
+set pair_pitch [expr {2 * $sram_height + $sram_channel + $sram_back}]
+set control_y [expr {$column_top - $sram_height - $sram_channel / 2 - 1.5 * $pair_pitch}]
+fence list_control $control [half_density_box $control $corridor_x $control_y $corridor_width]
+
+# The node port's registers stand in the strip over the node pins, which they
+# must meet within 50 um, at 35% density rather than half, since the strip
+# there is nearly full with wires passing by. Left free, the record slots
+# pull them into the top channel.
+set node_xs {}
+foreach bterm [$block getBTerms] {
+  if {[string match node_* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    lappend node_xs [expr {double([$box xMin]) / $dbu}]
+  }
+}
+set node_low [tcl::mathfunc::min {*}$node_xs]
+set node_high [tcl::mathfunc::max {*}$node_xs]
+set port [registers_matching {^u_ingest/u_port/}]
+set port_bottom [expr {$corner_height + 2 * $row_height}]
+set port_height [grid_up [expr {[cell_area [with_ties $port]] / 0.35 / ($node_high - $node_low)}] $row_height]
+fence node_port $port [list $node_low $port_bottom $node_high [expr {$port_bottom + $port_height}]]
+
+# The B2 stages stand in the strip. The near one, for tiles 0 and 1, stands
+# in the gap between tile 1's last pin and tile 0's node pins; the broadcast
+# to the far one passes there anyway. The far one, for tiles 2 and 3, stands
+# east of their node pins, just short of the node port, so that the strip
+# over the notch carries one 211-bit bus and not two.
+lassign [instances_of $tile_master] tile_0 tile_1
+set gap_low [lindex [tile_pin_span $tile_1 *] 1]
+set gap_high [lindex [tile_pin_span $tile_0 nd_*] 0]
+set strip_y [expr {$corner_height + $strip / 2}]
+set b2_width 260.0
+set b2 [registers_matching {^u_broadcast/g_arm\[0\]\.arm_data_q}]
+fence b2_0 $b2 [half_density_box $b2 [expr {($gap_low + $gap_high) / 2}] $strip_y $b2_width]
+set b2 [registers_matching {^u_broadcast/g_arm\[1\]\.arm_data_q}]
+fence b2_1 $b2 [half_density_box $b2 [expr {$node_low - $b2_width / 2 - 10.0}] $strip_y $b2_width]
+
+# The result unloader's tile side stands in the band under tile 1's result
+# pins. In the corridor it would draw the results of tiles 1 to 3 through the
+# strip under tile 1's pins, which the broadcast already fills.
+set unloader {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match u_result_unloader/* $name] && ![string match u_result_unloader/u_port/* $name] &&
+      ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    lappend unloader $inst
+  }
+}
+lassign [tile_pin_span $tile_1 rs_*] result_low result_high
+fence unloader $unloader [half_density_box $unloader [expr {($result_low + $result_high) / 2}] \
+  [expr {$column_top + $band / 2}] 200.0]
+
+global_placement -timing_driven -density 0.60
+
+write_db $::env(TOP_DIR)/5_global_place.odb

@@ -1,0 +1,85 @@
+# Views and object queries shared by the stages of fpe_top
+
+set platform $::env(PLATFORM_DIR)
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set tile_master fpe_tile
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $sram_views/lib/${sram_master}_slow_1p08V_125C.lib
+read_liberty $::env(TILE_LIB)
+
+# Instances of one master, sorted by name
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
+
+# Sizes on a grid of pitch, rounded up or down
+proc grid_up {value pitch} {
+  return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
+}
+proc grid_down {value pitch} {
+  return [expr {floor($value / $pitch + 1e-6) * $pitch}]
+}
+
+# Top-level constraints, every file of the top. While they are read, a query
+# that matches nothing stops the run, unless it is written with -quiet.
+proc read_top_constraints {} {
+  set queries {get_ports get_pins get_cells get_nets get_clocks}
+  foreach query $queries {
+    rename $query ::sdc_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::sdc_QUERY {*}$args]
+      if {[llength $found] == 0 && "-quiet" ni $args} {
+        error "constraints: QUERY $args matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {
+    foreach sdc $::env(TOP_SDC) {
+      read_sdc $sdc
+    }
+  } message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::sdc_$query ::$query
+  }
+  if {$failed} {
+    error $message
+  }
+}
+
+# Endpoints without constraints stop the run. The constraints leave scan_en
+# untimed here, since every sign-off mode holds it constant, so the scan
+# enable pins of flops, clock gates and tiles are left out; so are the scan
+# data pins before the stitch.
+proc check_constrained {report_file stitched} {
+  check_setup -verbose -unconstrained_endpoints > $report_file
+  set report [open $report_file]
+  set endpoints {}
+  foreach line [split [read $report] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "Warning:*" $line]} {
+      continue
+    }
+    if {[string match */SCE $line] || [string match */scan_en $line]} {
+      continue
+    }
+    if {!$stitched && [string match */SCD $line]} {
+      continue
+    }
+    lappend endpoints $line
+  }
+  close $report
+  if {[llength $endpoints] > 0} {
+    puts [join [lrange $endpoints 0 19] "\n"]
+    error "[llength $endpoints] endpoints without constraints, listed in $report_file"
+  }
+}
