@@ -164,3 +164,51 @@ Second review
      - major
      - Positions have 16 fraction bits, and eps2 and Q use that length unit.
      - ``test=extremes`` (hand-worked softened and quadrupole cases)
+
+Review of the row floorplan
+===========================
+
+The change of floorplan after the first synthesis went through the same kind
+of review, by working the measured sizes through the new arrangement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - At the first synthesis's tile area (1.134 mm2 of core), the plan's
+       corner region of two tile footprints puts the top at 34.7% against
+       52%, whatever W, H and s are chosen.
+     - major
+     - Four tiles in one row with the SRAMs as one column in the corner
+       region, so the top's area no longer grows with the tile.
+     - ``fpe_top_floorplan`` and ``fpe_top_row_floorplan`` run records; the
+       floorplan check in CI
+   * - 20
+     - In one row the far tile stands about 2 mm from the SRAMs, longer than
+       one register hop allows at 7.5 ns.
+     - major
+     - B2 stands in the strip for each pair of tiles, so each hop is about
+       1.2 mm or less.
+     - Placed top timing in ``fpe_top_row_floorplan`` (+1.14 ns)
+   * - 21
+     - All 256 bits of write data and the record slots would cross the inner
+       corner if the ingest stood in the strip, about 530 wires there with
+       the broadcast and tile buses.
+     - major
+     - The record slots stand at the SRAM channels' mouths in the corridor;
+       only the node port sits at the inner corner, and the strip is 189 um.
+     - Global route with no overflow in ``fpe_top_row_floorplan``
+   * - 22
+     - The column of eight SRAMs with its channels is 1,240 um high, so the
+       corner region is taller than 52% needs and the top comes to 50.6% at
+       the floorplan.
+     - minor
+     - None yet; placement brings it to 52.2%. Shorter channels or a lower
+       band would recover it and are left for the outline freeze.
+     - The floorplan check in CI reports both figures; listed as pending

@@ -395,8 +395,9 @@ clock-to-DOUT is 5.2 to 5.4 ns at the slow corner, which leaves about 1.3 ns
 for the wire and the capture flop. The capture flops sit within 100 um of the
 DOUT pins, and the bank select waits for the next stage. The broadcast carries
 208 bits plus valid, first and last. It is registered once near the SRAMs (B1)
-and once per arm (B2), and then at each tile's input, so every tile sees the
-same latency.
+and once for each pair of tiles in the strip (B2), and then at each tile's
+input, so every tile sees the same latency and no hop is longer than about
+1.2 mm.
 
 Units
 =====
@@ -532,8 +533,89 @@ NaN into 0xFFC0, which every later operation reads as NaN.
 Floorplan
 =========
 
-The floorplan is derived in the section below once the first synthesis has
-given the cell areas.
+The outline is an L with the notch at the lower left, where the SDRAM
+controller sits. The four tiles stand in one row along the upper arm, all in
+orientation N with their pins on the south edge, tile 0 nearest the corner
+region and tile 3 the far tile. A strip of height s runs under the row for the
+whole width and carries the broadcast's second stages (one for tiles 0 and 1,
+one for tiles 2 and 3), the tiles' reset stage and the target and result
+buses. The corner region, Xr wide and h high, sits under the strip at the right.
+It holds the eight SRAMs as one column of four pin-facing pairs beside the
+notch (one macro MX, one R0, their capture flops in the channel between them)
+and a logic corridor of at least 250 um between the column and the right
+edge. The right edge is the long outer edge and carries targets, results,
+AHB-Lite, scan, ck_fab and rst_fab_n. The node pins, ck_core and rst_core_n
+sit on the notch's top edge within 300 um of the inner corner, facing the
+controller.
+
+.. code-block:: text
+
+   +---------+---------+---------+---------+
+   | tile 3  | tile 2  | tile 1  | tile 0  |   upper arm, tiles N,
+   |         |         |         |         |   pins south
+   +---------+---------+---------+---------+
+   | strip: B2 of tiles 2-3, B2 of 0-1     |
+   +-------------node pins-+---------+-----+
+                           | SRAM    |corr-|
+     notch: SDRAM          | pairs,  |idor |  right edge: tgt, res,
+     controller            | one     |     |  AHB, scan, ck_fab
+                           | column  |     |
+                           +---------+-----+
+
+The plan's first floorplan put two tiles in each arm around a corner region
+that was always two tile footprints. At the measured tile area that left the
+top at 34.7% (run record ``fpe_top_floorplan``), so the row arrangement
+replaced it. Its review is in the design review table.
+
+Sizes
+-----
+
+Every size is computed in the floorplan scripts from the measured areas. The
+figures below are those of the run record ``fpe_top_row_floorplan``.
+
+* Tile. W is 1,300 sites (624 um of core, 627.84 um with its margins), set so
+  that the notch comes to about a quarter of the box. H follows from the tile's
+  cell area with scan flops (566,963 um2) at 50%: 1,780 um of core, 1,787.94 um
+  of die.
+* Channel c between tiles is 19.68 um, the largest step of the 0.48 um site
+  grid under the 20 um limit. The box is X = 4W + 3c = 2,570.40 um wide.
+* The corner region is Xr = 12 um of halo + 784.48 um of SRAM + 250.40 um of
+  corridor = 1,046.88 um wide.
+* The strip and the SRAM channels are sized by the wires that cross them, at
+  3.3 usable horizontal tracks per um on Metal3 and Metal5 and 85% fill:
+  about 190 wires leave each SRAM channel (68.04 um), and about 530 pass the
+  inner corner (s = 189 um).
+* The column is 8 x 118.78 + 4 x 68.04 + 3 x 2 + 12 = 1,240.40 um high. With
+  the band above it, the corner region needs 1,301 um, more than the
+  1,257.9 um that 52% would give, so h = 1,304.10 um.
+* The box is 2,570.40 x 3,281.04 um, and the notch 1,523.52 x 1,304.10 um,
+  23.6% of it.
+
+Utilization
+-----------
+
+Tile utilization is cell area over core area, 50.0% at the floorplan. Top
+utilization is the top's cell area plus SRAM area over the L's area less the
+tile footprints and the channels between them, s·X + Xr·h = 1.851 mm2. With
+191,960 um2 of cells (scan flops counted) and 745,444 um2 of SRAM it is 50.6%
+at the floorplan. Placement adds tie cells for the tied SRAM pins and repair
+buffers, and the placed figure is 52.2%. The project's floorplan check
+measures both, since sign-off's own figure counts the bounding box.
+
+Layers and power
+----------------
+
+Tiles route on Metal1 to Metal4, with Metal1 rails and their supply pins on
+Metal4 straps (2 um wide, every 60 um). The top routes signals up to Metal5,
+which is the only layer it uses over a tile, and runs power on TopMetal1 and
+TopMetal2 over the whole L, joined to the tiles' straps and to the SRAMs'
+Metal4 supply pins through Metal5. The 3% static drop per rail is shared as
+1.0% in the tile and 2.0% in the top.
+
+The notch is blocked for placement and routing in the partition's own
+floorplan only. Its abstract describes the L with an OVERLAP polygon and puts
+no routing obstruction in the notch, so that chip integration can place the
+controller there and wire it to the node pins.
 
 Sizing
 ======
@@ -543,3 +625,12 @@ set to 4 or 5, whichever brings 12,000 plus NUM_TILES tiles nearer 88,000
 placed cells (the synthesized count plus about 15% for the clock tree and
 repair). NUM_TILES = 6 is excluded, because a group of 16 would take three
 passes and ingest would fall behind.
+
+The first synthesis (run record ``first_synthesis``) gave 33,850 cells and
+4,696 flops for the tile and 5,905 cells of the top's own, so NUM_TILES = 4
+gives about 162,000 placed cells and NUM_TILES = 5 about 201,000. NUM_TILES is
+4. Both counts are far from the estimates: the tile is 78% over its 19,000
+cells and the top's own logic is half of its 12,000. The tile's arithmetic
+(29 BF16 multipliers and 17 adds) and its 4,696 flops, 53% of its area with
+scan, account for the difference. No function was cut or added to move the
+count.
