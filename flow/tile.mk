@@ -23,6 +23,10 @@ tile_power_grid_inputs := flow/tile/3_power_grid.tcl $(TILE_DIR)/2_scan_swap.odb
 tile_global_place_inputs := flow/tile/4_global_place.tcl $(TILE_DIR)/3_power_grid.odb $(TILE_FLOW_SDC)
 tile_scan_stitch_inputs := flow/tile/5_scan_stitch.tcl flow/scan_stitch.tcl $(TILE_DIR)/4_global_place.odb
 tile_detail_place_inputs := flow/tile/6_detail_place.tcl $(TILE_DIR)/5_scan_stitch.odb $(TILE_FLOW_SDC)
+tile_cts_inputs := flow/tile/7_cts.tcl $(TILE_DIR)/6_detail_place.odb $(TILE_FLOW_SDC) $(SDC_HELPER)
+tile_global_route_inputs := flow/tile/8_global_route.tcl $(TILE_DIR)/7_cts.odb $(TILE_FLOW_SDC)
+tile_detail_route_inputs := flow/tile/9_detail_route.tcl $(TILE_DIR)/8_global_route.odb $(TILE_FLOW_SDC)
+tile_finish_inputs := flow/tile/10_finish.tcl $(TILE_DIR)/9_detail_route.odb $(TILE_FLOW_SDC)
 
 $(eval $(call content_stamp,tile-floorplan,$(tile_floorplan_inputs),$(TILE_PNR_VERSION)))
 $(TILE_DIR)/1_floorplan.odb: $(STAMPS)/tile-floorplan.md5
@@ -48,14 +52,31 @@ $(eval $(call content_stamp,tile-detail-place,$(tile_detail_place_inputs),$(TILE
 $(TILE_DIR)/6_detail_place.odb: $(STAMPS)/tile-detail-place.md5
 	$(call tile_stage,6_detail_place)
 
-$(TILE_DIR)/2_scan_swap.def: $(TILE_DIR)/2_scan_swap.odb
-$(TILE_DIR)/6_detail_place.def $(TILE_DIR)/6_detail_place.v $(TILE_DIR)/fpe_tile.lef: $(TILE_DIR)/6_detail_place.odb
+$(eval $(call content_stamp,tile-cts,$(tile_cts_inputs),$(TILE_PNR_VERSION)))
+$(TILE_DIR)/7_cts.odb: $(STAMPS)/tile-cts.md5
+	$(call tile_stage,7_cts)
 
-# Timing views of the placed tile, one session and one Liberty file a corner.
-# Their SDC drops the ports' driving cells, because the clock port's driving
-# cell would otherwise be counted into every arc. The top drives the ports
-# itself. Until the tile has a clock tree and routes, the views are estimates
-# with an ideal clock.
+$(eval $(call content_stamp,tile-global-route,$(tile_global_route_inputs),$(TILE_PNR_VERSION)))
+$(TILE_DIR)/8_global_route.odb: $(STAMPS)/tile-global-route.md5
+	$(call tile_stage,8_global_route)
+
+$(eval $(call content_stamp,tile-detail-route,$(tile_detail_route_inputs),$(TILE_PNR_VERSION)))
+$(TILE_DIR)/9_detail_route.odb: $(STAMPS)/tile-detail-route.md5
+	$(call tile_stage,9_detail_route)
+
+$(eval $(call content_stamp,tile-finish,$(tile_finish_inputs),$(TILE_PNR_VERSION)))
+$(TILE_DIR)/10_finish.odb: $(STAMPS)/tile-finish.md5
+	$(call tile_stage,10_finish)
+
+$(TILE_DIR)/2_scan_swap.def: $(TILE_DIR)/2_scan_swap.odb
+$(TILE_DIR)/6_detail_place.def $(TILE_DIR)/6_detail_place.v: $(TILE_DIR)/6_detail_place.odb
+$(TILE_DIR)/fpe_tile.def $(TILE_DIR)/fpe_tile.v $(TILE_DIR)/fpe_tile.gds $(TILE_DIR)/fpe_tile.lef: $(TILE_DIR)/10_finish.odb
+$(foreach corner,slow typ fast,$(TILE_DIR)/fpe_tile_$(corner).spef): $(TILE_DIR)/10_finish.odb
+
+# Timing views of the routed tile, one session and one Liberty file a corner,
+# on that corner's parasitics. Their SDC drops the ports' driving cells,
+# because the clock port's driving cell would otherwise be counted into every
+# arc. The top drives the ports itself.
 TILE_VIEW_SDC := $(TILE_DIR)/views/fpe_tile_views.sdc
 TILE_CORNERS := slow typ fast
 tile_corner_slow := slow_1p08V_125C
@@ -68,30 +89,36 @@ $(TILE_VIEW_SDC): $(TILE_FLOW_SDC)
 	@! grep -q set_driving_cell $@
 
 define tile_view
-$(eval $(call content_stamp,tile-view-$(1),flow/tile/views.tcl $(TILE_DIR)/6_detail_place.odb $(TILE_VIEW_SDC) \
-  $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(tile_corner_$(1)).lib,$(TILE_PNR_VERSION)))
+$(eval $(call content_stamp,tile-view-$(1),flow/tile/views.tcl $(TILE_DIR)/10_finish.odb $(TILE_DIR)/fpe_tile_$(1).spef \
+  $(TILE_VIEW_SDC) $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(tile_corner_$(1)).lib,$(TILE_PNR_VERSION)))
 $(TILE_DIR)/fpe_tile_$(1).lib: $(STAMPS)/tile-view-$(1).md5
 	@mkdir -p $(TILE_DIR)/logs
 	$(TILE_ENV) TILE_VIEW_SDC=$(TILE_VIEW_SDC) TILE_CORNER=$(tile_corner_$(1)) TILE_VIEW=$$@ \
+	  TILE_VIEW_SPEF=$(TILE_DIR)/fpe_tile_$(1).spef \
 	  $(PNR) -exit flow/tile/views.tcl >$(TILE_DIR)/logs/views_$(1).log 2>&1 \
 	  || { tail -n 20 $(TILE_DIR)/logs/views_$(1).log; exit 1; }
 endef
 $(foreach corner,$(TILE_CORNERS),$(eval $(call tile_view,$(corner))))
 
-# picture of the placed tile, drawn by KLayout since the router draws none
+# pictures of the placed and the routed tile, drawn by KLayout since the router draws none
 $(TILE_DIR)/fpe_tile_placed.png: flow/tile/picture.py $(TILE_DIR)/6_detail_place.def
+$(TILE_DIR)/fpe_tile_routed.png: flow/tile/picture.py $(TILE_DIR)/fpe_tile.def
+$(TILE_DIR)/fpe_tile_placed.png $(TILE_DIR)/fpe_tile_routed.png:
 	@mkdir -p $(TILE_DIR)/logs
-	PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(TILE_DIR) klayout -zz -r flow/tile/picture.py >$(TILE_DIR)/logs/picture.log 2>&1 \
-	  || { tail -n 20 $(TILE_DIR)/logs/picture.log; exit 1; }
+	PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(TILE_DIR) TILE_IMAGE_DEF=$(lastword $^) TILE_IMAGE=$@ \
+	  klayout -zz -r flow/tile/picture.py >$(TILE_DIR)/logs/$(basename $(@F)).log 2>&1 \
+	  || { tail -n 20 $(TILE_DIR)/logs/$(basename $(@F)).log; exit 1; }
 
 tile_check = python3 scripts/check_tile_floorplan.py --platform $(PLATFORM_DIR) --flow flow/tile \
 	--floorplan-def $(TILE_DIR)/2_scan_swap.def
 
-.PHONY: tile-floorplan tile-place tile-views tile-picture tile-check tile-check-bad FORCE
+.PHONY: tile-floorplan tile-place tile-route tile-views tile-picture tile-check tile-check-bad FORCE
 tile-floorplan: $(TILE_DIR)/3_power_grid.odb
 tile-place: $(TILE_DIR)/6_detail_place.odb
-tile-views: $(TILE_DIR)/fpe_tile.lef $(TILE_DIR)/6_detail_place.def $(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/fpe_tile_$(corner).lib)
-tile-picture: $(TILE_DIR)/fpe_tile_placed.png
+tile-route: $(TILE_DIR)/10_finish.odb
+tile-views: $(TILE_DIR)/fpe_tile.lef $(TILE_DIR)/fpe_tile.def $(TILE_DIR)/fpe_tile.gds $(TILE_DIR)/fpe_tile.v \
+	$(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/fpe_tile_$(corner).lib)
+tile-picture: $(TILE_DIR)/fpe_tile_placed.png $(TILE_DIR)/fpe_tile_routed.png
 tile-check: $(TILE_DIR)/2_scan_swap.def $(TILE_DIR)/6_detail_place.def
 	$(tile_check) --placed-def $(TILE_DIR)/6_detail_place.def
 

@@ -1,4 +1,4 @@
-# fpe_tile repair and detailed placement, with the placed tile's views
+# fpe_tile repair and detailed placement
 
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_db $::env(TILE_DIR)/5_scan_stitch.odb
@@ -76,5 +76,3 @@ close $report
 write_db $::env(TILE_DIR)/6_detail_place.odb
 write_def $::env(TILE_DIR)/6_detail_place.def
 write_verilog $::env(TILE_DIR)/6_detail_place.v
-# The top routes only Metal5 over the tile, so Metal1 to Metal4 are closed whole.
-write_abstract_lef -bloat_occupied_layers $::env(TILE_DIR)/fpe_tile.lef

@@ -1,0 +1,91 @@
+# fpe_tile clock tree and timing repair at the slow and fast corners
+
+set platform $::env(PLATFORM_DIR)
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_db $::env(TILE_DIR)/6_detail_place.odb
+read_sdc $::env(TILE_SDC)
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# port buffers
+# Every port that switches gets a cell of its own at the pin. The clock's is
+# the root of its tree, and scan_mode is held constant.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so no cluster takes
+# more than 8 sinks. The skew bound keeps the registers at the ports near the
+# mean arrival, which the port budgets count from.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.12
+report_cts -out_file $::env(TILE_DIR)/reports/7_cts_tree.rpt
+
+# port budgets from the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# slew, load and fanout, scan_en's buffer tree included
+repair_design
+
+# scan_en buffer tree
+# Every net from the port down through its buffers and inverters must keep to
+# the fanout limit, or the tree was not built.
+set block [ord::get_db_block]
+set nets [list [$block findNet scan_en]]
+set tree_cells 0
+set widest 0
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set master [[$iterm getInst] getMaster]
+      if {[string match "sg13g2_buf_*" [$master getName]] || [string match "sg13g2_inv_*" [$master getName]]} {
+        incr tree_cells
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  set nets $next
+}
+puts "scan_en tree: $tree_cells buffers and inverters, largest fanout $widest"
+if {$tree_cells == 0 || $widest > 8} {
+  error "scan_en has no buffer tree within the fanout limit of 8"
+}
+
+# setup, then hold with a margin, both corners loaded
+repair_timing -setup -setup_margin 0.2
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_connect
+
+# report
+set report_dir $::env(TILE_DIR)/reports
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/7_cts_limits.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 > $report_dir/7_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/7_cts_hold.rpt
+
+write_db $::env(TILE_DIR)/7_cts.odb

@@ -1,0 +1,40 @@
+# fpe_tile detailed route
+
+set platform $::env(PLATFORM_DIR)
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_db $::env(TILE_DIR)/8_global_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+
+# route
+set report_dir $::env(TILE_DIR)/reports
+detailed_route -output_drc $report_dir/9_detail_route_drc.rpt \
+  -bottom_routing_layer Metal2 -top_routing_layer Metal4 -verbose 1
+
+# router's own checks
+drt::check_drc -output_file $report_dir/9_detail_route_check.rpt
+set file [open $report_dir/9_detail_route_check.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+set faults [check_wiring]
+set antennas [check_antennas -report_file $report_dir/9_detail_route_antennas.rpt]
+puts "detailed route: $violations violations, $faults wiring faults, $antennas antenna violations"
+
+# The database is written ahead of the extraction, which drops the router's patches.
+write_db $::env(TILE_DIR)/9_detail_route.odb
+
+# timing on extracted wires
+extract_parasitics -for_timing
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
+report_wire_length -summary -detailed_route
+report_checks -path_delay max -group_path_count 5 -digits 3 > $report_dir/9_detail_route_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/9_detail_route_hold.rpt
