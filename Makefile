@@ -46,9 +46,9 @@ include scripts/checks.mk
 TILE_FLOW_DEF     ?= $(BUILD)/fpe_tile/6_detail_place.def
 TILE_FLOW_NETLIST ?= $(BUILD)/fpe_tile/6_detail_place.v
 TILE_EARLY        ?= $(TILE_FLOW_DEF)
-TOP_EARLY         ?= $(TOP_NET)
-FLOW_CI_TARGETS   ?= tile-check
-FLOW_ALL_TARGETS  ?= tile-place tile-picture
+TOP_EARLY         ?= $(BUILD)/fpe_top/7_detail_place.def
+FLOW_CI_TARGETS   ?= tile-check tile-views top-route top-check
+FLOW_ALL_TARGETS  ?= tile-route tile-views tile-picture top-route top-abstract top-picture
 
 .PHONY: all ci signoff synth-tile synth-top equiv-tile equiv-top equiv-tile-placed bench \
 	check-tile check-top early-tile early-top signoff-tile signoff-top FORCE
@@ -105,12 +105,12 @@ check-top: $(STAMPS)/check-top.pass
 
 $(eval $(call content_stamp,check-tile,$(TILE_SETUP) $(TOP_RTL) $(BENCH_SRC),$(SIGNOFF_VERSION)))
 $(STAMPS)/check-tile.pass: $(STAMPS)/check-tile.md5
-	$(SIGNOFF) run signoff/fpe_tile.toml --only lock,design,bench --out $(BUILD)/signoff_ci/tile
+	$(SIGNOFF) run signoff/fpe_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/tile
 	touch $@
 
 $(eval $(call content_stamp,check-top,$(TOP_SETUP) $(TOP_RTL) $(BENCH_SRC),$(SIGNOFF_VERSION)))
 $(STAMPS)/check-top.pass: $(STAMPS)/check-top.md5
-	$(SIGNOFF) run signoff/fpe_top.toml --only lock,design,bench --out $(BUILD)/signoff_ci/top
+	$(SIGNOFF) run signoff/fpe_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/top
 	touch $@
 
 # Constraints against the limits, on the placed tile and the synthesized top
@@ -127,10 +127,22 @@ $(STAMPS)/early-top.pass: $(STAMPS)/early-top.md5
 	$(SIGNOFF) run signoff/fpe_top.toml --early $(TOP_EARLY) --out $(BUILD)/signoff_ci/top_early
 	touch $@
 
+# Constraints that match nothing, in the logs of the layout stages that CI runs
+STAGE_LOGS = $(wildcard $(BUILD)/fpe_tile/logs/[0-9]*_*.log $(BUILD)/fpe_tile/logs/views_*.log $(BUILD)/fpe_top/logs/[0-9]*_*.log)
+
+.PHONY: stage-logs stage-logs-bad
+stage-logs: $(FLOW_CI_TARGETS)
+	bash tools/check_stage_logs.sh $(STAGE_LOGS)
+
+stage-logs-bad:
+	! bash tools/check_stage_logs.sh tests/cases/stage_log_unmatched.txt
+
 # Continuous integration
-# Order: configuration and bench, synthesis, the tile's layout to detailed placement with its floorplan
-# check, equivalence of the placed tile, and the constraints of both levels.
-ci: check-tile check-top synth-tile synth-top $(FLOW_CI_TARGETS) equiv-tile-placed early-tile early-top
+# Order: configuration, bench and mutants, synthesis, the tile's layout to its views and the top's to
+# global route with their floorplan checks, equivalence of the placed tile, the constraints of both
+# levels, and the own checks of unknown outputs and scan chains.
+ci: check-tile check-top synth-tile synth-top $(FLOW_CI_TARGETS) stage-logs equiv-tile-placed early-tile early-top \
+	xcheck scan-tile scan-top
 
 # Sign-off of both levels, tile first; outside CI
 signoff-tile: all

@@ -181,7 +181,7 @@ of review, by working the measured sizes through the new arrangement.
      - Fix
      - Covered by
    * - 19
-     - At the first synthesis's tile area (1.134 mm2 of core), the plan's
+     - At the first synthesis's tile area (1.111 mm2 of core), the plan's
        corner region of two tile footprints puts the top at 34.7% against
        52%, whatever W, H and s are chosen.
      - major

@@ -575,7 +575,7 @@ figures below are those of the run record ``fpe_top_row_floorplan``.
 
 * Tile. W is 1,300 sites (624 um of core, 627.84 um with its margins), set so
   that the notch comes to about a quarter of the box. H follows from the tile's
-  cell area with scan flops (566,963 um2) at 50%: 1,780 um of core, 1,787.94 um
+  cell area with scan flops (555,578 um2) at 50%: 1,780 um of core, 1,787.94 um
   of die.
 * Channel c between tiles is 19.68 um, the largest step of the 0.48 um site
   grid under the 20 um limit. The box is X = 4W + 3c = 2,570.40 um wide.
@@ -626,11 +626,11 @@ placed cells (the synthesized count plus about 15% for the clock tree and
 repair). NUM_TILES = 6 is excluded, because a group of 16 would take three
 passes and ingest would fall behind.
 
-The first synthesis (run record ``first_synthesis``) gave 33,850 cells and
+The first synthesis (run record ``first_synthesis``) gave 32,273 cells and
 4,696 flops for the tile and 5,905 cells of the top's own, so NUM_TILES = 4
-gives about 162,000 placed cells and NUM_TILES = 5 about 201,000. NUM_TILES is
-4. Both counts are far from the estimates: the tile is 78% over its 19,000
+gives about 155,000 placed cells and NUM_TILES = 5 about 192,000. NUM_TILES is
+4. Both counts are far from the estimates: the tile is 70% over its 19,000
 cells and the top's own logic is half of its 12,000. The tile's arithmetic
-(29 BF16 multipliers and 17 adds) and its 4,696 flops, 53% of its area with
+(29 BF16 multipliers and 17 adds) and its 4,696 flops, 54% of its area with
 scan, account for the difference. No function was cut or added to move the
 count.

@@ -7,6 +7,10 @@ synth = "build/fpe_tile/synth/fpe_tile.v"
 def = "build/fpe_tile/fpe_tile.def"
 gds = "build/fpe_tile/fpe_tile.gds"
 
+# The top's SRAM, which the bench of the top brings along
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # Modes
 [[mode]]
 name = "func"
@@ -57,3 +61,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Tile bench at the tile's own ports, for the arithmetic corners that the top's bench seldom reaches
+[[extra_bench]]
+top = "fpe_tile_tb"
+files = ["model/fpe_model_pkg.sv", "tb/fpe_tb_pkg.sv", "tb/fpe_tile_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=corners",
+            "+test=carries", "+test=targets"]
+
+# Register-level check
+[[retimed]]
+registers = ["u_accum.*"]
+reason = "the accumulators and result slots are arrays of 64-bit words, which the RTL reader flattens into one vector (accumulator[170]) and synthesis names by word and bit (accumulator[2][42]), so they cannot be paired by name; the flow's equivalence check proves the synthesized tile equal to the RTL"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile's reset arrives already switched by the top's scan-mode mux, so the tile reads no scan_mode of its own; the port keeps every partition's test ports alike"

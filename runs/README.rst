@@ -1,0 +1,115 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner for
+setup and the fast corner for hold; a figure in brackets is sign-off's own on
+the same layout. Area is the cell area without fill, or the utilization where
+the row says so. The record named in the last column gives the paths, causes
+and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - tile, first synthesis
+     - synthesis
+     - +0.12 (estimate)
+     -
+     -
+     -
+     -
+     - 487,300 um2
+     - first_synthesis
+   * - top, first synthesis
+     - synthesis
+     - -0.76 (estimate, false path in test mode only)
+     -
+     -
+     -
+     -
+     - 154,692 um2 with SRAMs left out
+     - first_synthesis
+   * - top, plan's two-arm floorplan
+     - global route
+     - +0.44
+     - 0
+     -
+     - 0
+     -
+     - 34.7% at the floorplan
+     - fpe_top_floorplan
+   * - tile, W = 920 um
+     - detailed placement
+     - +0.941
+     - 0
+     -
+     -
+     -
+     - 570,692 um2
+     - fpe_tile_placement
+   * - tile, W = 624 um
+     - detailed placement
+     - +0.885
+     - 0
+     -
+     -
+     -
+     - 571,429 um2
+     - fpe_tile_placement
+   * - tile, route run 1
+     - GDS
+     - +0.36
+     - 0
+     - +0.04
+     - 4
+     - 0
+     - 600,904 um2
+     - fpe_tile_route
+   * - tile, route run 2 (port buffers)
+     - GDS
+     - +0.28
+     - 0
+     - +0.03
+     - 127
+     - 0
+     - 598,790 um2
+     - fpe_tile_route
+   * - tile, route run 3 (Metal2 0.30)
+     - GDS, sign-off
+     - +0.31 (+0.381)
+     - 0
+     - +0.03 (+0.029)
+     - 2
+     - 0
+     - 598,790 um2
+     - fpe_tile_route
+   * - tile, route run 4 (present RTL)
+     - GDS, whole sign-off
+     - +0.44 (+0.501)
+     - 0
+     - +0.04 (+0.027)
+     - 8
+     - 0
+     - 588,767 um2
+     - fpe_tile_route, fpe_tile_signoff.txt
+   * - top, row floorplan
+     - global route
+     - +1.24 (placed +1.14)
+     - 0
+     -
+     - 0
+     -
+     - 50.6% at the floorplan, 52.2% placed
+     - fpe_top_row_floorplan
+
+The top's slacks rest on ideal clocks and on the tile's timing view, so they
+are estimates. No top run has a clock tree or detailed routing yet.
