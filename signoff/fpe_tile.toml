@@ -67,7 +67,7 @@ reason = "the scan flops are swapped in after the floorplan and the chains stitc
 top = "fpe_tile_tb"
 files = ["model/fpe_model_pkg.sv", "tb/fpe_tb_pkg.sv", "tb/fpe_tile_tb.sv"]
 plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=corners",
-            "+test=carries", "+test=targets"]
+            "+test=fields", "+test=carries", "+test=targets"]
 
 # Register-level check
 [[retimed]]
