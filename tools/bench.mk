@@ -46,4 +46,21 @@ model-check:
 		+cases=$(BENCH_DIR)/model/wrong_cases.txt > $(BENCH_DIR)/model/wrong.log 2>&1
 	grep -q 'MODEL FAIL' $(BENCH_DIR)/model/wrong.log
 
-.PHONY: bench bench-verilator bench-random-seed2 model-check
+# The tile's own bench at its ports, built as sign-off builds it
+TILE_BENCH_DIR   := $(BENCH_DIR)/tile
+TILE_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpe_tile.json"))["files"]))') \
+	model/fpe_model_pkg.sv tb/fpe_tb_pkg.sv tb/fpe_tile_tb.sv
+TILE_BENCH_RUNS  := "random +seed=1" "random +seed=2" "random +seed=3" corners fields carries targets
+
+bench-tile:
+	@mkdir -p $(TILE_BENCH_DIR)
+	$(SIM) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL -j $(THREADS) \
+		--top-module fpe_tile_tb $(BENCH_CELLS) $(TILE_BENCH_FILES) -Mdir $(TILE_BENCH_DIR)/obj \
+		> $(TILE_BENCH_DIR)/build.log 2>&1
+	for run in $(TILE_BENCH_RUNS); do \
+		$(TILE_BENCH_DIR)/obj/Vfpe_tile_tb +test=$$run +period_ns=$(PERIOD_NS) | grep -v '^- ' | tail -n 1 \
+			| grep -qx 'BENCH PASS' \
+			|| { echo "run $$run failed"; exit 1; }; \
+	done
+
+.PHONY: bench bench-verilator bench-random-seed2 bench-tile model-check
