@@ -31,7 +31,8 @@ bench-verilator:
 		--top-module fpe_tb -f $(BENCH_FILES) $(BENCH_CELLS) -Mdir $(BENCH_VERILATOR_DIR)/obj \
 		> $(BENCH_VERILATOR_DIR)/build.log 2>&1
 	for run in $(BENCH_RUNS) "random +seed=2"; do \
-		$(BENCH_VERILATOR_DIR)/obj/Vfpe_tb +test=$$run +period_ns=$(PERIOD_NS) | tail -n 1 | grep -qx 'BENCH PASS' \
+		$(BENCH_VERILATOR_DIR)/obj/Vfpe_tb +test=$$run +period_ns=$(PERIOD_NS) | grep -v '^- ' | tail -n 1 \
+			| grep -qx 'BENCH PASS' \
 			|| { echo "run $$run failed"; exit 1; }; \
 	done
 
