@@ -151,6 +151,6 @@ signoff-tile: all
 signoff-top: signoff-tile
 	$(SIGNOFF) run signoff/fpe_top.toml
 
-signoff: signoff-top
+signoff: signoff-top checks flat-timing
 
 FORCE:

@@ -1,4 +1,4 @@
-# Project checks beside sign-off: unknown outputs after reset, and scan shift through every chain
+# Project checks beside sign-off: unknown outputs after reset, scan shift through every chain, and flat timing
 
 include tools/sim_checks.mk
 
@@ -166,3 +166,114 @@ scan-top-bad: scan-top
 	@$(call sim_rejects,scan-top-bad reset,$(call sim_check,$(SCAN_TOP_BAD_DIR)/reset.f,fpe_top_scan_tb,$(call scan_plusargs,$(SCAN_TOP_DIR)/lengths.txt)),$(SCAN_TOP_BAD_DIR)/reset.log,SCAN FAIL tile 1: rst_n is 0)
 	@grep '^SCAN chain' $(SCAN_TOP_BAD_DIR)/reset.log | awk '$$9 != 0 { failed = failed " " $$3 } \
 	  END { print "chains that failed:" failed; exit failed != " 4: 5: 6: 7:" }'
+
+# Flat timing of the top with the tiles' routed netlists and parasitics, every
+# mode at the slow corner for setup and the fast one for hold, one session
+# each. The routed top is required. FLAT_TOP_STAGE=placed times the placed
+# top instead, with its netlist written from the DEF and its parasitics
+# estimated from placement, while the top is not yet routed; its figures are
+# estimates and its clocks are ideal.
+FLAT_DIR := $(CHECKS_DIR)/flat_timing
+FLAT_SECONDS := 300
+FLAT_MODES := func shift capture
+FLAT_CORNERS := slow fast
+FLAT_TILES := 4
+FLAT_UNANNOTATED_LIMIT ?= 10
+FLAT_TOP_STAGE ?= routed
+FLAT_TILE_NETLIST ?= build/fpe_tile/fpe_tile.v
+FLAT_TILE_SPEF ?= build/fpe_tile/fpe_tile_CORNER.spef
+flat_cell_lib = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C).lib
+flat_sram_lib = $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m55C).lib
+
+FLAT_ESTIMATE_DIR := $(CHECKS_DIR)/flat_estimate
+FLAT_ESTIMATE_DEF ?= build/fpe_top/7_detail_place.def
+flat_estimate_lefs := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) \
+	build/fpe_tile/fpe_tile.lef
+
+ifeq ($(FLAT_TOP_STAGE),placed)
+FLAT_TOP_NETLIST := $(FLAT_ESTIMATE_DIR)/fpe_top.v
+FLAT_TOP_SPEF := $(FLAT_ESTIMATE_DIR)/fpe_top_CORNER.spef
+flat_top_tree := 0
+flat_estimate := flat-estimate
+else ifeq ($(FLAT_TOP_STAGE),routed)
+FLAT_TOP_NETLIST ?= build/fpe_top/fpe_top.v
+FLAT_TOP_SPEF ?= build/fpe_top/fpe_top_CORNER.spef
+flat_top_tree := 1
+flat_estimate :=
+else
+$(error FLAT_TOP_STAGE is routed or placed, not $(FLAT_TOP_STAGE))
+endif
+
+flat_inputs := $(FLAT_TILE_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(FLAT_TILE_SPEF)) \
+	$(call flat_cell_lib,$(corner)) $(call flat_sram_lib,$(corner))) \
+	$(foreach mode,$(FLAT_MODES),constraints/fpe_top_$(mode).sdc) constraints/fpe_top.sdc $(SDC_HELPER)
+flat_top_inputs := $(FLAT_TOP_NETLIST) $(foreach corner,$(FLAT_CORNERS),$(subst CORNER,$(corner),$(FLAT_TOP_SPEF)))
+
+# One session. $(call flat_command,MODE,CORNER,TILE_SPEF,TOP_SPEF,DIR[,TILE_NETLIST])
+flat_command = env FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(5) FLAT_TILES=$(FLAT_TILES) \
+	FLAT_CELL_LIB=$(call flat_cell_lib,$(2)) FLAT_SRAM_LIB=$(call flat_sram_lib,$(2)) \
+	FLAT_TILE_NETLIST=$(or $(6),$(FLAT_TILE_NETLIST)) FLAT_TILE_SPEF=$(3) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(4) FLAT_TOP_TREE=$(flat_top_tree) \
+	FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) $(PNR) -exit scripts/flat_timing.tcl
+
+# A session passes only when it ends by itself with exit code 0 and prints its
+# PASS line, no FAIL line and no warning of a name that matches nothing, which
+# the timer gives for a constraint that then does nothing. Every session runs,
+# and a failed one sets failed.
+flat_unmatched := ^\[WARNING STA-[0-9]*\] .* not found\.$$
+# $(call flat_session,MODE,CORNER)
+flat_session = mkdir -p $(FLAT_DIR)/$(1)_$(2); start=$$(date +%s); status=0; \
+	timeout $(FLAT_SECONDS) $(call flat_command,$(1),$(2),$(subst CORNER,$(2),$(FLAT_TILE_SPEF)),$(subst CORNER,$(2),$(FLAT_TOP_SPEF)),$(FLAT_DIR)/$(1)_$(2)) \
+	  >$(FLAT_DIR)/$(1)_$(2)/flat.log 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -h '^FLAT RESULT' $(FLAT_DIR)/$(1)_$(2)/flat.log | cut -c 13- >>$(FLAT_DIR)/summary.txt; \
+	if [ $$status -eq 124 ]; then \
+	  line="FAIL $(1) $(2): time-out after $(FLAT_SECONDS) s"; failed=1; \
+	elif grep -q "$(flat_unmatched)" $(FLAT_DIR)/$(1)_$(2)/flat.log; then \
+	  line="FAIL $(1) $(2): $$(grep -m 1 "$(flat_unmatched)" $(FLAT_DIR)/$(1)_$(2)/flat.log)"; failed=1; \
+	elif [ $$status -ne 0 ] || ! grep -q '^FLAT PASS $(1) $(2)$$' $(FLAT_DIR)/$(1)_$(2)/flat.log \
+	    || grep -q 'FLAT FAIL' $(FLAT_DIR)/$(1)_$(2)/flat.log; then \
+	  line="FAIL $(1) $(2) (exit code $$status): $$(grep -m 1 -h 'FLAT FAIL\|rror' $(FLAT_DIR)/$(1)_$(2)/flat.log)"; failed=1; \
+	else \
+	  line="PASS $(1) $(2)"; \
+	fi; \
+	echo "$$line, $$seconds s" | tee -a $(FLAT_DIR)/runs.txt
+
+.PHONY: flat-timing flat-timing-bad flat-estimate
+
+# placed top: netlist and parasitics from its DEF
+flat-estimate:
+	@$(call require_files,flat-estimate,$(FLAT_ESTIMATE_DEF) $(flat_estimate_lefs) build/fpe_tile/fpe_tile_slow.lib \
+	  $(call flat_cell_lib,slow) $(call flat_sram_lib,slow))
+	@rm -rf $(FLAT_ESTIMATE_DIR) && mkdir -p $(FLAT_ESTIMATE_DIR)
+	@PLATFORM_DIR=$(PLATFORM_DIR) FLAT_LEFS="$(flat_estimate_lefs)" FLAT_TOP_DEF=$(FLAT_ESTIMATE_DEF) \
+	  FLAT_CELL_LIB=$(call flat_cell_lib,slow) FLAT_SRAM_LIB=$(call flat_sram_lib,slow) \
+	  FLAT_TILE_LIB=build/fpe_tile/fpe_tile_slow.lib FLAT_ESTIMATE_DIR=$(FLAT_ESTIMATE_DIR) \
+	  timeout $(FLAT_SECONDS) $(PNR) -exit scripts/flat_top_estimate.tcl >$(FLAT_ESTIMATE_DIR)/estimate.log 2>&1 \
+	  || { tail -n 5 $(FLAT_ESTIMATE_DIR)/estimate.log; echo "flat-estimate: FAIL, see $(FLAT_ESTIMATE_DIR)/estimate.log"; exit 1; }
+	@echo "flat-estimate: netlist and parasitics of $(FLAT_ESTIMATE_DEF) in $(FLAT_ESTIMATE_DIR)"
+
+flat-timing: $(flat_estimate)
+	@$(call require_files,flat-timing,$(flat_inputs) $(flat_top_inputs))
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@echo "flat timing of the $(FLAT_TOP_STAGE) top: $(FLAT_TOP_NETLIST), $(FLAT_TOP_SPEF); tiles: $(FLAT_TILE_NETLIST), $(FLAT_TILE_SPEF)" \
+	  >$(FLAT_DIR)/summary.txt
+	@ls -l --time-style=+%F_%T $(flat_inputs) $(flat_top_inputs) | awk '{ print "input", $$6, $$7 }' >>$(FLAT_DIR)/summary.txt
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner));)) \
+	cat $(FLAT_DIR)/runs.txt >>$(FLAT_DIR)/summary.txt; \
+	if [ $$failed -ne 0 ]; then echo "flat-timing: FAIL, see $(FLAT_DIR)/summary.txt"; exit 1; fi; \
+	echo "flat-timing: PASS, see $(FLAT_DIR)/summary.txt"
+
+# Faulty inputs: the tile's parasitics given as the top's, a tile netlist that
+# does not exist, and the tile's parasitics cut after their first 20,000 nets.
+# Each session must stop by itself with its FAIL line.
+FLAT_BAD_DIR := $(CHECKS_DIR)/flat_timing_bad
+
+flat-timing-bad: $(flat_estimate)
+	@$(call require_files,flat-timing-bad,$(flat_inputs) $(flat_top_inputs))
+	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)
+	@$(call sim_rejects,flat-timing-bad wrong parasitics,$(call flat_command,func,slow,$(subst CORNER,slow,$(FLAT_TILE_SPEF)),$(subst CORNER,slow,$(FLAT_TILE_SPEF)),$(FLAT_BAD_DIR)/wrong_spef),$(FLAT_BAD_DIR)/wrong_spef.log,FLAT FAIL func slow: .* describes fpe_tile, not fpe_top)
+	@$(call sim_rejects,flat-timing-bad missing netlist,$(call flat_command,func,slow,$(subst CORNER,slow,$(FLAT_TILE_SPEF)),$(subst CORNER,slow,$(FLAT_TOP_SPEF)),$(FLAT_BAD_DIR)/missing,$(FLAT_BAD_DIR)/fpe_tile_absent.v),$(FLAT_BAD_DIR)/missing.log,FLAT FAIL func slow: missing $(FLAT_BAD_DIR)/fpe_tile_absent.v)
+	@awk '/^\*D_NET/ { nets++ } nets <= 20000' $(subst CORNER,slow,$(FLAT_TILE_SPEF)) >$(FLAT_BAD_DIR)/fpe_tile_cut.spef
+	@$(call sim_rejects,flat-timing-bad cut parasitics,$(call flat_command,func,slow,$(FLAT_BAD_DIR)/fpe_tile_cut.spef,$(subst CORNER,slow,$(FLAT_TOP_SPEF)),$(FLAT_BAD_DIR)/cut),$(FLAT_BAD_DIR)/cut.log,FLAT FAIL func slow: [0-9]* nets with loads have no parasitics)
