@@ -105,12 +105,12 @@ check-top: $(STAMPS)/check-top.pass
 
 $(eval $(call content_stamp,check-tile,$(TILE_SETUP) $(TOP_RTL) $(BENCH_SRC),$(SIGNOFF_VERSION)))
 $(STAMPS)/check-tile.pass: $(STAMPS)/check-tile.md5
-	$(SIGNOFF) run signoff/fpe_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/tile
+	$(SIGNOFF) run signoff/fpe_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/tile
 	touch $@
 
 $(eval $(call content_stamp,check-top,$(TOP_SETUP) $(TOP_RTL) $(BENCH_SRC),$(SIGNOFF_VERSION)))
 $(STAMPS)/check-top.pass: $(STAMPS)/check-top.md5
-	$(SIGNOFF) run signoff/fpe_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff_ci/top
+	$(SIGNOFF) run signoff/fpe_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci/top
 	touch $@
 
 # Constraints against the limits, on the placed tile and the synthesized top
