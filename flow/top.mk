@@ -5,17 +5,23 @@ TOP_NETLIST ?= $(TOP_DIR)/synth/fpe_top.v
 TOP_FLOW_SDC ?= constraints/fpe_top.sdc
 TILE_LEF ?= build/fpe_tile/fpe_tile.lef
 TILE_LIB ?= build/fpe_tile/fpe_tile_slow.lib
+TILE_FAST_LIB ?= build/fpe_tile/fpe_tile_fast.lib
+TILE_GDS ?= build/fpe_tile/fpe_tile.gds
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_PNR_VERSION := $(call tool_version,$(firstword $(PNR)))
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) \
 	TOP_SDC="$(TOP_FLOW_SDC)" TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
 
+# From the clock tree on, the stages time the slow and fast corners together.
+TOP_CORNERS_ENV = TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS)
+
 # Each stage reads the database of the one before and reruns only when the
-# content stamp of its inputs changes. $(1) is the stage's script name.
+# content stamp of its inputs changes. $(1) is the stage's script name, $(2)
+# more of its environment.
 top_stage = @mkdir -p $(TOP_DIR)/logs; \
 	start=$$(date +%s); \
-	if ! $(TOP_ENV) $(PNR) -exit flow/top/$(1).tcl >$(TOP_DIR)/logs/$(1).log 2>&1; then \
+	if ! $(TOP_ENV) $(2) $(PNR) -exit flow/top/$(1).tcl >$(TOP_DIR)/logs/$(1).log 2>&1; then \
 	  tail -n 20 $(TOP_DIR)/logs/$(1).log; echo "fpe_top $(1) failed, see $(TOP_DIR)/logs/$(1).log"; exit 1; \
 	fi; \
 	echo "fpe_top $(1): $$(( $$(date +%s) - start )) s"
@@ -29,7 +35,12 @@ top_global_place_inputs := flow/top/5_global_place.tcl $(top_views) $(TOP_DIR)/4
 top_scan_stitch_inputs := flow/top/6_scan_stitch.tcl flow/scan_stitch.tcl $(top_views) $(TOP_DIR)/5_global_place.odb
 top_detail_place_inputs := flow/top/7_detail_place.tcl $(top_views) $(TOP_DIR)/6_scan_stitch.odb $(TOP_FLOW_SDC)
 top_global_route_inputs := flow/top/8_global_route.tcl $(top_views) $(TOP_DIR)/7_detail_place.odb $(TOP_FLOW_SDC)
-top_abstract_inputs := flow/top/abstract.tcl $(top_views) $(TOP_DIR)/7_detail_place.odb
+top_corner_views := $(top_views) $(TILE_FAST_LIB)
+top_cts_inputs := flow/top/9_cts.tcl $(top_corner_views) $(TOP_DIR)/8_global_route.odb $(TOP_FLOW_SDC) $(SDC_HELPER)
+top_route_inputs := flow/top/10_global_route.tcl $(top_corner_views) $(TOP_DIR)/9_cts.odb $(TOP_FLOW_SDC)
+top_detail_route_inputs := flow/top/11_detail_route.tcl $(top_corner_views) $(TOP_DIR)/10_global_route.odb $(TOP_FLOW_SDC)
+top_finish_inputs := flow/top/12_finish.tcl $(top_corner_views) $(TOP_DIR)/11_detail_route.odb $(TOP_FLOW_SDC) $(TILE_GDS)
+top_abstract_inputs := flow/top/abstract.tcl $(top_views) $(TOP_DIR)/12_finish.odb
 
 $(eval $(call content_stamp,top-floorplan,$(top_floorplan_inputs),$(TOP_PNR_VERSION)))
 $(TOP_DIR)/1_floorplan.odb: $(STAMPS)/top-floorplan.md5
@@ -63,16 +74,34 @@ $(eval $(call content_stamp,top-global-route,$(top_global_route_inputs),$(TOP_PN
 $(TOP_DIR)/8_global_route.odb: $(STAMPS)/top-global-route.md5
 	$(call top_stage,8_global_route)
 
-$(TOP_DIR)/7_detail_place.def $(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/7_detail_place.odb
+$(eval $(call content_stamp,top-cts,$(top_cts_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/9_cts.odb: $(STAMPS)/top-cts.md5
+	$(call top_stage,9_cts,$(TOP_CORNERS_ENV))
 
-# abstract of the placed top, until a routed one exists
+$(eval $(call content_stamp,top-final-global-route,$(top_route_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/10_global_route.odb: $(STAMPS)/top-final-global-route.md5
+	$(call top_stage,10_global_route,$(TOP_CORNERS_ENV))
+
+$(eval $(call content_stamp,top-detail-route,$(top_detail_route_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/11_detail_route.odb: $(STAMPS)/top-detail-route.md5
+	$(call top_stage,11_detail_route,$(TOP_CORNERS_ENV))
+
+$(eval $(call content_stamp,top-finish,$(top_finish_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/12_finish.odb: $(STAMPS)/top-finish.md5
+	$(call top_stage,12_finish,$(TOP_CORNERS_ENV))
+
+$(TOP_DIR)/7_detail_place.def $(TOP_DIR)/scan_chains.txt: $(TOP_DIR)/7_detail_place.odb
+$(TOP_DIR)/fpe_top.def $(TOP_DIR)/fpe_top.v $(TOP_DIR)/fpe_top.gds: $(TOP_DIR)/12_finish.odb
+$(foreach corner,slow typ fast,$(TOP_DIR)/fpe_top_$(corner).spef): $(TOP_DIR)/12_finish.odb
+
+# abstract of the routed top
 $(eval $(call content_stamp,top-abstract,$(top_abstract_inputs),$(TOP_PNR_VERSION)))
 $(TOP_DIR)/fpe_top.lef: $(STAMPS)/top-abstract.md5
 	@mkdir -p $(TOP_DIR)/logs
-	$(TOP_ENV) TOP_ABSTRACT_DB=$(TOP_DIR)/7_detail_place.odb $(PNR) -exit flow/top/abstract.tcl \
+	$(TOP_ENV) TOP_ABSTRACT_DB=$(TOP_DIR)/12_finish.odb $(PNR) -exit flow/top/abstract.tcl \
 	  >$(TOP_DIR)/logs/abstract.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/abstract.log; exit 1; }
 
-# picture of the placed top; the router draws none
+# pictures of the placed and the routed top; the router draws none
 $(eval $(call content_stamp,top-picture,flow/top/image.tcl $(TOP_DIR)/7_detail_place.def $(TILE_LEF),$(call tool_version,$(OPENROAD))))
 $(TOP_DIR)/fpe_top_placed.png: $(STAMPS)/top-picture.md5
 	@mkdir -p $(TOP_DIR)/logs
@@ -80,15 +109,24 @@ $(TOP_DIR)/fpe_top_placed.png: $(STAMPS)/top-picture.md5
 	  TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/top/image.tcl >$(TOP_DIR)/logs/image.log 2>&1
 
+$(eval $(call content_stamp,top-routed-picture,flow/top/image.tcl $(TOP_DIR)/fpe_top.def $(TILE_LEF),$(call tool_version,$(OPENROAD))))
+$(TOP_DIR)/fpe_top_routed.png: $(STAMPS)/top-routed-picture.md5
+	@mkdir -p $(TOP_DIR)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) TILE_LEF=$(TILE_LEF) TOP_IMAGE_DEF=$(TOP_DIR)/fpe_top.def \
+	  TOP_IMAGE=$@ TOP_IMAGE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/top/image.tcl >$(TOP_DIR)/logs/image_routed.log 2>&1
+
 top_check = python3 scripts/check_top_floorplan.py --platform $(PLATFORM_DIR) --tile-lef $(TILE_LEF) \
 	--scripts flow/top --abstract $(TOP_DIR)/fpe_top.lef
 
-.PHONY: top-floorplan top-place top-route top-abstract top-picture top-check top-check-bad FORCE
+.PHONY: top-floorplan top-place top-route top-final top-abstract top-picture top-check top-check-bad FORCE
 top-floorplan: $(TOP_DIR)/4_power_grid.odb
 top-place: $(TOP_DIR)/7_detail_place.odb
 top-route: $(TOP_DIR)/8_global_route.odb
+top-final: $(TOP_DIR)/fpe_top.def $(TOP_DIR)/fpe_top.v $(TOP_DIR)/fpe_top.gds $(TOP_DIR)/fpe_top.lef \
+	$(foreach corner,slow typ fast,$(TOP_DIR)/fpe_top_$(corner).spef)
 top-abstract: $(TOP_DIR)/fpe_top.lef
-top-picture: $(TOP_DIR)/fpe_top_placed.png
+top-picture: $(TOP_DIR)/fpe_top_placed.png $(TOP_DIR)/fpe_top_routed.png
 top-check: $(TOP_DIR)/7_detail_place.def $(TOP_DIR)/fpe_top.lef
 	$(top_check) --def $(TOP_DIR)/7_detail_place.def
 

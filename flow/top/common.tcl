@@ -5,9 +5,21 @@ set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set tile_master fpe_tile
 
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_views/lib/${sram_master}_slow_1p08V_125C.lib
-read_liberty $::env(TILE_LIB)
+# Timing views: the slow corner up to the clock tree, then the slow and fast
+# corners together, so that hold is repaired where it binds
+if {[info exists ::env(TILE_FAST_LIB)]} {
+  define_corners slow fast
+  read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner slow $sram_views/lib/${sram_master}_slow_1p08V_125C.lib
+  read_liberty -corner slow $::env(TILE_LIB)
+  read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty -corner fast $sram_views/lib/${sram_master}_fast_1p32V_m55C.lib
+  read_liberty -corner fast $::env(TILE_FAST_LIB)
+} else {
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $sram_views/lib/${sram_master}_slow_1p08V_125C.lib
+  read_liberty $::env(TILE_LIB)
+}
 
 # Instances of one master, sorted by name
 proc instances_of {master_name} {
@@ -59,7 +71,7 @@ proc read_top_constraints {} {
 # Endpoints without constraints stop the run. The constraints leave scan_en
 # untimed here, since every sign-off mode holds it constant, so the scan
 # enable pins of flops, clock gates and tiles are left out; so are the scan
-# data pins before the stitch.
+# data pins before the stitch, and inputs that nothing reads.
 proc check_constrained {report_file stitched} {
   check_setup -verbose -unconstrained_endpoints > $report_file
   set report [open $report_file]
@@ -73,6 +85,12 @@ proc check_constrained {report_file stitched} {
       continue
     }
     if {!$stitched && [string match */SCD $line]} {
+      continue
+    }
+    # Behind the clock tree the port delays name a reference pin, and the
+    # timer then lists the inputs that nothing reads as endpoints.
+    set bterm [[ord::get_db_block] findBTerm $line]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && [llength [[$bterm getNet] getITerms]] == 0} {
       continue
     }
     lappend endpoints $line

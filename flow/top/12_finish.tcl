@@ -1,0 +1,86 @@
+# fpe_top fill, final DEF, netlist, parasitics and GDS with the tiles and SRAMs merged
+
+source flow/top/common.tcl
+read_db $::env(TOP_DIR)/11_detail_route.odb
+set ::clock_tree_built 1
+read_top_constraints
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+# fill
+# Plain fill cells only, because the kit's decap cells break rule M1.b.
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# router's checks with the fill in
+# The router takes the die's notch for an obstruction, which the node pins on
+# its top edge touch, and no wire mends that. Those markers lie on
+# the notch's top edge and are counted apart; sign-off's routing check does
+# not report them.
+source $::env(TOP_DIR)/floorplan_sizes.tcl
+set report_dir $::env(TOP_DIR)/reports
+drt::check_drc -output_file $report_dir/12_finish_drc.rpt
+set file [open $report_dir/12_finish_drc.rpt]
+set text [read $file]
+close $file
+set notch_markers 0
+foreach {all type sources x0 y0 x1 y1} [regexp -all -inline \
+    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+  if {[string trim $type] eq "Short" && [string match "net:* obstruction:" [string trim $sources]] &&
+      abs($y0 - $notch_height) < 0.01 && abs($y1 - $notch_height) < 0.01 && $x1 <= $notch_width} {
+    incr notch_markers
+  }
+}
+set violations [expr {[regexp -all -line {^\s*violation type} $text] - $notch_markers}]
+set faults [check_wiring]
+set antennas [check_antennas -report_file $report_dir/12_finish_antennas.rpt]
+puts "finish: $violations router violations, $notch_markers markers of pins on the notch's edge,\
+  $faults wiring faults, $antennas antenna violations"
+if {$violations > 0 || $faults > 0} {
+  error "the routed top has $violations router violations and $faults wiring faults"
+}
+
+# hand-off views
+# The database and DEF are written ahead of the extraction, which drops the
+# router's patches. The GDS takes the kit's cells, the SRAMs and the routed
+# tile from their own GDS files.
+write_db $::env(TOP_DIR)/12_finish.odb
+write_def $::env(TOP_DIR)/fpe_top.def
+write_verilog -remove_cells $fillers $::env(TOP_DIR)/fpe_top.v
+# The SRAM's GDS holds its bit-cell kit's edge, corner and tap cells empty,
+# as the kit ships them.
+write_gds -tech $platform/sg13g2.lyt \
+  -cells [list $platform/gds/sg13g2_stdcell.gds $sram_views/gds/$sram_master.gds $::env(TILE_GDS)] \
+  -allow_empty {RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)} \
+  $::env(TOP_DIR)/fpe_top.gds
+
+# parasitics by corner
+# The kit's extraction rules are nominal. The slow corner takes 12% more
+# capacitance and the fast one 12% less, the spread of the kit's other rules.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set nominal $::env(TOP_DIR)/fpe_top_nominal.spef
+write_spef $nominal
+set file [open $nominal]
+set text [read $file]
+close $file
+file delete $nominal
+foreach {corner scale} {slow 1.12 typ 1.0 fast 0.88} {
+  set file [open $::env(TOP_DIR)/fpe_top_$corner.spef w]
+  puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+  close $file
+}
+read_spef -corner slow $::env(TOP_DIR)/fpe_top_slow.spef
+read_spef -corner fast $::env(TOP_DIR)/fpe_top_fast.spef
+
+# timing at both corners
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/12_finish_limits.rpt
+report_checks -path_delay max -group_path_count 10 -digits 3 > $report_dir/12_finish_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $report_dir/12_finish_hold.rpt
