@@ -59,14 +59,14 @@ all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-t
 synth-tile: $(TILE_NET)
 synth-top: $(TOP_NET)
 
-$(eval $(call content_stamp,synth-tile,$(TILE_RTL) $(TILE_SDC) $(SDC_HELPER) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(eval $(call content_stamp,synth-tile,$(TILE_RTL) constraints/fpe_tile.sdc $(SDC_HELPER) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
 $(TILE_NET): $(STAMPS)/synth-tile.md5
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,fpe_tile,constraints/fpe_tile.sdc,$(@D),,$(TILE_RTL),rst_n) || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(@D)/synth.log
 
 # The tile stands as a black box in the top until its timing views come from its layout
-$(eval $(call content_stamp,synth-top,$(TOP_RTL) $(TOP_SDC) $(SDC_HELPER) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(eval $(call content_stamp,synth-top,$(TOP_RTL) constraints/fpe_top.sdc $(SDC_HELPER) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
 $(TOP_NET): $(STAMPS)/synth-top.md5
 	rm -rf $(@D) && mkdir -p $(@D)
 	$(call synthesize,fpe_top,constraints/fpe_top.sdc,$(@D),fpe_tile,$(TOP_RTL),rst_core_n rst_fab_n) || { tail -20 $(@D)/synth.log; exit 1; }
