@@ -111,5 +111,33 @@ and fixes.
      - 50.6% at the floorplan, 52.2% placed
      - fpe_top_row_floorplan
 
-The top's slacks rest on ideal clocks and on the tile's timing view, so they
-are estimates. No top run has a clock tree or detailed routing yet.
+   * - top, route run 1
+     - GDS, sign-off of slack, clocks and layout
+     - -7.089 (func +1.070)
+     - -2,911
+     - +0.064
+     - 5
+     - 0
+     - 247,912 um2
+     - fpe_top_route
+   * - top, route run 2 (capture repair)
+     - GDS, whole sign-off
+     - -3.397 (func +0.466)
+     - -1,739
+     - +0.038
+     - 5
+     - 0
+     - 250,434 um2
+     - fpe_top_route, fpe_top_signoff.txt
+   * - flat, both levels, resets held in test
+     - timing of the routed levels
+     - +0.443
+     - 0
+     - +0.026
+     -
+     -
+     -
+     - flat_timing
+
+The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
+are estimates.

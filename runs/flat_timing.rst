@@ -1,0 +1,44 @@
+==========================
+Flat timing across levels
+==========================
+
+``make flat-timing`` links the top flat with the four tiles as their routed
+netlists, reads the top's parasitics and each tile's under its instance, and
+times each mode at the slow corner for setup and the fast corner for hold,
+one session each. The parasitics are the flows' own extraction with
+capacitance scaled by 12% up and down, not sign-off's.
+
+The first run on the routed top failed in shift and capture. Every failing
+path started at a reset port: in the test modes the reset pins follow their
+ports through the bypass multiplexers, and the bound of 7.5 ns from rst_fab_n
+counted its input delay of 8.0 ns in shift, so no layout could meet it. The
+tester holds both resets inactive while it shifts and captures, so the shift
+and capture constraints now say so by case analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - before (ns)
+     - after (ns)
+   * - func, slow, setup
+     - +0.443
+     - +0.443
+   * - func, fast, hold
+     - +0.042
+     - +0.026
+   * - shift, slow, setup
+     - -8.589
+     - +6.121
+   * - capture, slow, setup
+     - -5.089
+     - +0.443
+   * - shift and capture, fast, hold
+     - +0.042
+     - +0.026
+
+The "before" hold figures came from the top's first routed run and the
+"after" ones from its second, whose capture repair moved the hold margin.
+Across the tile edge the functional mode has at least +0.518 ns of setup and
++0.202 ns of hold, and the tiles' worst path inside (+0.443 ns) is the one
+that the tile's own sign-off reports at +0.501 ns on its own extraction.
