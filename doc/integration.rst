@@ -18,19 +18,19 @@ Views
      - top
    * - GDS
      - ``build/fpe_tile/fpe_tile.gds``
-     - not yet built
+     - ``build/fpe_top/fpe_top.gds``, with the tiles and SRAMs merged
    * - LEF abstract
      - ``build/fpe_tile/fpe_tile.lef``
-     - ``build/fpe_top/fpe_top.lef`` (from the placed top)
+     - ``build/fpe_top/fpe_top.lef`` (from the finished top)
    * - Liberty, slow, typical and fast
      - ``build/fpe_tile/fpe_tile_{slow,typ,fast}.lib``
      - not yet built
    * - netlist with scan
      - ``build/fpe_tile/fpe_tile.v``
-     - not yet built
+     - ``build/fpe_top/fpe_top.v``
    * - SPEF per corner
      - ``build/fpe_tile/`` (from the finishing stage)
-     - not yet built
+     - ``build/fpe_top/fpe_top_{slow,typ,fast}.spef``
    * - SDC by mode
      - ``constraints/fpe_tile_{func,shift,capture}.sdc``
      - ``constraints/fpe_top_{func,shift,capture}.sdc``
