@@ -339,7 +339,9 @@ port: tile t's chain c uses scan_in[4t+c] and scan_out[4t+c], the ck_core
 chains of the top use ports 16 and 17 and the ck_fab chain port 18. No chain
 mixes clocks, crosses a partition edge except at its ends, or ends on a
 synchronizer's first stage, and none is longer than 1,500 flops. Clock gates
-are sg13g2_slgcp_1 with scan_en on SCE.
+are sg13g2_slgcp_1 with scan_en on SCE. The tester holds both resets inactive
+while it shifts and captures, so the constraints of those modes time no reset
+path.
 
 Pipeline and timing
 ===================
