@@ -129,6 +129,15 @@ and fixes.
      - 0
      - 250,434 um2
      - fpe_top_route, fpe_top_signoff.txt
+   * - top, whole sign-off run 3 (resets held in test)
+     - whole sign-off
+     - +0.466
+     - 0
+     - +0.038
+     - 5
+     - 0
+     - 250,434 um2
+     - fpe_top_signoff.txt
    * - flat, both levels, resets held in test
      - timing of the routed levels
      - +0.443

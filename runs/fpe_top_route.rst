@@ -171,3 +171,15 @@ Open
   each, with free tracks on all of them, and the detailed route is clean.
 * The stricter antenna deck of the kit was not run on the GDS, so the diodes
   at the tiles' edges are unchecked beyond the router's own antenna check.
+
+Run 3: resets held in the test modes
+====================================
+
+The constraints of shift and capture now hold both resets inactive, as the
+tester does, so the reset paths of run 2 are no longer timed, and the AHB bits
+that no register holds are listed for the structure check. A whole sign-off
+run on the layout of run 2 passed 29 checks, slack in every mode among them
+(+0.466 ns of setup, +0.038 ns of hold), and levels on the tile's SIGNOFF
+PASS. It failed only on crossings, whose entry for the resets in the test
+modes matched nothing once the resets were constant there. That entry was
+removed, and the crossings check alone then passed.

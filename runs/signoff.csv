@@ -23,3 +23,28 @@ fpe_tile,setup_slack_ns,0.501354
 fpe_tile,synth_cells,32273
 fpe_tile,timed_endpoints,30471
 fpe_tile,wire_length_um,1.49188e+06
+fpe_top,bench_backpressure_held_cycles,600
+fpe_top,bench_cycles,4278
+fpe_top,bench_interactions_per_tile_cycle,1
+fpe_top,bench_interactions_per_tile_cycle_backpressure,0.8884
+fpe_top,bench_list_ovf_race_clear_delay,1
+fpe_top,bench_list_ovf_race_event_slot,776
+fpe_top,bench_ovf_race_clear_delay,1
+fpe_top,bench_ovf_race_event_slot,32
+fpe_top,bench_reset_cross_iterations,276
+fpe_top,bench_settings_transfer_ns,90
+fpe_top,bench_staged_records,3
+fpe_top,bench_workload_span_cycles,3072
+fpe_top,cell_area_um2,250434
+fpe_top,core_area_um2,3.80303e+06
+fpe_top,die_area_um2,8.43359e+06
+fpe_top,excepted_endpoints,202
+fpe_top,exceptions,28
+fpe_top,hold_slack_ns,0.037579
+fpe_top,max_delays_ns,7.5
+fpe_top,period_ns,7.5
+fpe_top,power_mw,222.112
+fpe_top,setup_slack_ns,0.465991
+fpe_top,synth_cells,5905
+fpe_top,timed_endpoints,21196
+fpe_top,wire_length_um,2.2003e+06

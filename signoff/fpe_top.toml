@@ -52,12 +52,6 @@ modes = ["func"]
 reason = "rst_fab_n is an input of ck_fab, released synchronously to it, and reaches ck_core only at the core's reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_fab_n"]
-modes = ["shift", "capture"]
-reason = "in the test modes every reset pin follows its reset port through the reset multiplexers, and the tester holds both resets still while it clocks"
-
-[[crossing]]
 scheme = "reset"
 from = ["u_cdc/u_core_reset/stage_q*"]
 reason = "the core's reset reaches ck_fab only at the indicator's reset synchronizer"
