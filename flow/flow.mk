@@ -1,1 +1,1 @@
-include flow/tile.mk flow/top.mk
+include flow/tile.mk flow/top.mk flow/handoff.mk

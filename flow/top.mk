@@ -101,6 +101,37 @@ $(TOP_DIR)/fpe_top.lef: $(STAMPS)/top-abstract.md5
 	$(TOP_ENV) TOP_ABSTRACT_DB=$(TOP_DIR)/12_finish.odb $(PNR) -exit flow/top/abstract.tcl \
 	  >$(TOP_DIR)/logs/abstract.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/abstract.log; exit 1; }
 
+# Timing views of the routed top, one session and one Liberty file a corner,
+# with the tile's view, the cells and the SRAMs of that corner and the top's
+# parasitics of that corner. As for the tile, the SDC drops the ports'
+# driving cells, and the mode is the functional one.
+TOP_VIEW_SDC := $(TOP_DIR)/views/fpe_top_views.sdc
+TOP_CORNERS := slow typ fast
+top_cell_slow := slow_1p08V_125C
+top_cell_typ := typ_1p20V_25C
+top_cell_fast := fast_1p32V_m40C
+top_sram_slow := slow_1p08V_125C
+top_sram_typ := typ_1p20V_25C
+top_sram_fast := fast_1p32V_m55C
+
+$(TOP_VIEW_SDC): constraints/fpe_top.sdc
+	@mkdir -p $(@D)
+	{ echo "set sdc_mode func"; grep -v '^[[:space:]]*set_driving_cell' $<; } >$@
+	@! grep -q set_driving_cell $@
+
+define top_view
+$(eval $(call content_stamp,top-view-$(1),flow/top/views.tcl $(TOP_DIR)/12_finish.odb $(TOP_DIR)/fpe_top_$(1).spef \
+  $(TOP_VIEW_SDC) $(SDC_HELPER) $(dir $(TILE_LIB))fpe_tile_$(1).lib,$(TOP_PNR_VERSION)))
+$(TOP_DIR)/fpe_top_$(1).lib: $(STAMPS)/top-view-$(1).md5
+	@mkdir -p $(TOP_DIR)/logs
+	$(TOP_ENV) TOP_VIEW_SDC=$(TOP_VIEW_SDC) TOP_VIEW_CORNER=$(1) TOP_CELL_CORNER=$(top_cell_$(1)) \
+	  TOP_SRAM_CORNER=$(top_sram_$(1)) TOP_VIEW_TILE_LIB=$(dir $(TILE_LIB))fpe_tile_$(1).lib \
+	  TOP_VIEW_SPEF=$(TOP_DIR)/fpe_top_$(1).spef TOP_VIEW=$$@ \
+	  $(PNR) -exit flow/top/views.tcl >$(TOP_DIR)/logs/views_$(1).log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/views_$(1).log; exit 1; }
+endef
+$(foreach corner,$(TOP_CORNERS),$(eval $(call top_view,$(corner))))
+
 # pictures of the placed and the routed top; the router draws none
 $(eval $(call content_stamp,top-picture,flow/top/image.tcl $(TOP_DIR)/7_detail_place.def $(TILE_LEF),$(call tool_version,$(OPENROAD))))
 $(TOP_DIR)/fpe_top_placed.png: $(STAMPS)/top-picture.md5
@@ -119,13 +150,14 @@ $(TOP_DIR)/fpe_top_routed.png: $(STAMPS)/top-routed-picture.md5
 top_check = python3 scripts/check_top_floorplan.py --platform $(PLATFORM_DIR) --tile-lef $(TILE_LEF) \
 	--scripts flow/top --abstract $(TOP_DIR)/fpe_top.lef
 
-.PHONY: top-floorplan top-place top-route top-final top-abstract top-picture top-check top-check-bad FORCE
+.PHONY: top-floorplan top-place top-route top-final top-abstract top-views top-picture top-check top-check-bad FORCE
 top-floorplan: $(TOP_DIR)/4_power_grid.odb
 top-place: $(TOP_DIR)/7_detail_place.odb
 top-route: $(TOP_DIR)/8_global_route.odb
 top-final: $(TOP_DIR)/fpe_top.def $(TOP_DIR)/fpe_top.v $(TOP_DIR)/fpe_top.gds $(TOP_DIR)/fpe_top.lef \
 	$(foreach corner,slow typ fast,$(TOP_DIR)/fpe_top_$(corner).spef)
 top-abstract: $(TOP_DIR)/fpe_top.lef
+top-views: $(TOP_DIR)/fpe_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/fpe_top_$(corner).lib)
 top-picture: $(TOP_DIR)/fpe_top_placed.png $(TOP_DIR)/fpe_top_routed.png
 top-check: $(TOP_DIR)/7_detail_place.def $(TOP_DIR)/fpe_top.lef
 	$(top_check) --def $(TOP_DIR)/7_detail_place.def
