@@ -68,8 +68,10 @@ if {$tree_cells == 0 || $widest > 8} {
 }
 
 # setup, then hold with a margin, both corners loaded
+# A margin of 0.05 ns left 27 ps at sign-off, and flat timing reads hold
+# inside a tile a few ps worse than the tile alone.
 repair_timing -setup -setup_margin 0.2
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement -verbose
 global_connect
