@@ -572,7 +572,8 @@ replaced it. Its review is in the design review table.
 Sizes
 -----
 
-Every size is computed in the floorplan scripts from the measured areas. The
+Every size was computed in the floorplan scripts from the measured areas up
+to the RTL freeze, and the outline has been fixed since (see Freeze). The
 figures below are those of the run record ``fpe_top_row_floorplan``.
 
 * Tile. W is 1,300 sites (624 um of core, 627.84 um with its margins), set so
@@ -603,6 +604,33 @@ tile footprints and the channels between them, s·X + Xr·h = 1.851 mm2. With
 at the floorplan. Placement adds tie cells for the tied SRAM pins and repair
 buffers, and the placed figure is 52.2%. The project's floorplan check
 measures both, since sign-off's own figure counts the bounding box.
+
+Freeze
+------
+
+The RTL is frozen at commit ``25e0f42``, the last commit that changed
+``rtl/``, and the outline with it. Later RTL changes need a reason from a
+report, a review or a failing test. The outline's figures stand in
+``flow/outline.tcl``, and the floorplan scripts of both levels take them from
+there and stop when the netlist or the macros no longer fit them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - frozen value
+   * - bounding box
+     - 2,570.40 x 3,281.04 um
+   * - L outline, counterclockwise from the notch's top left
+     - (0, 1,304.10), (1,523.52, 1,304.10), (1,523.52, 0), (2,570.40, 0),
+       (2,570.40, 3,281.04), (0, 3,281.04)
+   * - notch, lower left
+     - 1,523.52 x 1,304.10 um, 23.6% of the box
+   * - tile
+     - 627.84 x 1,787.94 um: 1,300 sites by 471 rows of core
+   * - tile origins, lower left corner, orientation N
+     - tile 0 (1,942.56, 1,493.10), tile 1 (1,295.04, 1,493.10),
+       tile 2 (647.52, 1,493.10), tile 3 (0, 1,493.10)
 
 Layers and power
 ----------------

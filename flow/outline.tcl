@@ -5,3 +5,12 @@
 # synthesis's tile area (1.105 mm2 of core at 50%), 1,300 sites (624 um) give a
 # tile about 1,780 um high and a notch of about a quarter of the box.
 set tile_width_sites 1300
+
+# Outline at RTL freeze
+# From the freeze on, the tile's rows, the box, the notch and the tile
+# origins stay as they are. The floorplan scripts take them from here and stop
+# when the netlist or the macros no longer fit them.
+set tile_rows 471
+set top_box {2570.40 3281.04}
+set top_notch {1523.52 1304.10}
+set tile_origins {{1942.56 1493.10} {1295.04 1493.10} {647.52 1493.10} {0.00 1493.10}}

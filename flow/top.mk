@@ -27,8 +27,8 @@ top_stage = @mkdir -p $(TOP_DIR)/logs; \
 	echo "fpe_top $(1): $$(( $$(date +%s) - start )) s"
 
 top_views := flow/top/common.tcl $(TILE_LIB)
-top_floorplan_inputs := flow/top/1_floorplan.tcl flow/scan_swap.tcl $(top_views) $(TILE_LEF) $(TOP_NETLIST)
-top_macro_pins_inputs := flow/top/2_macro_pins.tcl $(top_views) $(TOP_DIR)/1_floorplan.odb
+top_floorplan_inputs := flow/top/1_floorplan.tcl flow/outline.tcl flow/scan_swap.tcl $(top_views) $(TILE_LEF) $(TOP_NETLIST)
+top_macro_pins_inputs := flow/top/2_macro_pins.tcl flow/outline.tcl $(top_views) $(TOP_DIR)/1_floorplan.odb
 top_scan_swap_inputs := flow/top/3_scan_swap.tcl flow/scan_swap.tcl $(top_views) $(TOP_DIR)/2_macro_pins.odb
 top_power_grid_inputs := flow/top/4_power_grid.tcl $(top_views) $(TOP_DIR)/3_scan_swap.odb
 top_global_place_inputs := flow/top/5_global_place.tcl $(top_views) $(TOP_DIR)/4_power_grid.odb $(TOP_FLOW_SDC)

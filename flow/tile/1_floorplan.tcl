@@ -30,13 +30,15 @@ foreach inst [$block getInsts] {
 
 # core size
 # The width is shared with the top, whose row of four tiles it sets. The
-# height is the whole number of rows nearest to 50% utilization.
+# height was the whole number of rows nearest to 50% utilization until the
+# outline was frozen, and is the frozen row count since.
 source flow/outline.tcl
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {$tile_width_sites * $site_width}]
 set target_utilization 0.50
-set rows [expr {round(($cell_area + $scan_growth) / $target_utilization / $core_width / $row_height)}]
+set rows_at_target [expr {round(($cell_area + $scan_growth) / $target_utilization / $core_width / $row_height)}]
+set rows $tile_rows
 set core_height [expr {$rows * $row_height}]
 
 # die with a small margin and no ring, since the top joins the Metal4 straps from Metal5
@@ -49,8 +51,8 @@ initialize_floorplan -site CoreSite \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 puts [format "floorplan: %d cells, %d flops, cell area %.0f um2, scan growth %.0f um2" \
   [llength [$block getInsts]] $flops $cell_area $scan_growth]
-puts [format "floorplan: core %.2f x %.2f um (%d rows), die %.2f x %.2f um, utilization %.1f%%" \
-  $core_width $core_height $rows $die_width $die_height \
+puts [format "floorplan: core %.2f x %.2f um (%d rows, %d at 50%%), die %.2f x %.2f um, utilization %.1f%%" \
+  $core_width $core_height $rows $rows_at_target $die_width $die_height \
   [expr {100.0 * ($cell_area + $scan_growth) / ($core_width * $core_height)}]]
 
 # tracks

@@ -104,7 +104,16 @@ set strip_corner [expr {$corner_wires / $tracks_per_um / $route_fill}]
 set utilization_target 0.52
 set corner_needed [expr {(($cell_area + $sram_area) / $utilization_target - $strip * $die_width) / $corner_width}]
 set corner_least [expr {$column_height + $strip_corner - $strip}]
-set corner_height [grid_up [expr {max($corner_least, $corner_needed)}] $row_height]
+set corner_sized [grid_up [expr {max($corner_least, $corner_needed)}] $row_height]
+
+# Outline at RTL freeze
+# The corner region keeps the notch's frozen height, which the sizes above
+# gave at the freeze. The column and the band must still fit under it.
+source flow/outline.tcl
+set corner_height [lindex $top_notch 1]
+if {$corner_height < $corner_least - 1e-6} {
+  error "floorplan: the column and the band need $corner_least um, more than the frozen $corner_height um"
+}
 set die_height [expr {$tile_height + $strip + $corner_height}]
 set top_area [expr {$strip * $die_width + $corner_width * $corner_height}]
 set utilization [expr {($cell_area + $sram_area) / $top_area}]
@@ -121,6 +130,19 @@ set notch_fraction [expr {$notch_width * $notch_height / ($die_width * $die_heig
 if {$notch_fraction < 0.22 || $notch_fraction > 0.28} {
   error [format "floorplan: the notch is %.1f%% of the box; tile_width_sites needs another value" \
     [expr {100 * $notch_fraction}]]
+}
+set frozen [list $die_width [lindex $top_box 0] $die_height [lindex $top_box 1] $notch_width [lindex $top_notch 0]]
+foreach {size frozen_size} $frozen {
+  if {abs($size - $frozen_size) > 0.001} {
+    error "floorplan: the outline comes to [format "%.2f x %.2f" $die_width $die_height] um with a notch [format %.2f $notch_width] um wide, not the frozen $top_box and $top_notch"
+  }
+}
+foreach origin $tile_origins index {0 1 2 3} {
+  set x [expr {(3 - $index) * $tile_pitch}]
+  set y [expr {$corner_height + $strip}]
+  if {abs($x - [lindex $origin 0]) > 0.001 || abs($y - [lindex $origin 1]) > 0.001} {
+    error "floorplan: tile $index comes to ($x, $y), not to the frozen origin $origin"
+  }
 }
 if {$die_height <= $die_width} {
   error "floorplan: the right edge ($die_height um) is not the long outer edge"
@@ -141,7 +163,7 @@ initialize_floorplan -site CoreSite \
 puts [format "floorplan: top cells %.0f um2 with scan flops, SRAMs %.0f um2" $cell_area $sram_area]
 puts [format "floorplan: tile W %.2f H %.2f, channel c %.2f, X = 4W+3c %.2f, strip s %.2f" \
   $tile_width $tile_height $channel $die_width $strip]
-puts [format "floorplan: corner region Xr %.2f x h %.2f (needed %.1f, least %.1f), corridor %.2f" \
+puts [format "floorplan: corner region Xr %.2f x h %.2f frozen (needed %.1f, least %.1f), corridor %.2f" \
   $corner_width $corner_height $corner_needed $corner_least $corridor]
 puts [format "floorplan: column %.2f high with channels of %.2f, band %.2f above it" \
   $column_height $sram_channel $band]

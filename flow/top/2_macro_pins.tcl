@@ -27,12 +27,13 @@ proc generate_index {inst label} {
   return $index
 }
 
-# Tiles in one row over the strip, pins south. Tile 0 stands over the corner
-# region and tile 3, the far tile, at the left end.
+# Tiles in one row over the strip, pins south, at the frozen origins. Tile 0
+# stands over the corner region and tile 3, the far tile, at the left end.
+source flow/outline.tcl
 set row_y [expr {$corner_height + $strip}]
 foreach inst [instances_of $tile_master] {
   set index [generate_index $inst g_tile]
-  place_at $inst [expr {(3 - $index) * $tile_pitch}] $row_y R0
+  place_at $inst {*}[lindex $tile_origins $index] R0
 }
 
 # channels between tiles carry wires only
