@@ -158,3 +158,42 @@ not in the strip; only the node port stands at the inner corner.
 The netlist is the top's first synthesis; the RTL has changed since, so the
 next synthesis must be placed again. No clock tree, detailed route, hold, IR
 or early sign-off check was run on this layout.
+
+A third attempt at 52%
+======================
+
+After the whole sign-off on this floorplan, one more run tried to close the
+gap at the floorplan by narrowing the SRAM channels, the only size with
+visible slack (25% of each channel holds cells). It sized each channel for
+160 wires in place of 190, which gives channels of 60.48 um in place of
+68.04, and ran the full flow to GDS on the routed tile's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - channels of 68.04 um (present)
+     - channels of 60.48 um (trial)
+   * - corner region h (needed at 52%, least for column and band)
+     - 1,304.10 um (1,257.9, 1,301.0)
+     - 1,273.86 um (1,257.9, 1,270.7)
+   * - notch, fraction of the box
+     - 23.6%
+     - 23.2%
+   * - utilization at the floorplan
+     - 50.6%
+     - 51.5%
+   * - overflow left after the final global route
+     - 5 tracks on 5 edges
+     - 153 tracks on 152 edges
+   * - the flow's setup and hold after routing
+     - +0.48 and +0.03 ns
+     - +0.57 and -0.00 ns (hold TNS -0.01 ns)
+
+The band above the column then binds h instead of the column, so even
+narrower channels gain nothing until the strip and the band carry fewer
+wires, and the channels' mouths already route with 30 times the overflow.
+The trial was not kept. With the tile 17% over the architecture's flop budget
+(4,696 against 4,000), the Eskolaite-FPE architecture (section Floorplan) foresees a top
+under 52% reported with its figure; the best figure is 50.6% at the
+floorplan (52.2% placed), and it stays in the pending list.
