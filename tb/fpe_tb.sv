@@ -173,12 +173,14 @@ module fpe_tb;
   int group_targets_accepted = 0;
   int groups_accepted = 0;
   longint group_start_cycles[$];
+  longint stream_beats_accepted = 0;
 
   // Result sink
   expected_beat_t expected_beats[$];
   int result_ready_percent = 100;
   logic result_hold_low = 1'b0;
   logic result_hold_armed = 1'b0;
+  logic result_hold_final = 1'b0;
   logic [65:0] result_held = '0;
   longint result_beats_received = 0;
   longint result_last_cycle = 0;
@@ -256,6 +258,7 @@ module fpe_tb;
 
   always @(posedge ck_core) begin
     if (node_valid && node_ready_seen && core_sample_valid && !node_flush) begin
+      stream_beats_accepted++;
       if (node_beat == 3) begin
         node_beat = 0;
         node_records_accepted++;
@@ -299,6 +302,7 @@ module fpe_tb;
 
   always @(posedge ck_core) begin
     if (tgt_valid && tgt_ready_seen && core_sample_valid && !target_flush) begin
+      stream_beats_accepted++;
       if (target_beat == 0) begin
         if (target_group_start.size() > 0 && target_group_start[0]) begin
           group_start_cycles.push_back(core_cycle);
@@ -389,8 +393,11 @@ module fpe_tb;
     end else begin
       result_hold_armed = 1'b0;
     end
+    // The group's last beat can be held at the port on its own. It is seen
+    // after the drive delay, when the edge has moved it into the port register.
     #(DRIVE_DELAY_NS);
-    res_ready = !result_hold_low && sink_random.percent(result_ready_percent);
+    res_ready = !result_hold_low && sink_random.percent(result_ready_percent)
+                && !(result_hold_final && res_valid === 1'b1 && res_last === 1'b1);
   end
 
   // Reset, closure and unknown checks on the stream ports
@@ -552,6 +559,7 @@ module fpe_tb;
   // AHB-Lite master: pipelined transfers, zero-wait OKAY and two-cycle ERROR checked
 
   ahb_reply_t ahb_replies[$];
+  realtime ahb_reply_times[$];
 
   function automatic ahb_request_t ahb_word(logic write, logic [4:0] address, logic [31:0] wdata);
     ahb_request_t request;
@@ -593,6 +601,7 @@ module fpe_tb;
     in_data = -1;
     waits = 0;
     ahb_replies = {};
+    ahb_reply_times = {};
     while (issued < requests.size() || in_data >= 0) begin
       #(DRIVE_DELAY_NS);
       if (issued < requests.size()) begin
@@ -620,6 +629,7 @@ module fpe_tb;
           reply.error = ahb_hresp_seen;
           reply.waits = 8'(waits);
           ahb_replies.push_back(reply);
+          ahb_reply_times.push_back($realtime);
           if (ahb_hresp_seen === 1'b1 && waits != 1) begin
             fail($sformatf("ERROR response at %h after %0d wait cycles, expected one", requests[in_data].address,
                            waits));
@@ -1348,8 +1358,10 @@ module fpe_tb;
 
   // Release rst_core_n between edges of ck_fab and read STATUS in the first ck_fab cycle after it
   // STATUS.CORE_RESET may read 1 for four ck_fab cycles after the release, so
-  // the sixth and later reads of the burst must find it clear
-  task automatic release_core_with_access(string what);
+  // the sixth and later reads of the burst must find it clear. A settings
+  // write made during the reset keeps SYNC_PENDING set while the core is seen
+  // in reset.
+  task automatic release_core_with_access(string what, logic settings_pending);
     ahb_request_t requests[$];
     @(posedge ck_fab);
     #(1.7);
@@ -1364,6 +1376,14 @@ module fpe_tb;
     for (int slot = 5; slot < 8; slot++) begin
       if (ahb_replies[slot].rdata[STATUS_CORE_RESET] !== 1'b0) begin
         fail($sformatf("%s: STATUS.CORE_RESET still 1 in read %0d after the release", what, slot + 1));
+        break;
+      end
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      checks_done++;
+      if (settings_pending && ahb_replies[slot].rdata[STATUS_CORE_RESET] === 1'b1
+          && ahb_replies[slot].rdata[STATUS_SYNC_PENDING] !== 1'b1) begin
+        fail($sformatf("%s: SYNC_PENDING clear in read %0d with the core still in reset", what, slot + 1));
         break;
       end
     end
@@ -1419,7 +1439,7 @@ module fpe_tb;
     // New work offered from the first cycle after the release
     send_random_job(40, 6, 512, 8'd30);
     send_random_job(LIST_LIMIT, 8, 512, 8'd30);
-    release_core_with_access("core reset 1");
+    release_core_with_access("core reset 1", 1'b0);
     check_closed_after_reset("core reset 1");
     register_expect(REG_SCALE, 32'hFFFF_FFFF, 32'd30, "SCALE kept over a core reset");
     register_expect(REG_OVF, 32'hFFFF_FFFF, 32'd0, "OVF stays clear over a core reset");
@@ -1442,17 +1462,124 @@ module fpe_tb;
     #(2.2);
     reset_assert(1'b1, 1'b0);
     $display("BENCH core reset in group at target %0d", targets_at_reset);
-    #(reset_length_ns() + 11.0);
+    fork
+      #(reset_length_ns() + 11.0);
+      write_settings_in_reset(8'd26, "core reset 2");
+    join
     target_valid_percent = 100;
-    send_random_job(3, 5, 512, 8'd30);
-    send_random_job(LIST_LIMIT, 4 * NUM_TILES, 512, 8'd30);
-    release_core_with_access("core reset 2");
+    send_random_job(3, 5, 512, 8'd26);
+    send_random_job(LIST_LIMIT, 4 * NUM_TILES, 512, 8'd26);
+    release_core_with_access("core reset 2", 1'b1);
+    wait_status(STATUS_SYNC_PENDING, 1'b0, 64, "core reset 2: SCALE written in the reset reaching the core");
     check_closed_after_reset("core reset 2");
+    register_expect(REG_SCALE, 32'hFFFF_FFFF, 32'd26, "SCALE written in a core reset");
     register_expect(REG_OVF, 32'hFFFF_FFFF, 32'd4, "OVF kept over a core reset");
     register_write(REG_CTRL, 32'd1);
     wait_status(STATUS_SYNC_PENDING, 1'b0, 64, "ENABLE after core reset 2");
     wait_drained(6000, "after core reset 2");
     settle_and_check("after core reset 2");
+
+    // Settings snapshots in flight at a core reset
+    snapshot_in_flight(REG_CTRL, 1'b0, "CTRL snapshot before the core took it");
+    snapshot_in_flight(REG_CTRL, 1'b1, "CTRL snapshot taken, acknowledge in flight");
+    snapshot_in_flight(REG_SCALE, 1'b0, "SCALE snapshot in flight");
+  endtask
+
+  // CTRL and SCALE written while the core is in reset
+  task automatic write_settings_in_reset(logic [7:0] scale, string what);
+    logic [31:0] data;
+    logic error;
+    register_write(REG_SCALE, {24'd0, scale});
+    register_access(1'b1, REG_CTRL, 32'd1, data, error);
+    if (error !== 1'b0) begin
+      fail({what, ": CTRL write in the reset answered ERROR"});
+    end
+    register_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd0, {what, ": ENABLE written in the reset"});
+    register_expect(REG_SCALE, 32'hFFFF_FFFF, {24'd0, scale}, {what, ": SCALE written in the reset"});
+    register_expect(REG_STATUS, 32'h41, 32'h41, {what, ": CORE_RESET and SYNC_PENDING after writes in the reset"});
+  endtask
+
+  // rst_core_n while a CTRL or SCALE snapshot crosses to the core. A CTRL
+  // write of ENABLE meets closed streams with beats offered, so the first
+  // accepted beat shows when the core took it. The reset falls either three
+  // ck_fab edges after the write, with the request still in the core's
+  // synchronizer, or on that first beat, before the acknowledge is back.
+  task automatic snapshot_in_flight(logic [4:0] address, logic taken, string what);
+    ahb_request_t requests[$];
+    longint beats_before;
+    realtime reset_ns;
+    int pending_reads;
+    logic [7:0] scale;
+    scale = 8'(random_range(20, 34));
+
+    // Closed streams, work offered
+    if (address == REG_CTRL) begin
+      register_write(REG_CTRL, 32'd0);
+      wait_status(STATUS_SYNC_PENDING, 1'b0, 64, {what, ": ENABLE of 0"});
+      send_random_job(30, 4, 512, scale_register);
+      wait_core_cycles(20);
+    end
+    beats_before = stream_beats_accepted;
+
+    // Write, reads and reset
+    requests.push_back(ahb_word(1'b1, address, address == REG_CTRL ? 32'd1 : {24'd0, scale}));
+    repeat (10) begin
+      requests.push_back(ahb_word(1'b0, REG_STATUS, 32'd0));
+    end
+    @(posedge ck_fab);
+    fork
+      ahb_sequence(requests);
+      begin
+        if (taken) begin
+          for (int count = 0; count < 200 && stream_beats_accepted == beats_before; count++) begin
+            @(posedge ck_core);
+          end
+          if (stream_beats_accepted == beats_before) begin
+            fail({what, ": the streams did not open after the CTRL write"});
+          end
+        end else begin
+          repeat (3) @(posedge ck_fab);
+          #(5.0);
+          if (stream_beats_accepted != beats_before) begin
+            fail({what, ": a beat was accepted before the reset"});
+          end
+        end
+        reset_assert(1'b1, 1'b0);
+        reset_ns = $realtime;
+      end
+    join
+    if (address == REG_SCALE) begin
+      scale_register = scale;
+    end
+
+    // Reads before the reset
+    pending_reads = 0;
+    for (int slot = 1; slot < requests.size(); slot++) begin
+      if (ahb_reply_times[slot] <= reset_ns) begin
+        checks_done++;
+        pending_reads++;
+        if (ahb_replies[slot].rdata[STATUS_SYNC_PENDING] !== 1'b1) begin
+          fail($sformatf("%s: SYNC_PENDING clear in read %0d, before the reset", what, slot));
+        end
+      end
+    end
+    if (pending_reads == 0) begin
+      fail({what, ": no read ended before the reset"});
+    end
+    $display("BENCH %s: reset %0.1f ns after the write's data phase, %0d reads before it", what,
+             reset_ns - ahb_reply_times[0], pending_reads);
+    #(reset_length_ns());
+
+    // Closed until the next write
+    send_random_job(12, 6, 512, scale_register);
+    send_random_job(LIST_LIMIT, 4, 512, scale_register);
+    release_core_with_access(what, 1'b0);
+    check_closed_after_reset(what);
+    register_expect(REG_SCALE, 32'hFFFF_FFFF, {24'd0, scale_register}, {what, ": SCALE"});
+    register_write(REG_CTRL, 32'd1);
+    wait_status(STATUS_SYNC_PENDING, 1'b0, 64, {what, ": the next write"});
+    wait_drained(6000, what);
+    settle_and_check(what);
   endtask
 
   // ------------------------------------------------------------------
@@ -1803,6 +1930,7 @@ module fpe_tb;
     int groups_before;
     longint nodes_before;
     longint targets_before;
+    longint beats_before;
     int staged;
 
     // Reset values, before any write
@@ -1982,20 +2110,29 @@ module fpe_tb;
     end
     wait_drained(6000, "staging");
 
-    // BUSY while the only thing left in the core is a result, before and after its first beat
+    // Results held in a tile
     result_hold_low = 1'b1;
     send_random_job(20, 1, 256, 8'd30);
+    beats_before = result_beats_received;
     wait_core_cycles(400);
     wait_fab_cycles(20);
-    register_expect(REG_STATUS, 32'h3, 32'h2, "BUSY with only results waiting");
+    register_expect(REG_STATUS, 32'h7F, 32'h2, "BUSY with only results waiting");
+
+    // Only the last beat, in the port
+    result_hold_final = 1'b1;
     result_hold_low = 1'b0;
-    @(posedge ck_core);
-    result_hold_low = 1'b1;
+    wait_results_at_least(beats_before + 2, 400, "BUSY with the last beat held");
     wait_core_cycles(100);
     wait_fab_cycles(20);
-    register_expect(REG_STATUS, 32'h3, 32'h2, "BUSY with a result partly sent");
-    result_hold_low = 1'b0;
+    if (res_valid_seen !== 1'b1 || res_last_seen !== 1'b1 || result_beats_received != beats_before + 2) begin
+      fail($sformatf("the last beat is not the one waiting: valid %b last %b, %0d beats received",
+                     res_valid_seen, res_last_seen, result_beats_received - beats_before));
+    end
+    register_expect(REG_STATUS, 32'h7F, 32'h2, "BUSY with the last result beat waiting in the port");
+    result_hold_final = 1'b0;
     wait_drained(2000, "results after BUSY");
+    wait_fab_cycles(20);
+    register_expect(REG_STATUS, 32'h7F, 32'h0, "BUSY after the last beat has left");
 
     // W1C of OVF and LIST_OVF bit by bit
     send_overflow_job(3'b111);
@@ -2089,7 +2226,7 @@ module fpe_tb;
         reset_release_core();
       end
     end else begin
-      release_core_with_access("crossing reset");
+      release_core_with_access("crossing reset", 1'b0);
     end
     wait_core_out_of_reset("crossing reset");
     register_read(REG_OVF, data);
