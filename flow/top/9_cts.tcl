@@ -87,9 +87,10 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 set_case_analysis 0 [get_ports scan_mode]
 
 # hold, both corners loaded
-# Hold into the SRAMs' data and address pins needs a margin of 0.1 ns on
-# placement estimates to stay met once routed.
-repair_timing -hold -hold_margin 0.1
+# Hold into the SRAMs' data and address pins loses about 0.06 ns from
+# placement estimates to the routed top: a margin of 0.1 ns left +0.038 ns at
+# sign-off, and 0.15 ns is used.
+repair_timing -hold -hold_margin 0.15
 detailed_placement
 check_placement -verbose
 global_connect
