@@ -146,7 +146,8 @@ scan-top:
 
 # The top with one scan connection cut in chain 17, and the top with tile 1's
 # rst_n taken from the register ahead of its scan-mode mux, whose shifting
-# zeros then clear that tile's chains
+# zeros then clear that tile's chains. Only tile 1's chains (4 to 7) may fail
+# then, and a chain of flops without a reset pin passes.
 SCAN_TOP_BAD_DIR := $(CHECKS_DIR)/scan_top_bad
 
 scan-top-bad: scan-top
@@ -164,8 +165,8 @@ scan-top-bad: scan-top
 	@printf '%s\n' $(SIM_KIT_MODELS) $(SCAN_TOP_BAD_DIR)/fpe_top_reset.v $(SCAN_TILE_NETLIST) $(SCAN_TOP_BENCH) \
 	  >$(SCAN_TOP_BAD_DIR)/reset.f
 	@$(call sim_rejects,scan-top-bad reset,$(call sim_check,$(SCAN_TOP_BAD_DIR)/reset.f,fpe_top_scan_tb,$(call scan_plusargs,$(SCAN_TOP_DIR)/lengths.txt)),$(SCAN_TOP_BAD_DIR)/reset.log,SCAN FAIL tile 1: rst_n is 0)
-	@grep '^SCAN chain' $(SCAN_TOP_BAD_DIR)/reset.log | awk '$$9 != 0 { failed = failed " " $$3 } \
-	  END { print "chains that failed:" failed; exit failed != " 4: 5: 6: 7:" }'
+	@grep '^SCAN chain' $(SCAN_TOP_BAD_DIR)/reset.log | awk '$$9 != 0 { failed = failed " " $$3; if ($$3 !~ /^[4-7]:$$/) other = 1 } \
+	  END { print "chains that failed:" failed; exit failed == "" || other }'
 
 # Flat timing of the top with the tiles' routed netlists and parasitics, every
 # mode at the slow corner for setup and the fast one for hold, one session
