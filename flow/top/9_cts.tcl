@@ -92,6 +92,16 @@ set_case_analysis 0 [get_ports scan_mode]
 # sign-off, and 0.15 ns is used.
 repair_timing -hold -hold_margin 0.15
 detailed_placement
+
+# Load and slew once more on the legalized cells, with fresh estimates: after
+# the hold repair a buf_1 whose six loads stand 1.1 mm away read 0.36 pF
+# against its limit of 0.30 pF, which the repair's own estimate missed.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.15
+detailed_placement
 check_placement -verbose
 global_connect
 
