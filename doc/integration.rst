@@ -24,20 +24,28 @@ Views
      - ``build/fpe_top/fpe_top.lef`` (from the finished top)
    * - Liberty, slow, typical and fast
      - ``build/fpe_tile/fpe_tile_{slow,typ,fast}.lib``
-     - not yet built
+     - ``build/fpe_top/fpe_top_{slow,typ,fast}.lib``
    * - netlist with scan
      - ``build/fpe_tile/fpe_tile.v``
      - ``build/fpe_top/fpe_top.v``
    * - SPEF per corner
-     - ``build/fpe_tile/`` (from the finishing stage)
+     - ``build/fpe_tile/fpe_tile_{slow,typ,fast}.spef``
      - ``build/fpe_top/fpe_top_{slow,typ,fast}.spef``
    * - SDC by mode
      - ``constraints/fpe_tile_{func,shift,capture}.sdc``
      - ``constraints/fpe_top_{func,shift,capture}.sdc``
 
-``make`` builds every view from the committed files. The tile's views come from
-its routed layout, each Liberty file from a session with only its own corner
-loaded.
+``make`` builds every view from the committed files, and ``make handoff``
+gathers them in ``build/handoff/`` with a list of their checksums
+(``MANIFEST.md5``). Each level's views come from its routed layout, each
+Liberty file from a session with only its own corner loaded and from the
+functional constraints without the ports' driving cells. The top's Liberty
+views model its paths with the tiles' views of the same corner inside, and
+they leave out the path exceptions that name inner pins, which the tool
+warns of; those exceptions are the crossings' hold exclusions, so a view's
+hold figures on such paths are tighter than the partition's own timing. The
+SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off installation for
+the port delays that count from the mean clock arrival.
 
 Outline and pins
 ================

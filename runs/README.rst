@@ -147,6 +147,69 @@ and fixes.
      -
      -
      - flat_timing
+   * - top, whole sign-off run 4 (stale crossing entry removed)
+     - whole sign-off, SIGNOFF PASS
+     - +0.466
+     - 0
+     - +0.038
+     - 5
+     - 0
+     - 250,430 um2
+     - fpe_top_signoff.txt
+   * - top, SRAM channels of 60.48 um (trial, not kept)
+     - GDS
+     - +0.57 (flow)
+     - 0
+     - -0.00 (flow, TNS -0.01)
+     - 153
+     - 0
+     - 51.5% at the floorplan
+     - fpe_top_row_floorplan
+   * - both levels, synthesis on the platform's views (trial, not kept)
+     - GDS
+     - top -0.54 (flow)
+     - -2.18
+     - +0.03 (flow)
+     - 8
+     - 0
+     - tile 31,782 cells, top 6,397
+     - synthesis_views_trial
+   * - tile, route run 5 (hold margin 0.1 ns)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +0.42 (+0.401)
+     - 0
+     - +0.08 (+0.076)
+     - 6
+     - 0
+     - 589,820 um2
+     - fpe_tile_signoff.txt
+   * - top, route run 3 (hold margin 0.15 ns)
+     - GDS, whole sign-off run 5, failed on electrical
+     - +0.81 (+0.450)
+     - 0
+     - +0.05 (+0.049)
+     - 5
+     - 0
+     - 259,550 um2
+     - fpe_top_signoff.txt
+   * - top, route run 4 (load repair after hold)
+     - GDS, whole sign-off run 6, SIGNOFF PASS
+     - +0.53 (+0.478)
+     - 0
+     - +0.04 (+0.038)
+     - 5
+     - 0
+     - 260,160 um2
+     - fpe_top_signoff.txt
+   * - flat, both levels, final layouts
+     - timing of the routed levels
+     - +0.425
+     - 0
+     - +0.041
+     -
+     -
+     -
+     - flat_timing
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.

@@ -42,3 +42,38 @@ The "before" hold figures came from the top's first routed run and the
 Across the tile edge the functional mode has at least +0.518 ns of setup and
 +0.202 ns of hold, and the tiles' worst path inside (+0.443 ns) is the one
 that the tile's own sign-off reports at +0.501 ns on its own extraction.
+
+Final layouts
+=============
+
+After the hold repair margins were raised (tile 0.1 ns, top 0.15 ns) and the
+top's load repair was run again after its hold repair, ``make flat-timing``
+on the rebuilt levels (commit 8445ca8) read the figures below. Every mode
+meets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - worst (ns)
+     - into tiles
+     - out of tiles
+     - inside tiles
+   * - func and capture, slow, setup
+     - +0.425
+     - +0.582
+     - +0.643
+     - +0.425
+   * - shift, slow, setup
+     - +5.651
+     - +28.832
+     - +28.893
+     - +32.925
+   * - every mode, fast, hold
+     - +0.041
+     - +0.269
+     - +0.300
+     - +0.102
+
+The worst hold rose from +0.026 to +0.041 ns. Inside the tiles it is
++0.102 ns, so the worst hold now lies on the top's own paths.

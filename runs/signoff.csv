@@ -11,18 +11,18 @@ fpe_tile,bench_reset_cross_iterations,276
 fpe_tile,bench_settings_transfer_ns,90
 fpe_tile,bench_staged_records,3
 fpe_tile,bench_workload_span_cycles,3072
-fpe_tile,cell_area_um2,588767
+fpe_tile,cell_area_um2,589822
 fpe_tile,core_area_um2,1.11096e+06
 fpe_tile,die_area_um2,1.12254e+06
 fpe_tile,excepted_endpoints,0
 fpe_tile,exceptions,6
-fpe_tile,hold_slack_ns,0.027224
+fpe_tile,hold_slack_ns,0.075634
 fpe_tile,period_ns,7.5
-fpe_tile,power_mw,43.7928
-fpe_tile,setup_slack_ns,0.501354
+fpe_tile,power_mw,43.8202
+fpe_tile,setup_slack_ns,0.40085
 fpe_tile,synth_cells,32273
 fpe_tile,timed_endpoints,30471
-fpe_tile,wire_length_um,1.49188e+06
+fpe_tile,wire_length_um,1.4923e+06
 fpe_top,bench_backpressure_held_cycles,600
 fpe_top,bench_cycles,4278
 fpe_top,bench_interactions_per_tile_cycle,1
@@ -35,16 +35,16 @@ fpe_top,bench_reset_cross_iterations,276
 fpe_top,bench_settings_transfer_ns,90
 fpe_top,bench_staged_records,3
 fpe_top,bench_workload_span_cycles,3072
-fpe_top,cell_area_um2,250434
+fpe_top,cell_area_um2,260161
 fpe_top,core_area_um2,3.80303e+06
 fpe_top,die_area_um2,8.43359e+06
 fpe_top,excepted_endpoints,202
 fpe_top,exceptions,28
-fpe_top,hold_slack_ns,0.037579
+fpe_top,hold_slack_ns,0.038458
 fpe_top,max_delays_ns,7.5
 fpe_top,period_ns,7.5
-fpe_top,power_mw,222.112
-fpe_top,setup_slack_ns,0.465991
+fpe_top,power_mw,223.161
+fpe_top,setup_slack_ns,0.477541
 fpe_top,synth_cells,5905
 fpe_top,timed_endpoints,21196
-fpe_top,wire_length_um,2.2003e+06
+fpe_top,wire_length_um,2.21038e+06
