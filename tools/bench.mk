@@ -21,7 +21,7 @@ bench-%:
 bench-random-seed2:
 	$(MAKE) -f tools/bench.mk bench-random SEED=2 BENCH_DIR=$(BENCH_DIR)/seed2
 
-bench: $(addprefix bench-,$(BENCH_RUNS)) bench-random-seed2
+bench: $(addprefix bench-,$(BENCH_RUNS)) bench-random-seed2 bench-tile
 
 # The same bench built as sign-off builds it
 BENCH_VERILATOR_DIR := $(BENCH_DIR)/verilator
@@ -51,7 +51,7 @@ model-check:
 TILE_BENCH_DIR   := $(BENCH_DIR)/tile
 TILE_BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpe_tile.json"))["files"]))') \
 	model/fpe_model_pkg.sv tb/fpe_tb_pkg.sv tb/fpe_tile_tb.sv
-TILE_BENCH_RUNS  := "random +seed=1" "random +seed=2" "random +seed=3" corners fields carries targets
+TILE_BENCH_RUNS  := workload "random +seed=1" "random +seed=2" "random +seed=3" corners fields carries targets
 
 bench-tile:
 	@mkdir -p $(TILE_BENCH_DIR)
