@@ -30,42 +30,24 @@
     "sync": false
   },
   "bench": {
-    "top": "fpe_tb",
+    "top": "fpe_tile_tb",
     "files": [
-      "rtl/fpe_ahb_regs.sv",
-      "rtl/fpe_broadcast.sv",
-      "rtl/fpe_reset_sync.sv",
-      "rtl/fpe_sync.sv",
-      "rtl/fpe_cdc.sv",
-      "rtl/fpe_skid_buffer.sv",
-      "rtl/fpe_ingest.sv",
-      "rtl/fpe_sram_256x64.sv",
-      "rtl/fpe_list_buffer.sv",
-      "rtl/fpe_result_unloader.sv",
-      "rtl/fpe_sequencer.sv",
-      "rtl/fpe_target_loader.sv",
-      "rtl/fpe_top.sv",
       "model/fpe_model_pkg.sv",
       "tb/fpe_tb_pkg.sv",
-      "tb/fpe_tb.sv"
+      "tb/fpe_tile_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.g_tile[0].u_tile",
     "plusargs": [
       "+test=workload",
-      "+test=random",
+      "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=backpressure",
-      "+test=scale",
-      "+test=overflow",
-      "+test=core_reset",
-      "+test=fab_reset",
-      "+test=extremes",
-      "+test=short",
-      "+test=regs",
-      "+test=reset_cross"
+      "+test=random +seed=3",
+      "+test=corners",
+      "+test=fields",
+      "+test=carries",
+      "+test=targets"
     ]
   },
   "spec": "doc/plan.rst",

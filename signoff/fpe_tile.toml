@@ -7,10 +7,6 @@ synth = "build/fpe_tile/synth/fpe_tile.v"
 def = "build/fpe_tile/fpe_tile.def"
 gds = "build/fpe_tile/fpe_tile.gds"
 
-# The top's SRAM, which the bench of the top brings along
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
 # Modes
 [[mode]]
 name = "func"
@@ -61,13 +57,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
-
-# Tile bench at the tile's own ports, for the arithmetic corners that the top's bench seldom reaches
-[[extra_bench]]
-top = "fpe_tile_tb"
-files = ["model/fpe_model_pkg.sv", "tb/fpe_tb_pkg.sv", "tb/fpe_tile_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=corners",
-            "+test=fields", "+test=carries", "+test=targets"]
 
 # Register-level check
 [[retimed]]

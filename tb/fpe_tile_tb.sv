@@ -8,9 +8,20 @@ module fpe_tile_tb;
   localparam int RESULT_LATENCY = 26;
   localparam int RESULT_SLOTS = 2;
   localparam int MAX_PASS_NODES = 40;
+  localparam int NUM_TILES = 4;
   localparam longint POSITION_MAX = 64'sh7FFF_FFFF;
   localparam longint POSITION_MIN = -64'sh8000_0000;
   localparam longint UNIT = 65536;
+
+  // Sustained workload, drawn as the engine's workload run draws it
+  localparam int WORKLOAD_LIST_NODES = 768;
+  localparam int WORKLOAD_LIST_MIN = 64;
+  localparam int WORKLOAD_LIST_MAX = 256;
+  localparam int WORKLOAD_PASSES_PER_LIST = 4;
+  localparam int WORKLOAD_SPAN_UNITS = 1024;
+  localparam int WORKLOAD_TARGET_SPAN_UNITS = WORKLOAD_SPAN_UNITS / 8 + 1;
+  localparam logic [7:0] WORKLOAD_SCALE = 8'd36;
+  localparam int LOADER_FIRST_WORD_DELAY = 2;
 
   typedef logic [NODE_BITS-1:0] node_t;
 
@@ -1217,6 +1228,64 @@ module fpe_tile_tb;
       end
     endfunction
 
+    // The target loader writes the four words of one tile on consecutive cycles, tile after tile
+    function void queue_loader_target(position_t target, int delay);
+      queue_word(2'd0, target.x, delay);
+      queue_word(2'd1, target.y, 0);
+      queue_word(2'd2, target.z, 0);
+      queue_word(2'd3, {24'd0, WORKLOAD_SCALE}, 0);
+    endfunction
+
+    // The loader's registers hold the last word between writes
+    function void hold_target_bus(int from);
+      for (int index = from + 1; index < script.size(); index++) begin
+        if (!script[index].load_valid) begin
+          script[index].load_word = script[index - 1].load_word;
+          script[index].load_data = script[index - 1].load_data;
+        end
+      end
+    endfunction
+
+    // The engine's sustained workload as this tile sees it. Each list is replayed once for every pass of a
+    // group of 4 x NUM_TILES targets, the passes back to back with a node in every cycle. The next target
+    // is written during the current pass, from the loader's first write after nd_first plus four cycles
+    // for each tile ahead of this one.
+    function void plan_workload(int place);
+      node_t nodes[$];
+      logic [255:0] record;
+      int remaining;
+      int length;
+      int start;
+
+      // First target before the first pass
+      start = script.size();
+      queue_loader_target(source.target(WORKLOAD_TARGET_SPAN_UNITS), 4 * place);
+      drain_loads();
+
+      // Lists and their passes
+      remaining = WORKLOAD_LIST_NODES;
+      while (remaining > 0) begin
+        length = remaining;
+        if (remaining > WORKLOAD_LIST_MAX) begin
+          length = random_range(WORKLOAD_LIST_MIN, clamp(remaining - WORKLOAD_LIST_MIN, WORKLOAD_LIST_MIN,
+                                                         WORKLOAD_LIST_MAX));
+        end
+        remaining -= length;
+        nodes = {};
+        repeat (length) begin
+          record = source.node(WORKLOAD_SPAN_UNITS);
+          nodes.push_back(record[NODE_BITS-1:0]);
+        end
+        for (int pass = 0; pass < WORKLOAD_PASSES_PER_LIST; pass++) begin
+          if (remaining > 0 || pass < WORKLOAD_PASSES_PER_LIST - 1) begin
+            queue_loader_target(source.target(WORKLOAD_TARGET_SPAN_UNITS), LOADER_FIRST_WORD_DELAY + 4 * place);
+          end
+          emit_pass(nodes);
+        end
+      end
+      hold_target_bus(start);
+    endfunction
+
   endclass
 
   stimulus plan;
@@ -1263,6 +1332,8 @@ module fpe_tile_tb;
   int most_outstanding = 0;
   int words_at_first = 0;
   longint stalled_cycles = 0;
+  longint first_node_edge = -1;
+  longint last_node_edge = -1;
 
   function automatic void close_pass();
     result_t result;
@@ -1293,6 +1364,10 @@ module fpe_tile_tb;
     open_pass_t record;
     if (step.node_valid) begin
       nodes_sent++;
+      if (first_node_edge < 0) begin
+        first_node_edge = edge_count;
+      end
+      last_node_edge = edge_count;
       if (step.node_first) begin
         if (pass_open) begin
           fail("bench: a pass opened inside another");
@@ -1470,6 +1545,7 @@ module fpe_tile_tb;
 
   initial begin
     longint watchdog_us;
+    int place;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "random";
     end
@@ -1492,6 +1568,11 @@ module fpe_tile_tb;
     join_none
 
     case (test_name)
+      "workload": begin
+        place = plan.random_range(0, NUM_TILES - 1);
+        plan.plan_workload(place);
+        $display("BENCH workload: tile %0d of %0d in the loader's order", place, NUM_TILES);
+      end
       "random": begin
         plan.plan_random(400);
         ready_percent = seed % 2 == 1 ? 75 : 100;
@@ -1536,6 +1617,17 @@ module fpe_tile_tb;
     in_reset = 1'b0;
 
     run_script();
+
+    // Node traffic without a gap, every pass loaded
+    if (test_name == "workload") begin
+      $display("FIGURE workload_span_cycles %0d", last_node_edge - first_node_edge + 1);
+      if (last_node_edge - first_node_edge + 1 != nodes_sent) begin
+        fail($sformatf("workload: %0d nodes over %0d cycles", nodes_sent, last_node_edge - first_node_edge + 1));
+      end
+      if (passes_loaded != passes_started) begin
+        fail($sformatf("workload: %0d of %0d passes loaded", passes_loaded, passes_started));
+      end
+    end
 
     $display("BENCH %s: %0d passes (%0d loaded), %0d nodes, %0d result beats, %0d cycles", test_name, passes_started,
              passes_loaded, nodes_sent, beats_received, edge_count);
