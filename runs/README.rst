@@ -201,6 +201,24 @@ and fixes.
      - 0
      - 260,160 um2
      - fpe_top_signoff.txt
+   * - tile, whole sign-off run 6 (its own bench as design bench)
+     - whole sign-off, SIGNOFF PASS
+     - +0.401
+     - 0
+     - +0.076
+     - 6
+     - 0
+     - 589,820 um2
+     - fpe_tile_signoff.txt
+   * - top, whole sign-off run 7 (tiles at their own workload's power)
+     - whole sign-off, SIGNOFF PASS
+     - +0.478
+     - 0
+     - +0.038
+     - 5
+     - 0
+     - 260,160 um2
+     - fpe_top_signoff.txt
    * - flat, both levels, final layouts
      - timing of the routed levels
      - +0.425

@@ -1,15 +1,4 @@
 name,figure,value
-fpe_tile,bench_backpressure_held_cycles,600
-fpe_tile,bench_cycles,4278
-fpe_tile,bench_interactions_per_tile_cycle,1
-fpe_tile,bench_interactions_per_tile_cycle_backpressure,0.8884
-fpe_tile,bench_list_ovf_race_clear_delay,1
-fpe_tile,bench_list_ovf_race_event_slot,776
-fpe_tile,bench_ovf_race_clear_delay,1
-fpe_tile,bench_ovf_race_event_slot,32
-fpe_tile,bench_reset_cross_iterations,276
-fpe_tile,bench_settings_transfer_ns,90
-fpe_tile,bench_staged_records,3
 fpe_tile,bench_workload_span_cycles,3072
 fpe_tile,cell_area_um2,589822
 fpe_tile,core_area_um2,1.11096e+06
@@ -18,7 +7,7 @@ fpe_tile,excepted_endpoints,0
 fpe_tile,exceptions,6
 fpe_tile,hold_slack_ns,0.075634
 fpe_tile,period_ns,7.5
-fpe_tile,power_mw,43.8202
+fpe_tile,power_mw,58.5585
 fpe_tile,setup_slack_ns,0.40085
 fpe_tile,synth_cells,32273
 fpe_tile,timed_endpoints,30471
@@ -43,7 +32,7 @@ fpe_top,exceptions,28
 fpe_top,hold_slack_ns,0.038458
 fpe_top,max_delays_ns,7.5
 fpe_top,period_ns,7.5
-fpe_top,power_mw,223.161
+fpe_top,power_mw,282.114
 fpe_top,setup_slack_ns,0.477541
 fpe_top,synth_cells,5905
 fpe_top,timed_endpoints,21196
