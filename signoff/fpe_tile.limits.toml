@@ -21,3 +21,8 @@ name = ["ck_core"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# Outline at RTL freeze: 627.84 x 1,787.94 um, the tile at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1122550

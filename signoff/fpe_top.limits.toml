@@ -62,3 +62,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_interactions_per_tile_cycle"
 min = 1.0
+
+# Outline at RTL freeze: the L's bounding box, 2,570.40 x 3,281.04 um
+[[goal]]
+figure = "die_area_um2"
+max = 8433600
