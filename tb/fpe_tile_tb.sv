@@ -62,6 +62,14 @@ module fpe_tile_tb;
     longint last_edge;
   } open_pass_t;
 
+  // A one-node pass whose terms' classes were worked by hand
+  typedef struct {
+    logic [NODE_BITS-1:0] node;
+    position_t target;
+    logic [2:0] special;
+    string name;
+  } worked_case_t;
+
   class pass_plan;
     node_t nodes[$];
     position_t target;
@@ -171,6 +179,7 @@ module fpe_tile_tb;
     random_source source;
     step_t script[$];
     load_write_t pending_loads[$];
+    worked_case_t worked[$];
 
     // Shadow target as it stands once every queued word is written
     logic [31:0] future_word [3];
@@ -972,6 +981,62 @@ module fpe_tile_tb;
           loaded_pass(plan.nodes, plan.target, plan.scale);
         end
       end
+
+      plan_zz_threshold();
+      plan_g_threshold();
+    endfunction
+
+    // A one-node pass, with the components whose terms must be an infinity or NaN
+    function void worked_pass(string name, node_t node, position_t target, logic [2:0] special);
+      worked_case_t entry;
+      node_t nodes[$];
+      entry.node = node;
+      entry.target = target;
+      entry.special = special;
+      entry.name = name;
+      worked.push_back(entry);
+      nodes = {node};
+      loaded_pass(nodes, target, fitted_scale(nodes, target, 30, 62));
+    endfunction
+
+    // q_xx + q_yy at the overflow threshold: the largest finite sum, the tie that rounds up to 2^128 and one
+    // unit either side, the largest sum reached through the carry out of the significand add, and sums of
+    // 2^128 or more with a zero and a non-zero fraction. Each pair meets d = (0, 0, 1) and (1, 0, 0) units with
+    // eps2 = 2^10. A finite q_zz keeps every term finite, and an infinite q_zz makes all three terms NaN or
+    // infinite, also where it is multiplied by dz = 0.
+    function void plan_zz_threshold();
+      bf16_t q_xx[10] = '{16'h7F7F, 16'h7F7F, 16'h7F7F, 16'h7EFF, 16'h7EFF, 16'h7F00, 16'h7F00, 16'h7F00, 16'h7F7F,
+                          16'hFF7F};
+      bf16_t q_yy[10] = '{16'h7AFF, 16'h7B00, 16'h7B01, 16'h7EFF, 16'h7F00, 16'h7F00, 16'h7F01, 16'h7F02, 16'h7F7F,
+                          16'hFB00};
+      logic overflow[10] = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1};
+      position_t target;
+      foreach (q_xx[index]) begin
+        for (int axis = 0; axis < 2; axis++) begin
+          target = any_target();
+          worked_pass($sformatf("q_xx %h q_yy %h d%s", q_xx[index], q_yy[index], axis == 0 ? "z" : "x"),
+                      build_node(target, axis == 0 ? 0 : UNIT, 0, axis == 0 ? UNIT : 0, 16'h3F80, q_xx[index],
+                                 BF16_ZERO, BF16_ZERO, q_yy[index], BF16_ZERO, 16'h4480),
+                      target, {3{overflow[index]}});
+        end
+      end
+    endfunction
+
+    // g = rinv*w at its overflow threshold, with the node on the target so that r2 = eps2. Every f_k is then
+    // zero, so the terms are NaN while g overflows and zero once it is finite. eps2 = 0x14C9 is the largest
+    // that overflows g (rinv 0x54CD, w 0x6A24, exponent fields summing to 381 with the product's carry) and
+    // 0x14CA gives g = 0x7F7F. From 0x1482 to 0x14C9 the sum is 381 with the carry, and 0x1481 gives 383.
+    function void plan_g_threshold();
+      bf16_t eps2[9] = '{16'h1481, 16'h1482, 16'h1483, 16'h14C8, 16'h14C9, 16'h14CA, 16'h14CB, 16'h1501, 16'h1502};
+      position_t target;
+      foreach (eps2[index]) begin
+        target = any_target();
+        worked_pass($sformatf("eps2 %h", eps2[index]),
+                    build_node(target, 0, 0, 0, random_bf16(120, 134, 10), random_bf16(115, 130, 50),
+                               random_bf16(115, 130, 50), BF16_ZERO, random_bf16(115, 130, 50), BF16_ZERO,
+                               eps2[index]),
+                    target, {3{eps2[index] <= 16'h14C9}});
+      end
     endfunction
 
     // Accumulations of exact terms: long runs of ones that a later term carries through, sums that wrap,
@@ -1474,6 +1539,18 @@ module fpe_tile_tb;
     end
   endfunction
 
+  function automatic void check_worked(worked_case_t entry);
+    bf16_vector_t term;
+    logic [2:0] special;
+    term = interaction(entry.node, entry.target);
+    special = {term.z[14:7] == 8'hFF, term.y[14:7] == 8'hFF, term.x[14:7] == 8'hFF};
+    checks_done++;
+    if (special !== entry.special) begin
+      fail($sformatf("model: %s gives terms %h %h %h, expected non-finite zyx %b", entry.name, term.x, term.y,
+                     term.z, entry.special));
+    end
+  endfunction
+
   function automatic void drive(step_t step);
     nd_valid = step.node_valid;
     nd_first = step.node_first;
@@ -1604,6 +1681,11 @@ module fpe_tile_tb;
     endcase
     $display("BENCH run %s seed %0d, ck_core %0.3f ns, %0d cycles planned", test_name, seed, period_ns,
              plan.script.size());
+
+    // The model against the classes worked by hand
+    foreach (plan.worked[index]) begin
+      check_worked(plan.worked[index]);
+    end
 
     // Reset
     #(1.0);
