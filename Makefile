@@ -48,7 +48,7 @@ TILE_FLOW_NETLIST ?= $(BUILD)/fpe_tile/6_detail_place.v
 TILE_EARLY        ?= $(TILE_FLOW_DEF)
 TOP_EARLY         ?= $(BUILD)/fpe_top/7_detail_place.def
 FLOW_CI_TARGETS   ?= tile-check tile-views top-route top-check
-FLOW_ALL_TARGETS  ?= tile-route tile-views tile-picture top-final top-abstract top-views top-picture handoff
+FLOW_ALL_TARGETS  ?= tile-route tile-views tile-picture top-final top-abstract top-views top-picture handoff-views
 
 .PHONY: all ci signoff synth-tile synth-top equiv-tile equiv-top equiv-tile-placed bench \
 	check-tile check-top early-tile early-top signoff-tile signoff-top FORCE
@@ -151,6 +151,8 @@ signoff-tile: all
 signoff-top: signoff-tile
 	$(SIGNOFF) run signoff/fpe_top.toml
 
+# The hand-off is gathered only from layouts that have just signed off
 signoff: signoff-top checks flat-timing
+	$(MAKE) --no-print-directory handoff
 
 FORCE:

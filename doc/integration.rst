@@ -7,45 +7,81 @@ the hardened tile ``fpe_tile`` inside it. Chip integration places it in the die
 corner with the SDRAM controller in its notch, joins its power to the chip's
 TopMetal grid, and drives its streams, AHB-Lite port, clocks, resets and scan.
 
-Views
-=====
+Hand-off views
+==============
+
+``make handoff`` gathers the views of both levels from their routed layouts
+in ``build/handoff/``, one folder a level (``fpe_tile/``, ``fpe_top/``).
+LEVEL stands for ``fpe_tile`` or ``fpe_top``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
+     - level
+     - what it is
+   * - ``fpe_tile.gds``
      - tile
+     - layout of the routed tile
+   * - ``fpe_top.gds``
      - top
-   * - GDS
-     - ``build/fpe_tile/fpe_tile.gds``
-     - ``build/fpe_top/fpe_top.gds``, with the tiles and SRAMs merged
-   * - LEF abstract
-     - ``build/fpe_tile/fpe_tile.lef``
-     - ``build/fpe_top/fpe_top.lef`` (from the finished top)
-   * - Liberty, slow, typical and fast
-     - ``build/fpe_tile/fpe_tile_{slow,typ,fast}.lib``
-     - ``build/fpe_top/fpe_top_{slow,typ,fast}.lib``
-   * - netlist with scan
-     - ``build/fpe_tile/fpe_tile.v``
-     - ``build/fpe_top/fpe_top.v``
-   * - SPEF per corner
-     - ``build/fpe_tile/fpe_tile_{slow,typ,fast}.spef``
-     - ``build/fpe_top/fpe_top_{slow,typ,fast}.spef``
-   * - SDC by mode
-     - ``constraints/fpe_tile_{func,shift,capture}.sdc``
-     - ``constraints/fpe_top_{func,shift,capture}.sdc``
+     - layout of the routed top, with the four tiles and eight SRAMs merged
+   * - ``fpe_tile.lef``
+     - tile
+     - abstract, Metal1 to Metal4 obstructed over the whole tile
+   * - ``fpe_top.lef``
+     - top
+     - abstract, the L as an OVERLAP polygon and no obstruction in the notch
+   * - ``LEVEL.v``
+     - both
+     - netlist with scan, from the routed layout
+   * - ``LEVEL.def``
+     - both
+     - DEF of the routed layout
+   * - ``LEVEL_slow.spef``, ``_typ``, ``_fast``
+     - both
+     - parasitics of each corner
+   * - ``LEVEL_slow.lib``, ``_typ``, ``_fast``
+     - both
+     - timing view of each corner, written in a session with only that corner
+       loaded
+   * - ``LEVEL_func.sdc``, ``_shift``, ``_capture``
+     - both
+     - constraints of each mode, with the port delays resolved
+   * - ``LEVEL_scan.txt``
+     - both
+     - scan description: test protocol, and each chain with its ports, clock,
+       length and order
+   * - ``MANIFEST.txt``, ``SHA256SUMS``
+     - both
+     - commit, sign-off verdict of each level, results of the hand-off checks
+       and the checksum of every file
 
-``make`` builds every view from the committed files, and ``make handoff``
-gathers them in ``build/handoff/`` with a list of their checksums
-(``MANIFEST.md5``). Each level's views come from its routed layout, each
-Liberty file from a session with only its own corner loaded and from the
-functional constraints without the ports' driving cells. The top's Liberty
-views model its paths with the tiles' views of the same corner inside, and
-they leave out the path exceptions that name inner pins, which the tool
-warns of; those exceptions are the crossings' hold exclusions, so a view's
-hold figures on such paths are tighter than the partition's own timing. The
-SDC files source ``/opt/signoff/sdc.tcl`` of the sign-off installation for
-the port delays that count from the mean clock arrival.
+The hand-off stops unless both levels passed sign-off on exactly these files,
+that is, unless each level's report (``build/signoff/LEVEL/report.json``)
+says SIGNOFF PASS and its inputs, the GDS and DEF among them, match the files
+gathered. ``make handoff HANDOFF_UNSIGNED=1`` gathers an unsigned hand-off,
+and its manifest then says UNSIGNED. ``make handoff-bad`` feeds each check of
+the hand-off a faulty input, which it must reject.
+
+Each Liberty file comes from a session with only its own corner loaded, and
+from constraints without the ports' driving cells: the functional ones for
+the top, and for the tile its layout constraints, which hold scan_mode at 0
+and leave scan_en free. The top's
+Liberty views model its paths with the tiles' views of the same corner
+inside, and they leave out the path exceptions that name inner pins, which
+the tool warns of; those exceptions are the crossings' hold exclusions, so a
+view's hold figures on such paths are tighter than the partition's own
+timing.
+
+The project's constraints source the sign-off installation's helper for the
+port delays, which count from the mean clock arrival at the port registers.
+The hand-off SDC files carry the result instead. Each port delay names the
+register clock pin (``-reference_pin``) that the helper chose with the slow,
+typical and fast parasitics loaded together, so the files read without the
+helper. Read back that way, they give the same slack as the project's
+constraints at every endpoint and corner. A session with one corner loaded
+may choose another register near the mean, so its slack can differ slightly.
 
 Outline and pins
 ================
