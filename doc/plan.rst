@@ -544,11 +544,11 @@ one for tiles 2 and 3), the tiles' reset stage and the target and result
 buses. The corner region, Xr wide and h high, sits under the strip at the right.
 It holds the eight SRAMs as one column of four pin-facing pairs beside the
 notch (one macro MX, one R0, their capture flops in the channel between them)
-and a logic corridor of at least 250 um between the column and the right
-edge. The right edge is the long outer edge and carries targets, results,
-AHB-Lite, scan, ck_fab and rst_fab_n. The node pins, ck_core and rst_core_n
-sit on the notch's top edge within 300 um of the inner corner, facing the
-controller.
+and a logic corridor between the column and the right edge, sized by the
+wires and cells that it carries (see Sizes). The right edge is the long outer
+edge and carries targets, results, AHB-Lite, scan, ck_fab and rst_fab_n. The
+node pins, ck_core and rst_core_n sit on the notch's top edge within 300 um
+of the inner corner, facing the controller.
 
 .. code-block:: text
 
@@ -572,9 +572,9 @@ replaced it. Its review is in the design review table.
 Sizes
 -----
 
-Every size was computed in the floorplan scripts from the measured areas up
-to the RTL freeze, and the outline has been fixed since (see Freeze). The
-figures below are those of the run record ``fpe_top_row_floorplan``.
+Every size is computed in the floorplan scripts from the measured areas, and
+the outline has been fixed since the RTL freeze (see Freeze). The figures
+below are those of the run record ``fpe_top_corridor``.
 
 * Tile. W is 1,300 sites (624 um of core, 627.84 um with its margins), set so
   that the notch comes to about a quarter of the box. H follows from the tile's
@@ -582,27 +582,56 @@ figures below are those of the run record ``fpe_top_row_floorplan``.
   of die.
 * Channel c between tiles is 19.68 um, the largest step of the 0.48 um site
   grid under the 20 um limit. The box is X = 4W + 3c = 2,570.40 um wide.
-* The corner region is Xr = 12 um of halo + 784.48 um of SRAM + 250.40 um of
-  corridor = 1,046.88 um wide.
 * The strip and the SRAM channels are sized by the wires that cross them, at
   3.3 usable horizontal tracks per um on Metal3 and Metal5 and 85% fill:
   about 190 wires leave each SRAM channel (68.04 um), and about 530 pass the
   inner corner (s = 189 um).
-* The column is 8 x 118.78 + 4 x 68.04 + 3 x 2 + 12 = 1,240.40 um high. With
-  the band above it, the corner region needs 1,301 um, more than the
-  1,257.9 um that 52% would give, so h = 1,304.10 um.
-* The box is 2,570.40 x 3,281.04 um, and the notch 1,523.52 x 1,304.10 um,
-  23.6% of it.
+* The column is 8 x 118.78 + 4 x 68.04 + 3 x 2 + 12 = 1,240.40 um high, and
+  with the band above it the corner region needs at least 1,301.0 um.
+* The corridor is sized by what it carries, as described below: 204.32 um.
+  The corner region is then Xr = 12 um of halo + 784.48 um of SRAM + 204.32 um
+  of corridor = 1,000.80 um wide.
+* At 52% the corner region could be 1,315.8 um high, so the frozen
+  h = 1,304.10 um lies between the least height and that one.
+* The box is 2,570.40 x 3,281.04 um, and the notch 1,569.60 x 1,304.10 um,
+  24.3% of it.
+
+Since no wire crosses a macro below Metal5, the corridor carries every
+vertical wire of the corner region as well as the logic that serves the
+column from beside it. At the corridor's top, under B1, the global route
+counts about 420 vertical wires: the selected read data (208) rising to B1,
+the ingest's record data on its way down to the record slots (140), the
+target words on their way up to the strip (40), and both banks' addresses,
+scan and control nets. Metal2 and Metal4 at 0.48 um, less the router's
+reserve, give about 3 usable vertical tracks per um, so the wires alone need
+about 165 um at 85% fill. The read data rises in a lane beside the column that
+the placement fences leave free (the 12 um halo and 60 um, 216 tracks), and
+the other wires run over the cells on Metal4.
+
+The cells bind. Those that stand in the corridor are B1, the ingest but for
+its port (record slots and beat assembly), the list buffer's control, the
+sequencer, the target loader, the AHB-Lite registers and the clock crossings.
+The floorplan script finds them by their instance names and counts
+109,174 um2 with scan flops. The result unloader is left out, because it
+stands in the band under tile 1's result pins. At 70% density over the height
+of the column and the band (1,301.0 um), the cells need 119.9 um, so the
+corridor is 12 + 60 + 119.9 + 12 = 203.9 um, or 204.32 um on the site grid,
+where the last 12 um is a halo along the right edge, so that the ports'
+registers and buffers can stand beside their pins. The placement fences of
+the corridor hold their cells at the same 70%, and at that density the global
+route leaves no overflow in the corridor. For comparison, at the 50% of the
+earlier fences the same cells would need 252 um, about the 250 um of the
+first row floorplan.
 
 Utilization
 -----------
 
 Tile utilization is cell area over core area, 50.0% at the floorplan. Top
 utilization is the top's cell area plus SRAM area over the L's area less the
-tile footprints and the channels between them, s·X + Xr·h = 1.851 mm2. With
-191,960 um2 of cells (scan flops counted) and 745,444 um2 of SRAM it is 50.6%
+tile footprints and the channels between them, s·X + Xr·h = 1.791 mm2. With
+191,960 um2 of cells (scan flops counted) and 745,444 um2 of SRAM it is 52.3%
 at the floorplan. Placement adds tie cells for the tied SRAM pins and repair
-buffers, and the placed figure is 52.2%. The project's floorplan check
+buffers, and the placed figure is 54.0%. The project's floorplan check
 measures both, since sign-off's own figure counts the bounding box.
 
 Freeze
@@ -614,23 +643,41 @@ report, a review or a failing test. The outline's figures stand in
 ``flow/outline.tcl``, and the floorplan scripts of both levels take them from
 there and stop when the netlist or the macros no longer fit them.
 
+The outline was corrected once after the freeze, because the frozen one missed
+the specification's top utilization: 50.6% at the floorplan against 52%. Its
+corridor kept the 250 um that the plan had derived for the two-column
+floorplan, and nothing in the row floorplan derived it. Sized from its wires
+and cells, the corridor is 204.32 um, so the notch widens by 46.08 um inside
+the same box and the top comes to 52.3%. The box, the tile's rows and the tile
+origins are unchanged, and so is the die area goal.
+
 .. list-table::
    :header-rows: 1
 
    * - item
-     - frozen value
+     - at the RTL freeze
+     - corrected, frozen now
    * - bounding box
+     - 2,570.40 x 3,281.04 um
      - 2,570.40 x 3,281.04 um
    * - L outline, counterclockwise from the notch's top left
      - (0, 1,304.10), (1,523.52, 1,304.10), (1,523.52, 0), (2,570.40, 0),
        (2,570.40, 3,281.04), (0, 3,281.04)
+     - (0, 1,304.10), (1,569.60, 1,304.10), (1,569.60, 0), (2,570.40, 0),
+       (2,570.40, 3,281.04), (0, 3,281.04)
    * - notch, lower left
      - 1,523.52 x 1,304.10 um, 23.6% of the box
+     - 1,569.60 x 1,304.10 um, 24.3% of the box
+   * - corridor beside the SRAM column
+     - 250.40 um
+     - 204.32 um
    * - tile
      - 627.84 x 1,787.94 um: 1,300 sites by 471 rows of core
+     - unchanged
    * - tile origins, lower left corner, orientation N
      - tile 0 (1,942.56, 1,493.10), tile 1 (1,295.04, 1,493.10),
        tile 2 (647.52, 1,493.10), tile 3 (0, 1,493.10)
+     - unchanged
 
 Layers and power
 ----------------

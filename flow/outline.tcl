@@ -9,8 +9,11 @@ set tile_width_sites 1300
 # Outline at RTL freeze
 # From the freeze on, the tile's rows, the box, the notch and the tile
 # origins stay as they are. The floorplan scripts take them from here and stop
-# when the netlist or the macros no longer fit them.
+# when the netlist or the macros no longer fit them. The notch was widened
+# from 1,523.52 um once after the freeze, when the corridor beside the SRAM
+# column was sized from its wires and cells, so that the top reaches 52% at
+# the floorplan.
 set tile_rows 471
 set top_box {2570.40 3281.04}
-set top_notch {1523.52 1304.10}
+set top_notch {1569.60 1304.10}
 set tile_origins {{1942.56 1493.10} {1295.04 1493.10} {647.52 1493.10} {0.00 1493.10}}

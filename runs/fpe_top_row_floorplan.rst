@@ -197,3 +197,7 @@ The trial was not kept. With the tile 17% over the architecture's flop budget
 (4,696 against 4,000), the Eskolaite-FPE architecture (section Floorplan) foresees a top
 under 52% reported with its figure; the best figure is 50.6% at the
 floorplan (52.2% placed), and it stays in the pending list.
+
+The corridor record (``fpe_top_corridor``) later sized the corridor from the
+wires and cells that it carries, 204.32 um in place of 250.40 um, which widened
+the notch within the same box and brought the top to 52.3% at the floorplan.

@@ -11,6 +11,19 @@ link_design fpe_top
 source flow/scan_swap.tcl
 
 # measured areas, scan flops in
+# The corridor's own cells are those of the units that stand beside the
+# column: B1, the ingest but for its port, the list buffer's control, the
+# sequencer, the target loader, the AHB-Lite registers and the crossings.
+set corridor_units {u_broadcast/select_* u_ingest/* u_list_buffer/* u_sequencer/* u_target_loader/* u_ahb_regs/* u_cdc/*}
+set corridor_others {u_ingest/u_port/* */u_sram/*}
+proc matches_any {patterns name} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 set block [ord::get_db_block]
 set dbu [[$block getTech] getDbUnitsPerMicron]
 set tiles [instances_of $tile_master]
@@ -20,6 +33,7 @@ if {[llength $tiles] != 4 || [llength $srams] != 8} {
 }
 set cell_area 0.0
 set sram_area 0.0
+set corridor_cells 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -31,6 +45,10 @@ foreach inst [$block getInsts] {
       set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
     }
     set cell_area [expr {$cell_area + $area}]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[matches_any $corridor_units $name] && ![matches_any $corridor_others $name]} {
+      set corridor_cells [expr {$corridor_cells + $area}]
+    }
   }
 }
 
@@ -56,16 +74,6 @@ set sram_width [expr {double([$sram getWidth]) / $dbu}]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set sram_halo 12.0
 set sram_back 2.0
-
-# The corridor carries every vertical wire of the corner region, since no wire
-# crosses a macro below Metal5: the node beats (65) down to the record slots,
-# the selected read data (208) up to B1 and both banks' addresses and strobes
-# (22). At about three usable vertical tracks per um on Metal2 and Metal4
-# that takes 100 um, so the specification's 250 um leaves room for B1, the
-# loader, the unloader, the sequencer and the AHB-Lite registers.
-set corridor_min 250.0
-set corner_width [grid_up [expr {$sram_halo + $sram_width + $corridor_min}] $site_width]
-set corridor [expr {$corner_width - $sram_halo - $sram_width}]
 
 # Channels and the strip are sized by the wires that cross them, on Metal3
 # and Metal5 at 0.42 um less the router's reserve and the power vias, about
@@ -96,14 +104,40 @@ set corner_wires 700
 set strip [grid_up [expr {$notch_wires / $tracks_per_um / $route_fill}] $row_height]
 set strip_corner [expr {$corner_wires / $tracks_per_um / $route_fill}]
 
+# The corridor carries every vertical wire of the corner region, since no
+# wire crosses a macro below Metal5, and the cells that serve the column from
+# beside it. Metal2 and Metal4 at 0.48 um, less the router's reserve, give
+# about three usable vertical tracks per um. Under B1 the global route counts
+# about 420 wires: the selected read data (208) rising to B1, the ingest's
+# record data on its way down to the slots (140), the target words on their
+# way up to the strip (40), both banks' addresses and the scan and control
+# nets. The read data rises in a lane beside the column that the fences
+# leave free (the halo and 60 um, 216 tracks), and the rest run over the cells.
+# The cells stand between that lane and a halo at the right edge, at the
+# density at which the global route closes, over the column and the band.
+# The cells bind, since the wires need only about 165 um at 85% fill.
+set vertical_tracks_per_um 3.0
+set read_wires 208
+set corridor_wires 420
+set rise_lane 60.0
+set corridor_density 0.70
+set corner_least [expr {$column_height + $strip_corner - $strip}]
+set corridor_cell_width [expr {$corridor_cells / $corridor_density / $corner_least}]
+set corridor_min [expr {2 * $sram_halo + $rise_lane + $corridor_cell_width}]
+set corner_width [grid_up [expr {$sram_halo + $sram_width + $corridor_min}] $site_width]
+set corridor [expr {$corner_width - $sram_halo - $sram_width}]
+if {$read_wires > ($sram_halo + $rise_lane) * $vertical_tracks_per_um ||
+    $corridor_wires > $corridor * $vertical_tracks_per_um * $route_fill} {
+  error [format "floorplan: the corridor of %.2f um is short of vertical tracks" $corridor]
+}
+
 # Top utilization is top cells plus SRAMs over the L less the tile row, which
 # is s X + Xr h. So h = ((cells + SRAMs) / 0.52 - s X) / Xr, at least the
-# column and the band that completes the strip over it. The band binds, so
-# the floorplan starts a point and a half under 52% with the synthesized
-# cells; the tie cells and buffers of placement bring it to about 52%.
+# column and the band that completes the strip over it. With the corridor
+# sized as above, the column and the band need less than 52% allows, so the
+# floorplan stands just over 52% with the synthesized cells.
 set utilization_target 0.52
 set corner_needed [expr {(($cell_area + $sram_area) / $utilization_target - $strip * $die_width) / $corner_width}]
-set corner_least [expr {$column_height + $strip_corner - $strip}]
 set corner_sized [grid_up [expr {max($corner_least, $corner_needed)}] $row_height]
 
 # Outline at RTL freeze
@@ -165,6 +199,8 @@ puts [format "floorplan: tile W %.2f H %.2f, channel c %.2f, X = 4W+3c %.2f, str
   $tile_width $tile_height $channel $die_width $strip]
 puts [format "floorplan: corner region Xr %.2f x h %.2f frozen (needed %.1f, least %.1f), corridor %.2f" \
   $corner_width $corner_height $corner_needed $corner_least $corridor]
+puts [format "floorplan: corridor cells %.0f um2 at %.2f over %.1f um, %.1f um wide, lane %.1f, least %.1f" \
+  $corridor_cells $corridor_density $corner_least $corridor_cell_width [expr {$sram_halo + $rise_lane}] $corridor_min]
 puts [format "floorplan: column %.2f high with channels of %.2f, band %.2f above it" \
   $column_height $sram_channel $band]
 puts [format "floorplan: die %.2f x %.2f um, notch %.2f x %.2f um (%.1f%% of the box)" \
@@ -193,7 +229,7 @@ foreach layer [[$block getTech] getLayers] {
 # sizes for the later stages
 set sizes [open $::env(TOP_DIR)/floorplan_sizes.tcl w]
 foreach name {site_width row_height tile_width tile_height channel tile_pitch strip corner_width \
-  corner_height corridor sram_width sram_height sram_halo sram_back sram_channel column_top band die_width die_height \
+  corner_height corridor rise_lane corridor_density sram_width sram_height sram_halo sram_back sram_channel column_top band die_width die_height \
   notch_width notch_height core_margin_x core_margin_y cell_area sram_area top_area utilization} {
   puts $sizes [format "set %s %.4f" $name [set $name]]
 }

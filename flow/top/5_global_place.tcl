@@ -74,10 +74,10 @@ proc fence {name insts box} {
   puts [format "fence %s: %d cells, %.0f um2 in %.1f %.1f %.1f %.1f" $name [llength $insts] [cell_area $insts] {*}$box]
 }
 
-# Box of the given width centred on x, y that holds the cells at half density
-proc half_density_box {insts x y width} {
+# Box of the given width centred on x, y that holds the cells at a density
+proc density_box {insts x y width {density 0.5}} {
   set insts [with_ties $insts]
-  set height [grid_up [expr {2.0 * [cell_area $insts] / $width}] $::row_height]
+  set height [grid_up [expr {[cell_area $insts] / $density / $width}] $::row_height]
   return [list [expr {$x - $width / 2}] [expr {$y - $height / 2}] [expr {$x + $width / 2}] [expr {$y + $height / 2}]]
 }
 
@@ -171,11 +171,12 @@ repair_tie_fanout sg13g2_tielo/L_LO
 
 # B1 stands at the corridor's top, beside the band, where every slice's read
 # data arrives. Left free, the placer pulls it into the upper channels, whose
-# mouths then carry the lower slices' captured data as well.
+# mouths then carry the lower slices' captured data as well. The corridor's
+# fences hold their cells at the density for which the floorplan sized it.
 set corridor_x [expr {$die_width - $corridor / 2}]
 set corridor_width [expr {$corridor - 2 * $sram_halo}]
 set b1 [registers_matching {^u_broadcast/select_(data|valid|first|last)_q}]
-fence b1 $b1 [half_density_box $b1 $corridor_x [expr {$column_top + $band / 2}] $corridor_width]
+fence b1 $b1 [density_box $b1 $corridor_x [expr {$column_top + $band / 2}] $corridor_width $corridor_density]
 
 # Channel p holds slice p's read logic and nothing else: bank 0's capture
 # flops and the bank select along the upper macro's pins, bank 1's capture
@@ -186,9 +187,8 @@ fence b1 $b1 [half_density_box $b1 $corridor_x [expr {$column_top + $band / 2}] 
 # free, the placer fills the channels with the record slots and the list
 # buffer's control, and their mouths overflow.
 set column_x [expr {$notch_width + $sram_halo}]
-# The record slots keep to the corridor's outer side and leave 60 um beside
-# the column free of cells for the read data rising to B1.
-set rise_lane 60.0
+# The record slots keep to the corridor's outer side and leave the lane
+# beside the column free of their cells for the read data rising to B1.
 set edge_band [grid_down [expr {$sram_channel / 3}] $row_height]
 set channel_top [expr {$column_top - $sram_height}]
 set all_captures [registers_matching {^u_broadcast/capture[01]_q\[}]
@@ -223,8 +223,8 @@ for {set slice 0} {$slice < 4} {incr slice} {
 
   set lane [registers_matching "^u_ingest/g_slot\\\[\\d\\\]\\.g_lane\\\[$slice\\\]\\."]
   set write [concat $lane [logic_between -from [slice_pins $slice A_DIN*]]]
-  fence lane_$slice $write [half_density_box $write [expr {$corridor_x + $rise_lane / 2}] \
-    [expr {$channel_top - $sram_channel / 2}] [expr {$corridor_width - $rise_lane}]]
+  fence lane_$slice $write [density_box $write [expr {$corridor_x + $rise_lane / 2}] \
+    [expr {$channel_top - $sram_channel / 2}] [expr {$corridor_width - $rise_lane}] $corridor_density]
   set channel_top [expr {$channel_bottom - 2 * $sram_height - $sram_back}]
 }
 
@@ -240,7 +240,7 @@ foreach inst [$block getInsts] {
 }
 set pair_pitch [expr {2 * $sram_height + $sram_channel + $sram_back}]
 set control_y [expr {$column_top - $sram_height - $sram_channel / 2 - 1.5 * $pair_pitch}]
-fence list_control $control [half_density_box $control $corridor_x $control_y $corridor_width]
+fence list_control $control [density_box $control $corridor_x $control_y $corridor_width $corridor_density]
 
 # The node port's registers stand in the strip over the node pins, which they
 # must meet within 50 um, at 35% density rather than half, since the strip
@@ -271,9 +271,9 @@ set gap_high [lindex [tile_pin_span $tile_0 nd_*] 0]
 set strip_y [expr {$corner_height + $strip / 2}]
 set b2_width 260.0
 set b2 [registers_matching {^u_broadcast/g_arm\[0\]\.arm_data_q}]
-fence b2_0 $b2 [half_density_box $b2 [expr {($gap_low + $gap_high) / 2}] $strip_y $b2_width]
+fence b2_0 $b2 [density_box $b2 [expr {($gap_low + $gap_high) / 2}] $strip_y $b2_width]
 set b2 [registers_matching {^u_broadcast/g_arm\[1\]\.arm_data_q}]
-fence b2_1 $b2 [half_density_box $b2 [expr {$node_low - $b2_width / 2 - 10.0}] $strip_y $b2_width]
+fence b2_1 $b2 [density_box $b2 [expr {$node_low - $b2_width / 2 - 10.0}] $strip_y $b2_width]
 
 # The result unloader's tile side stands in the band under tile 1's result
 # pins. In the corridor it would draw the results of tiles 1 to 3 through the
@@ -287,7 +287,7 @@ foreach inst [$block getInsts] {
   }
 }
 lassign [tile_pin_span $tile_1 rs_*] result_low result_high
-fence unloader $unloader [half_density_box $unloader [expr {($result_low + $result_high) / 2}] \
+fence unloader $unloader [density_box $unloader [expr {($result_low + $result_high) / 2}] \
   [expr {$column_top + $band / 2}] 200.0]
 
 global_placement -timing_driven -density 0.60
