@@ -27,8 +27,12 @@ set_reset_inputs $option(resets)
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
+
+# Modules of the top
+# Each module keeps its RTL ports and is built in place, so that no cell, tie or buffer serves two modules.
+# The top's fences claim cells by module name.
 if {[llength $option(blackboxes)]} {
-    set_keep_hierarchy -all
+    set_keep_hierarchy -all -in_place
 }
 
 # Constraints of the functional mode

@@ -9,14 +9,18 @@ EQUIV    := eqcheck
 SIGNOFF  := signoff
 OPENROAD := openroad
 
-# Kit views read by synthesis and the equivalence check
-PDK_ROOT  ?= /opt/pdk
-KIT_REF   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-CELL_LIB  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-SRAM_LIB  := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
-TECH_LEF  := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
-CELL_LEF  := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-SRAM_LEF  := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+# Cell views of synthesis and the equivalence check
+# The standard cells come from the flow platform (revision 0.1.3), as the layout and sign-off read them, and
+# not from the kit (0.1.4), whose timing tables differ. The SRAM's views come from the kit: its Liberty is the
+# platform's with A_DOUT's max_capacitance written as a number, which is the copy that sign-off times with.
+PDK_ROOT     ?= /opt/pdk
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_REF      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_LIB     := $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+TECH_LEF     := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SRAM_LEF     := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 # Synthesis of one level
 # $(call synthesize,TOP,SDC,OUTDIR,BLACKBOXES,FILES,RESETS)
