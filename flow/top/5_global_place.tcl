@@ -290,6 +290,119 @@ lassign [tile_pin_span $tile_1 rs_*] result_low result_high
 fence unloader $unloader [density_box $unloader [expr {($result_low + $result_high) / 2}] \
   [expr {$column_top + $band / 2}] 200.0]
 
+# Cells shared between fences
+# Timing repair takes a gate's output with its buffers and inverters as one
+# net, and may hand any load of that tree to any repeater in it. A repeater
+# fenced with one reader can then end up driving another fence's logic from
+# across the die. So where a tree's loads lie in several fences, a fenced gate
+# that drives it moves to the fence that holds more than half of them, or
+# leaves its fence if none does. The tree's fenced repeaters then join their
+# driver's fence, or none. Registers, free gates and free repeaters stay where
+# they are.
+proc is_repeater {inst} {
+  return [regexp {^sg13g2_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+proc fence_of {inst} {
+  set group [$inst getGroup]
+  return [expr {$group eq "NULL" ? "" : [$group getName]}]
+}
+
+# Repeaters and end loads behind a cell's outputs
+proc output_tree {inst} {
+  set repeaters {}
+  set loads {}
+  set pending [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]}}]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[is_repeater $load]} {
+        lappend repeaters $load
+        lappend pending {*}[lmap output [$load getITerms] {expr {[$output isOutputSignal] ? [$output getNet] : [continue]}}]
+      } else {
+        lappend loads $load
+      }
+    }
+  }
+  return [list $repeaters $loads]
+}
+
+# Moves that the rule asks for, as pairs of a cell and its fence ("" for none)
+proc shared_cell_moves {} {
+  set moves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [is_repeater $inst] || [string match sg13g2_tie* [$master getName]]} {
+      continue
+    }
+    lassign [output_tree $inst] repeaters loads
+    set counts [dict create]
+    foreach load $loads {
+      set fence [fence_of $load]
+      if {$fence ne ""} {
+        dict incr counts $fence
+      }
+    }
+    if {[dict size $counts] < 2} {
+      continue
+    }
+    set home [fence_of $inst]
+    if {$home ne "" && ![$master isSequential]} {
+      set total [tcl::mathop::+ {*}[dict values $counts]]
+      set home ""
+      dict for {fence count} $counts {
+        if {2 * $count > $total} {
+          set home $fence
+        }
+      }
+      if {$home ne [fence_of $inst]} {
+        lappend moves [list $inst $home]
+      }
+    }
+    foreach repeater $repeaters {
+      set fence [fence_of $repeater]
+      if {$fence ne "" && $fence ne $home} {
+        lappend moves [list $repeater $home]
+      }
+    }
+  }
+  return $moves
+}
+
+# Moving a gate changes the counts of the tree that drives it, so the rule
+# runs until nothing moves, and the run stops if that takes too long.
+set shared_found [llength [shared_cell_moves]]
+set shared_moved 0
+for {set round 0} {$round < 8} {incr round} {
+  set moves [shared_cell_moves]
+  if {[llength $moves] == 0} {
+    break
+  }
+  foreach move $moves {
+    lassign $move inst fence
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    if {$fence ne ""} {
+      [$block findGroup $fence] addInst $inst
+    }
+    puts "shared cell [$inst getName] ([[$inst getMaster] getName]): fence [expr {$fence eq "" ? "none" : $fence}]"
+    incr shared_moved
+  }
+}
+set shared_left [llength [shared_cell_moves]]
+puts "cells shared between fences: $shared_found found, $shared_moved moved, $shared_left left"
+if {$shared_left > 0} {
+  error "fences: $shared_left cells still serve another fence"
+}
+
 global_placement -timing_driven -density 0.60
 
 write_db $::env(TOP_DIR)/5_global_place.odb

@@ -1,6 +1,9 @@
 # Views and object queries shared by the stages of fpe_top
 
 set platform $::env(PLATFORM_DIR)
+# The SRAM's views come from the kit. The platform's Liberty gives A_DOUT a
+# max_capacitance of 6.4e-14 pF, and sign-off times with a copy that reads
+# 0.064 pF, which is the kit's file.
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set tile_master fpe_tile
