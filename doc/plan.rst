@@ -643,6 +643,18 @@ report, a review or a failing test. The outline's figures stand in
 ``flow/outline.tcl``, and the floorplan scripts of both levels take them from
 there and stop when the netlist or the macros no longer fit them.
 
+After the freeze, fpe_accum was changed once, with no change of function.
+Sign-off's register-level check could not pair the accumulate loop, because
+the accumulators and result slots were arrays of 64-bit words, which the RTL
+reader flattens into one vector (accumulator[170]) while synthesis names each
+word (accumulator[2][42]). The loop was therefore listed as retimed, and its
+comparison rested on random cycles. Each component's term, accumulator and
+held sums now have a register of their own inside a generate block, named
+alike on both sides, and the check pairs and proves every register of the
+loop. The equivalence check proved the changed RTL equal to the netlist
+synthesized from the frozen RTL, and synthesis gave the same 32,273 cells
+and 4,696 flops on the same cell views.
+
 The outline was corrected once after the freeze, because the frozen one missed
 the specification's top utilization: 50.6% at the floorplan against 52%. Its
 corridor kept the 250 um that the plan had derived for the two-column

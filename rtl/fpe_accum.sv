@@ -41,17 +41,6 @@ module fpe_accum (
   logic        scale_write_index;
   logic        scale_read_index;
   logic [7:0]  scale;
-  logic [63:0] term_next [3];
-  logic        negative_next [3];
-  logic        term_overflow_next [3];
-  logic [63:0] term [3];
-  logic        negative [3];
-  logic        term_overflow [3];
-  logic [63:0] base [3];
-  logic [63:0] sum [3];
-  logic        sum_overflow [3];
-  logic [63:0] accumulator [3];
-  logic        overflow [3];
   logic        done;
   logic [1:0]  slot_clock;
   logic [63:0] slot_sum [2][3];
@@ -155,43 +144,55 @@ module fpe_accum (
 
   assign scale = (first_22 ^ scale_read_index) ? g_scale[1].value : g_scale[0].value;
 
-  // Conversion
-  for (genvar axis = 0; axis < 3; axis++) begin : g_convert
+  // Conversion and accumulation, one block per component. Its registers are
+  // vectors of their own rather than array elements, so that the RTL reader
+  // and synthesis name them alike and sign-off pairs the loop by name.
+  for (genvar axis = 0; axis < 3; axis++) begin : g_component
+    logic [63:0] term_next;
+    logic        negative_next;
+    logic        term_overflow_next;
+    logic [63:0] term;
+    logic        negative;
+    logic        term_overflow;
+    logic [63:0] base;
+    logic [63:0] sum;
+    logic        sum_overflow;
+    logic [63:0] accumulator;
+    logic        overflow;
+
     fpe_bf16_to_fix u_convert (
       .value    (acceleration[16*axis +: 16]),
       .scale    (scale),
-      .term     (term_next[axis]),
-      .negative (negative_next[axis]),
-      .overflow (term_overflow_next[axis])
+      .term     (term_next),
+      .negative (negative_next),
+      .overflow (term_overflow_next)
     );
-  end
 
-  always_ff @(posedge stage_clock[23]) begin
-    term <= term_next;
-    negative <= negative_next;
-    term_overflow <= term_overflow_next;
-  end
+    always_ff @(posedge stage_clock[23]) begin
+      term <= term_next;
+      negative <= negative_next;
+      term_overflow <= term_overflow_next;
+    end
 
-  // Accumulate: load on the first term, add with wrap after it
-  for (genvar axis = 0; axis < 3; axis++) begin : g_accumulate
-    assign base[axis] = first_23 ? 64'd0 : accumulator[axis];
+    // Load on the first term, add with wrap after it
+    assign base = first_23 ? 64'd0 : accumulator;
 
     fpe_prefix_adder u_adder (
-      .operand_a (base[axis]),
-      .operand_b (term[axis]),
-      .carry_in  (negative[axis]),
-      .sum       (sum[axis])
+      .operand_a (base),
+      .operand_b (term),
+      .carry_in  (negative),
+      .sum       (sum)
     );
 
-    assign sum_overflow[axis] = (base[axis][63] == negative[axis]) && (sum[axis][63] != base[axis][63]);
+    assign sum_overflow = (base[63] == negative) && (sum[63] != base[63]);
 
     always_ff @(posedge stage_clock[24] or negedge rst_n) begin
       if (!rst_n) begin
-        accumulator[axis] <= 64'd0;
-        overflow[axis] <= 1'b0;
+        accumulator <= 64'd0;
+        overflow <= 1'b0;
       end else begin
-        accumulator[axis] <= sum[axis];
-        overflow[axis] <= term_overflow[axis] | (~first_23 & (overflow[axis] | sum_overflow[axis]));
+        accumulator <= sum;
+        overflow <= term_overflow | (~first_23 & (overflow | sum_overflow));
       end
     end
   end
@@ -204,10 +205,9 @@ module fpe_accum (
     end
   end
 
-  // Result slots
+  // Result slots, one held sum per component
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
-    logic [63:0] sum_held [3];
-    logic [2:0]  overflow_held;
+    logic [2:0] overflow_held;
 
     fpe_clock_gate u_slot_gate (
       .clk_in  (ck_core),
@@ -216,17 +216,28 @@ module fpe_accum (
       .clk_out (slot_clock[slot])
     );
 
+    for (genvar axis = 0; axis < 3; axis++) begin : g_held
+      logic [63:0] sum_held;
+
+      always_ff @(posedge slot_clock[slot] or negedge rst_n) begin
+        if (!rst_n) begin
+          sum_held <= 64'd0;
+        end else begin
+          sum_held <= g_component[axis].accumulator;
+        end
+      end
+
+      assign slot_sum[slot][axis] = sum_held;
+    end
+
     always_ff @(posedge slot_clock[slot] or negedge rst_n) begin
       if (!rst_n) begin
-        sum_held <= '{default: 64'd0};
         overflow_held <= 3'b000;
       end else begin
-        sum_held <= accumulator;
-        overflow_held <= {overflow[2], overflow[1], overflow[0]};
+        overflow_held <= {g_component[2].overflow, g_component[1].overflow, g_component[0].overflow};
       end
     end
 
-    assign slot_sum[slot] = sum_held;
     assign slot_overflow[slot] = overflow_held;
   end
 

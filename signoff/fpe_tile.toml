@@ -58,11 +58,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
-# Register-level check
-[[retimed]]
-registers = ["u_accum.*"]
-reason = "the accumulators and result slots are arrays of 64-bit words, which the RTL reader flattens into one vector (accumulator[170]) and synthesis names by word and bit (accumulator[2][42]), so they cannot be paired by name; the flow's equivalence check proves the synthesized tile equal to the RTL"
-
 # Structure
 [[allow]]
 what = "unread_input"
