@@ -124,8 +124,17 @@ set corridor_density 0.70
 set corner_least [expr {$column_height + $strip_corner - $strip}]
 set corridor_cell_width [expr {$corridor_cells / $corridor_density / $corner_least}]
 set corridor_min [expr {2 * $sram_halo + $rise_lane + $corridor_cell_width}]
-set corner_width [grid_up [expr {$sram_halo + $sram_width + $corridor_min}] $site_width]
+
+# Outline at RTL freeze
+# The corner region keeps the frozen notch's width and height, which the
+# sizes here gave when the outline was frozen. The corridor, the column and
+# the band must still fit in it.
+source flow/outline.tcl
+set corner_width [expr {$die_width - [lindex $top_notch 0]}]
 set corridor [expr {$corner_width - $sram_halo - $sram_width}]
+if {$corridor < $corridor_min - 1e-6} {
+  error [format "floorplan: the corridor needs %.2f um, more than the frozen %.2f um" $corridor_min $corridor]
+}
 if {$read_wires > ($sram_halo + $rise_lane) * $vertical_tracks_per_um ||
     $corridor_wires > $corridor * $vertical_tracks_per_um * $route_fill} {
   error [format "floorplan: the corridor of %.2f um is short of vertical tracks" $corridor]
@@ -140,10 +149,6 @@ set utilization_target 0.52
 set corner_needed [expr {(($cell_area + $sram_area) / $utilization_target - $strip * $die_width) / $corner_width}]
 set corner_sized [grid_up [expr {max($corner_least, $corner_needed)}] $row_height]
 
-# Outline at RTL freeze
-# The corner region keeps the notch's frozen height, which the sizes above
-# gave at the freeze. The column and the band must still fit under it.
-source flow/outline.tcl
 set corner_height [lindex $top_notch 1]
 if {$corner_height < $corner_least - 1e-6} {
   error "floorplan: the column and the band need $corner_least um, more than the frozen $corner_height um"
