@@ -9,6 +9,10 @@ EQUIV    := eqcheck
 SIGNOFF  := signoff
 OPENROAD := openroad
 
+# Hooks of the layout: the router's own commands, which the stage scripts source from here
+LAYOUT_HOOK_DIR := tools/hooks
+LAYOUT_HOOKS    := $(wildcard $(LAYOUT_HOOK_DIR)/*.tcl)
+
 # Cell views of synthesis and the equivalence check
 # The standard cells come from the flow platform (revision 0.1.3), as the layout and sign-off read them, and
 # not from the kit (0.1.4), whose timing tables differ. The SRAM's views come from the kit: its Liberty is the

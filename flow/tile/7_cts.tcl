@@ -15,12 +15,78 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # the root of its tree, and scan_mode is held constant.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
+# clock gates at the middle of their registers
+# Each stage gate clocks a pipeline register that spreads over up to 1.1 mm
+# of the tile, and placement leaves the gate beside its enable logic. Placed
+# at the middle of its registers' box, the gate reaches them all with about
+# half the wire, so its branch needs fewer levels.
+set block [ord::get_db_block]
+set dbu [[$block getTech] getDbUnitsPerMicron]
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  place_inst -name [$inst getName] -location [list $x $y]
+  incr gates
+}
+if {$gates == 0} {
+  error "clock tree: no clock gate found"
+}
+detailed_placement
+puts "clock gates: $gates placed at the middle of their registers"
+
 # clock tree
-# The kit's fanout limit of 8 holds on clock nets too, so no cluster takes
-# more than 8 sinks. The skew bound keeps the registers at the ports near the
+# Cells stand at most 375 um apart, the wire on which an x16 inverter keeps
+# 100 ps of slew at the slow corner on half Metal3 and half Metal4 (run record
+# fpe_tile_clock_tree). The tree's root then stands near the middle of the
+# tile. Leaves drive 8 pins, the kit's fanout limit. The x1 and x2 cells are
+# left out, since with the x2 cells the leaves' slew reached 115 ps against
+# the aim of 94 ps. The skew bound keeps the registers at the ports near the
 # mean arrival, which the port budgets count from.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.12
+clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 375 -max_skew 0.12 \
+  -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# trunk
+# The cells from the pin up to the root carry the edge alone. Their nets and
+# the root's own keep to Metal3 and Metal4, so that the trunk runs up the
+# tile on Metal4.
+set net [$block findNet ck_core]
+set trunk {}
+while {1} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp {^sg13g2_(buf|inv)_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    break
+  }
+  lappend trunk $net
+  foreach iterm [[[lindex $loads 0] getInst] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+}
+lappend trunk $net
+foreach net $trunk {
+  set_net_routing -layers Metal3-Metal4 [get_nets [$net getName]]
+}
+puts "trunk: [llength $trunk] nets from ck_core to the root"
 report_cts -out_file $::env(TILE_DIR)/reports/7_cts_tree.rpt
 
 # port budgets from the mean clock arrival
