@@ -6,7 +6,8 @@ TILE_FLOW_SDC ?= constraints/fpe_tile.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TILE_PNR_VERSION := $(call tool_version,$(firstword $(PNR)))
 
-TILE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(TILE_DIR) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_FLOW_SDC)
+TILE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(TILE_DIR) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_FLOW_SDC) \
+	LAYOUT_HOOK_DIR=$(LAYOUT_HOOK_DIR)
 
 # Each stage reads the database of the one before and reruns only when the
 # content stamp of its inputs changes. $(1) is the stage's script name.
@@ -17,16 +18,16 @@ tile_stage = @mkdir -p $(TILE_DIR)/logs; \
 	fi; \
 	echo "fpe_tile $(1): $$(( $$(date +%s) - start )) s"
 
-tile_floorplan_inputs := flow/tile/1_floorplan.tcl flow/outline.tcl flow/scan_swap.tcl $(TILE_NETLIST) $(TILE_FLOW_SDC)
-tile_scan_swap_inputs := flow/tile/2_scan_swap.tcl flow/scan_swap.tcl $(TILE_DIR)/1_floorplan.odb
-tile_power_grid_inputs := flow/tile/3_power_grid.tcl $(TILE_DIR)/2_scan_swap.odb
-tile_global_place_inputs := flow/tile/4_global_place.tcl $(TILE_DIR)/3_power_grid.odb $(TILE_FLOW_SDC)
-tile_scan_stitch_inputs := flow/tile/5_scan_stitch.tcl flow/scan_stitch.tcl $(TILE_DIR)/4_global_place.odb
-tile_detail_place_inputs := flow/tile/6_detail_place.tcl $(TILE_DIR)/5_scan_stitch.odb $(TILE_FLOW_SDC)
-tile_cts_inputs := flow/tile/7_cts.tcl $(TILE_DIR)/6_detail_place.odb $(TILE_FLOW_SDC) $(SDC_HELPER)
-tile_global_route_inputs := flow/tile/8_global_route.tcl $(TILE_DIR)/7_cts.odb $(TILE_FLOW_SDC)
-tile_detail_route_inputs := flow/tile/9_detail_route.tcl $(TILE_DIR)/8_global_route.odb $(TILE_FLOW_SDC)
-tile_finish_inputs := flow/tile/10_finish.tcl $(TILE_DIR)/9_detail_route.odb $(TILE_FLOW_SDC)
+tile_floorplan_inputs := flow/tile/1_floorplan.tcl $(LAYOUT_HOOKS) flow/outline.tcl flow/scan_swap.tcl $(TILE_NETLIST) $(TILE_FLOW_SDC)
+tile_scan_swap_inputs := flow/tile/2_scan_swap.tcl $(LAYOUT_HOOKS) flow/scan_swap.tcl $(TILE_DIR)/1_floorplan.odb
+tile_power_grid_inputs := flow/tile/3_power_grid.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/2_scan_swap.odb
+tile_global_place_inputs := flow/tile/4_global_place.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/3_power_grid.odb $(TILE_FLOW_SDC)
+tile_scan_stitch_inputs := flow/tile/5_scan_stitch.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl $(TILE_DIR)/4_global_place.odb
+tile_detail_place_inputs := flow/tile/6_detail_place.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/5_scan_stitch.odb $(TILE_FLOW_SDC)
+tile_cts_inputs := flow/tile/7_cts.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/6_detail_place.odb $(TILE_FLOW_SDC) $(SDC_HELPER)
+tile_global_route_inputs := flow/tile/8_global_route.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/7_cts.odb $(TILE_FLOW_SDC)
+tile_detail_route_inputs := flow/tile/9_detail_route.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/8_global_route.odb $(TILE_FLOW_SDC)
+tile_finish_inputs := flow/tile/10_finish.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/9_detail_route.odb $(TILE_FLOW_SDC)
 
 $(eval $(call content_stamp,tile-floorplan,$(tile_floorplan_inputs),$(TILE_PNR_VERSION)))
 $(TILE_DIR)/1_floorplan.odb: $(STAMPS)/tile-floorplan.md5

@@ -11,7 +11,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_PNR_VERSION := $(call tool_version,$(firstword $(PNR)))
 
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) \
-	TOP_SDC="$(TOP_FLOW_SDC)" TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB)
+	TOP_SDC="$(TOP_FLOW_SDC)" TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) LAYOUT_HOOK_DIR=$(LAYOUT_HOOK_DIR)
 
 # From the clock tree on, the stages time the slow and fast corners together.
 TOP_CORNERS_ENV = TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS)
@@ -27,20 +27,20 @@ top_stage = @mkdir -p $(TOP_DIR)/logs; \
 	echo "fpe_top $(1): $$(( $$(date +%s) - start )) s"
 
 top_views := flow/top/common.tcl $(TILE_LIB)
-top_floorplan_inputs := flow/top/1_floorplan.tcl flow/outline.tcl flow/scan_swap.tcl $(top_views) $(TILE_LEF) $(TOP_NETLIST)
-top_macro_pins_inputs := flow/top/2_macro_pins.tcl flow/outline.tcl $(top_views) $(TOP_DIR)/1_floorplan.odb
-top_scan_swap_inputs := flow/top/3_scan_swap.tcl flow/scan_swap.tcl $(top_views) $(TOP_DIR)/2_macro_pins.odb
-top_power_grid_inputs := flow/top/4_power_grid.tcl $(top_views) $(TOP_DIR)/3_scan_swap.odb
-top_global_place_inputs := flow/top/5_global_place.tcl $(top_views) $(TOP_DIR)/4_power_grid.odb $(TOP_FLOW_SDC)
-top_scan_stitch_inputs := flow/top/6_scan_stitch.tcl flow/scan_stitch.tcl $(top_views) $(TOP_DIR)/5_global_place.odb
-top_detail_place_inputs := flow/top/7_detail_place.tcl $(top_views) $(TOP_DIR)/6_scan_stitch.odb $(TOP_FLOW_SDC)
-top_global_route_inputs := flow/top/8_global_route.tcl $(top_views) $(TOP_DIR)/7_detail_place.odb $(TOP_FLOW_SDC)
+top_floorplan_inputs := flow/top/1_floorplan.tcl $(LAYOUT_HOOKS) flow/outline.tcl flow/scan_swap.tcl $(top_views) $(TILE_LEF) $(TOP_NETLIST)
+top_macro_pins_inputs := flow/top/2_macro_pins.tcl $(LAYOUT_HOOKS) flow/outline.tcl $(top_views) $(TOP_DIR)/1_floorplan.odb
+top_scan_swap_inputs := flow/top/3_scan_swap.tcl $(LAYOUT_HOOKS) flow/scan_swap.tcl $(top_views) $(TOP_DIR)/2_macro_pins.odb
+top_power_grid_inputs := flow/top/4_power_grid.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_DIR)/3_scan_swap.odb
+top_global_place_inputs := flow/top/5_global_place.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_DIR)/4_power_grid.odb $(TOP_FLOW_SDC)
+top_scan_stitch_inputs := flow/top/6_scan_stitch.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl $(top_views) $(TOP_DIR)/5_global_place.odb
+top_detail_place_inputs := flow/top/7_detail_place.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_DIR)/6_scan_stitch.odb $(TOP_FLOW_SDC)
+top_global_route_inputs := flow/top/8_global_route.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_DIR)/7_detail_place.odb $(TOP_FLOW_SDC)
 top_corner_views := $(top_views) $(TILE_FAST_LIB)
-top_cts_inputs := flow/top/9_cts.tcl $(top_corner_views) $(TOP_DIR)/8_global_route.odb $(TOP_FLOW_SDC) $(SDC_HELPER)
-top_route_inputs := flow/top/10_global_route.tcl $(top_corner_views) $(TOP_DIR)/9_cts.odb $(TOP_FLOW_SDC)
-top_detail_route_inputs := flow/top/11_detail_route.tcl $(top_corner_views) $(TOP_DIR)/10_global_route.odb $(TOP_FLOW_SDC)
-top_finish_inputs := flow/top/12_finish.tcl $(top_corner_views) $(TOP_DIR)/11_detail_route.odb $(TOP_FLOW_SDC) $(TILE_GDS)
-top_abstract_inputs := flow/top/abstract.tcl $(top_views) $(TOP_DIR)/12_finish.odb
+top_cts_inputs := flow/top/9_cts.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/8_global_route.odb $(TOP_FLOW_SDC) $(SDC_HELPER)
+top_route_inputs := flow/top/10_global_route.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/9_cts.odb $(TOP_FLOW_SDC)
+top_detail_route_inputs := flow/top/11_detail_route.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/10_global_route.odb $(TOP_FLOW_SDC)
+top_finish_inputs := flow/top/12_finish.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/11_detail_route.odb $(TOP_FLOW_SDC) $(TILE_GDS)
+top_abstract_inputs := flow/top/abstract.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_DIR)/12_finish.odb
 
 $(eval $(call content_stamp,top-floorplan,$(top_floorplan_inputs),$(TOP_PNR_VERSION)))
 $(TOP_DIR)/1_floorplan.odb: $(STAMPS)/top-floorplan.md5

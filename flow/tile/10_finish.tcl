@@ -37,7 +37,11 @@ if {$violations > 0 || $faults > 0} {
 write_db $::env(TILE_DIR)/10_finish.odb
 write_def $::env(TILE_DIR)/fpe_tile.def
 write_verilog -remove_cells $fillers $::env(TILE_DIR)/fpe_tile.v
-write_gds -tech $platform/sg13g2.lyt -cells $platform/gds/sg13g2_stdcell.gds $::env(TILE_DIR)/fpe_tile.gds
+set gds_tech $platform/sg13g2.lyt
+set gds_cells [list $platform/gds/sg13g2_stdcell.gds]
+set gds_allow_empty ""
+set gds_file $::env(TILE_DIR)/fpe_tile.gds
+source $::env(LAYOUT_HOOK_DIR)/write_gds.tcl
 # The top routes only Metal5 over the tile, so Metal1 to Metal4 are closed whole.
 write_abstract_lef -bloat_occupied_layers $::env(TILE_DIR)/fpe_tile.lef
 

@@ -7,7 +7,8 @@ read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 read_db $::env(TILE_DIR)/6_detail_place.odb
 read_sdc $::env(TILE_SDC)
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+set extraction_rules $platform/rcx_patterns.rules
+source $::env(LAYOUT_HOOK_DIR)/extraction_rules.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # port buffers
@@ -56,8 +57,10 @@ puts "clock gates: $gates placed at the middle of their registers"
 # the aim of 94 ps. The skew bound keeps the registers at the ports near the
 # mean arrival, which the port budgets count from.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 375 -max_skew 0.12 \
-  -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_tree_options [list -sink_clustering_size 8 -distance_between_buffers 375 \
+  -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
+set clock_tree_max_skew 0.12
+source $::env(LAYOUT_HOOK_DIR)/clock_tree.tcl
 
 # trunk
 # The cells from the pin up to the root carry the edge alone. Their nets and
@@ -83,9 +86,9 @@ while {1} {
   }
 }
 lappend trunk $net
-foreach net $trunk {
-  set_net_routing -layers Metal3-Metal4 [get_nets [$net getName]]
-}
+set net_layer_nets $trunk
+set net_layer_range Metal3-Metal4
+source $::env(LAYOUT_HOOK_DIR)/net_layers.tcl
 puts "trunk: [llength $trunk] nets from ck_core to the root"
 report_cts -out_file $::env(TILE_DIR)/reports/7_cts_tree.rpt
 

@@ -9,7 +9,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+set extraction_rules $platform/rcx_patterns.rules
+source $::env(LAYOUT_HOOK_DIR)/extraction_rules.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # layers

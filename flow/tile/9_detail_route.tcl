@@ -9,7 +9,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+set extraction_rules $platform/rcx_patterns.rules
+source $::env(LAYOUT_HOOK_DIR)/extraction_rules.tcl
 
 # route
 set report_dir $::env(TILE_DIR)/reports
@@ -29,7 +30,7 @@ puts "detailed route: $violations violations, $faults wiring faults, $antennas a
 write_db $::env(TILE_DIR)/9_detail_route.odb
 
 # timing on extracted wires
-extract_parasitics -for_timing
+source $::env(LAYOUT_HOOK_DIR)/extract_for_timing.tcl
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

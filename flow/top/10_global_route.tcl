@@ -6,7 +6,8 @@ set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+set extraction_rules $platform/rcx_patterns.rules
+source $::env(LAYOUT_HOOK_DIR)/extraction_rules.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set dbu [[$block getTech] getDbUnitsPerMicron]
@@ -78,8 +79,9 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 set report_dir $::env(TOP_DIR)/reports
 file delete $report_dir/10_congestion.rpt
-global_route -allow_congestion -congestion_iterations 200 -critical_nets_percentage 0 -keep_to_tracks \
-  -congestion_report_file $report_dir/10_congestion.rpt -verbose
+set global_route_options [list -allow_congestion -congestion_iterations 200 -critical_nets_percentage 0 \
+  -congestion_report_file $report_dir/10_congestion.rpt -verbose]
+source $::env(LAYOUT_HOOK_DIR)/global_route.tcl
 
 # antennas of the top's own nets
 set repaired [repair_antennas sg13g2_antennanp -ratio_margin 30]

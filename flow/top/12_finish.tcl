@@ -51,10 +51,11 @@ write_def $::env(TOP_DIR)/fpe_top.def
 write_verilog -remove_cells $fillers $::env(TOP_DIR)/fpe_top.v
 # The SRAM's GDS holds its bit-cell kit's edge, corner and tap cells empty,
 # as the kit ships them.
-write_gds -tech $platform/sg13g2.lyt \
-  -cells [list $platform/gds/sg13g2_stdcell.gds $sram_views/gds/$sram_master.gds $::env(TILE_GDS)] \
-  -allow_empty {RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)} \
-  $::env(TOP_DIR)/fpe_top.gds
+set gds_tech $platform/sg13g2.lyt
+set gds_cells [list $platform/gds/sg13g2_stdcell.gds $sram_views/gds/$sram_master.gds $::env(TILE_GDS)]
+set gds_allow_empty {RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+set gds_file $::env(TOP_DIR)/fpe_top.gds
+source $::env(LAYOUT_HOOK_DIR)/write_gds.tcl
 
 # parasitics by corner
 # The kit's extraction rules are nominal. The slow corner takes 12% more

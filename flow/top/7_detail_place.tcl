@@ -29,7 +29,7 @@ report_worst_slack -max
 report_tns
 report_design_area
 report_checks -path_delay max -group_path_count 10 -fields {fanout} -digits 3 > $report_dir/7_detail_place_timing.rpt
-report_failing_paths -format tsv -slack_max -0.375 -file $report_dir/7_detail_place_failing.tsv
+report_checks -path_delay max -slack_max -0.375 -group_path_count 1000 -format end > $report_dir/7_detail_place_failing.rpt
 
 write_db $::env(TOP_DIR)/7_detail_place.odb
 write_def $::env(TOP_DIR)/7_detail_place.def

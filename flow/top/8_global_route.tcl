@@ -21,8 +21,9 @@ file delete $report_dir/8_congestion.rpt
 # overfilled the corridor's foot while every path met with over 0.4 ns.
 # Wires keep to the tracks, which the detailed router will use, rather than
 # taking the closer pitch that the router falls back to on a full die.
-global_route -allow_congestion -congestion_iterations 200 -critical_nets_percentage 0 -keep_to_tracks \
-  -congestion_report_file $report_dir/8_congestion.rpt -verbose
+set global_route_options [list -allow_congestion -congestion_iterations 200 -critical_nets_percentage 0 \
+  -congestion_report_file $report_dir/8_congestion.rpt -verbose]
+source $::env(LAYOUT_HOOK_DIR)/global_route.tcl
 
 # timing on global routes
 estimate_parasitics -global_routing

@@ -4,7 +4,8 @@ source flow/top/common.tcl
 read_db $::env(TOP_DIR)/8_global_route.odb
 read_top_constraints
 source $platform/setRC.tcl
-set_extraction_rules_file $platform/rcx_patterns.rules
+set extraction_rules $platform/rcx_patterns.rules
+source $::env(LAYOUT_HOOK_DIR)/extraction_rules.tcl
 set_routing_layers -signal Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
@@ -19,7 +20,9 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 # tree takes from the tile's clock tree path in its timing view, so the tile
 # pins are reached that much earlier than the top's own registers.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -distance_between_buffers 150 -max_skew 0.15
+set clock_tree_options [list -sink_clustering_size 8 -distance_between_buffers 150]
+set clock_tree_max_skew 0.15
+source $::env(LAYOUT_HOOK_DIR)/clock_tree.tcl
 set report_dir $::env(TOP_DIR)/reports
 file mkdir $report_dir
 report_cts -out_file $report_dir/9_cts_tree.rpt
