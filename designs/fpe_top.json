@@ -62,21 +62,24 @@
       "tb/fpe_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "FPE_SYNC_JITTER"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=random",
-      "+test=random +seed=2",
+      "+test=reset_cross +seed=2 +sync_jitter=2",
       "+test=backpressure",
       "+test=scale",
       "+test=overflow",
-      "+test=core_reset",
-      "+test=fab_reset",
+      "+test=core_reset +start=core",
+      "+test=fab_reset +start=fab",
       "+test=extremes",
       "+test=short",
       "+test=regs",
-      "+test=reset_cross"
+      "+test=reset_cross +start=both"
     ]
   },
   "spec": "doc/plan.rst",

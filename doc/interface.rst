@@ -201,8 +201,45 @@ Registers
      - 0
      - sticky overflow of z, y and x (bit 0 is x)
 
-Bits not listed read as zero and ignore writes. STATUS bits 0 to 6 and
-LIST_LEN are copies of core state and lag it by a few ck_fab cycles.
+Bits not listed read as zero and ignore writes.
+
+STATUS.CORE_RESET rises as soon as either reset is asserted and falls after
+the later one is released: every read whose data phase ends more than six
+ck_fab cycles after the release reads 0. The core's reset synchronizer takes
+two ck_core edges and the indication two ck_fab edges, and the bound allows
+each of them one more edge to resolve. In scan mode both synchronizers are
+bypassed, so CORE_RESET follows the reset ports at once.
+
+Status copies
+-------------
+
+BUSY, BANK0, BANK1 and LIST_LEN are copies of core state. The core takes a
+snapshot at a ck_core edge and sends a request toggle through a three-flop
+synchronizer to ck_fab. The copy is loaded three ck_fab edges after the first
+ck_fab edge that follows the snapshot, and the toggle returns through another
+three-flop synchronizer, after which the core takes the next snapshot at once.
+A round of this handshake takes less than four ck_fab and four ck_core
+cycles, or five of each if every synchronizer takes one more edge to resolve.
+
+For a change that the core makes at a ck_core edge E, the registers lag as
+follows.
+
+* A read whose data phase ends at or before the fourth ck_fab edge after
+  E + 7.5 ns still shows the old value. The first snapshot that holds the
+  change is taken at the next ck_core edge at the earliest, and its copy is
+  loaded at that fourth edge at the earliest.
+* Every read whose data phase ends 137.5 ns (five ck_core and ten ck_fab
+  cycles) or more after E shows the new value. The snapshot that holds the
+  change is taken less than one round after E, and its copy is loaded less
+  than five ck_fab cycles after the snapshot.
+
+A change therefore first shows between 47.5 ns and 137.5 ns after E. The core
+changes this state at these edges:
+
+* BUSY rises at the edge at which an idle core accepts a beat on either
+  stream, and falls at the edge at which the last result beat moves.
+* LIST_LEN takes a list's length two ck_core edges after the edge at which
+  the list's last beat is accepted, when a bank is free to fill.
 
 Where requests meet
 ===================
@@ -240,7 +277,8 @@ Where requests meet
      - All registers return to their reset values and the core discards its
        state. No false OVF or LIST_OVF bit is raised afterwards.
    * - AHB access in the first cycle after rst_fab_n is released
-     - It completes normally.
+     - It completes normally; STATUS.CORE_RESET may still read 1 for up to
+       six ck_fab cycles.
    * - AHB access in the first cycle after rst_core_n is released
      - It completes normally; STATUS.CORE_RESET may still read 1 for up to
        six ck_fab cycles.
@@ -250,6 +288,11 @@ Where requests meet
    * - A CTRL or SCALE snapshot in flight when the core is reset
      - It is dropped; the core's copies return to 0, and the next write sends
        a new snapshot.
+   * - A reset asserted and released with a clock stopped throughout
+     - This is shorter than the minimum length, which counts edges of both
+       clocks. A false OVF or LIST_OVF bit can follow, because the ck_fab side
+       takes a toggle's level as its reference only on its own edges while it
+       sees the core in reset.
    * - A new target's first beat in the first ck_core cycle after the core's
        reset ends
      - It is accepted only once CTRL.ENABLE has been set again and has reached

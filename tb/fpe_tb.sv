@@ -21,6 +21,7 @@ module fpe_tb;
   logic ck_fab = 1'b0;
   logic rst_core_n = 1'b1;
   logic rst_fab_n = 1'b1;
+  logic clocks_stopped = 1'b0;
   logic reset_checks_on = 1'b0;
   longint core_cycle = 0;
   longint fab_cycle = 0;
@@ -53,10 +54,13 @@ module fpe_tb;
   wire ahb_hresp;
   logic other_slave_wait = 1'b0;
 
-  // Scan, held off
+  // Scan, held off. In RTL runs with FPE_SYNC_JITTER, scan_in[18] turns the
+  // synchronizers' jitter model on and scan_in[17:0] seeds it. The RTL reads
+  // no scan_in bit, and a netlist's chains ignore it while scan_en is low.
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
   logic [18:0] scan_in = '0;
+  int unsigned sync_jitter_seed;
   wire [18:0] scan_out;
 
   // A single slave: the bus ready is its own, unless another slave's wait is simulated
@@ -118,6 +122,9 @@ module fpe_tb;
 
   // ------------------------------------------------------------------
   // Clocks
+  //
+  // A stopped clock finishes its high phase and stays low. Its edges keep
+  // their places, so both clocks restart in the same phase.
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
@@ -125,7 +132,9 @@ module fpe_tb;
     end
     forever begin
       #(period_ns / 2.0);
-      ck_core = ~ck_core;
+      if (ck_core || !clocks_stopped) begin
+        ck_core = ~ck_core;
+      end
     end
   end
 
@@ -135,10 +144,19 @@ module fpe_tb;
     end
     #(fab_phase_ns);
     forever begin
-      ck_fab = ~ck_fab;
+      if (ck_fab || !clocks_stopped) begin
+        ck_fab = ~ck_fab;
+      end
       #5.0;
     end
   end
+
+  // First rising edge of ck_fab after a time
+  function automatic realtime fab_edge_after(realtime time_ns);
+    longint edges;
+    edges = longint'($floor((time_ns - fab_phase_ns) / real'(FAB_PERIOD_PS / 1000))) + 1;
+    return fab_phase_ns + real'(edges) * real'(FAB_PERIOD_PS / 1000);
+  endfunction
 
   always @(posedge ck_core) begin
     core_cycle <= core_cycle + 1;
@@ -161,6 +179,8 @@ module fpe_tb;
   longint node_records_accepted = 0;
   int list_records_accepted = 0;
   int lists_accepted = 0;
+  realtime list_first_beat_ns = 0;
+  realtime list_last_beat_ns = 0;
 
   // Target source
   position_t target_queue[$];
@@ -184,6 +204,10 @@ module fpe_tb;
   logic [65:0] result_held = '0;
   longint result_beats_received = 0;
   longint result_last_cycle = 0;
+  realtime result_last_ns = 0;
+
+  // Shortest and longest lag of STATUS and LIST_LEN seen
+  real status_lag_limits[2];
 
   // Pass records for the throughput figure
   longint pass_first_cycle[$];
@@ -259,11 +283,15 @@ module fpe_tb;
   always @(posedge ck_core) begin
     if (node_valid && node_ready_seen && core_sample_valid && !node_flush) begin
       stream_beats_accepted++;
+      if (node_beat == 0 && list_records_accepted == 0) begin
+        list_first_beat_ns = $realtime;
+      end
       if (node_beat == 3) begin
         node_beat = 0;
         node_records_accepted++;
         list_records_accepted++;
         if (node_list_end.size() > 0 && node_list_end[0]) begin
+          list_last_beat_ns = $realtime;
           lists_accepted++;
           list_records_accepted = 0;
           list_len_known = 1'b1;
@@ -367,6 +395,9 @@ module fpe_tb;
     end
     if (beat.overflow) begin
       ovf_expected[beat.component] = 1'b1;
+    end
+    if (beat.last) begin
+      result_last_ns = $realtime;
     end
     if (beat.component == 0 && beat.target % NUM_TILES == 0) begin
       pass_first_cycle.push_back(core_cycle);
@@ -858,6 +889,7 @@ module fpe_tb;
     rst_fab_n = 1'b0;
     repeat (2) @(posedge ck_core);
     reset_checks_on = 1'b1;
+    $asserton;
     #(reset_length_ns() + 3.1);
     reset_release_fab();
     register_expect(REG_STATUS, 32'hFFFF_FFFF, 32'd1, "STATUS with the core in reset");
@@ -865,6 +897,98 @@ module fpe_tb;
     #(2.3);
     reset_release_core();
     wait_core_out_of_reset("power-up");
+  endtask
+
+  // Power-up from the start state with resets of the minimum length:
+  // both together (+start=both), rst_core_n alone (+start=core) or rst_fab_n
+  // alone (+start=fab). The other domain then keeps whatever state it started
+  // in, so +start=core needs a two-state start.
+  task automatic power_up_alone(string start);
+    logic core;
+    logic fab;
+    logic [31:0] data;
+    core = start != "fab";
+    fab = start != "core";
+
+    // rst_fab_n falls and rises just after edges of ck_fab, rst_core_n alone between them
+    @(posedge ck_fab);
+    #(fab ? 0.15 : 1.7);
+    if (core) begin
+      rst_core_n = 1'b0;
+    end
+    if (fab) begin
+      rst_fab_n = 1'b0;
+    end
+    fork
+      begin
+        repeat (2) @(posedge ck_core);
+        reset_checks_on = 1'b1;
+        $asserton;
+      end
+      if (fab) begin
+        #(reset_length_ns() - DRIVE_DELAY_NS);
+        @(posedge ck_fab);
+        #(DRIVE_DELAY_NS);
+      end else begin
+        #(reset_length_ns());
+      end
+      if (!fab) begin
+        repeat (3) @(posedge ck_fab);
+        register_expect(REG_STATUS, 32'h1, 32'h1, "start: STATUS.CORE_RESET in a core reset alone");
+        register_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "start: CTRL in a core reset alone");
+      end
+    join
+    if (fab) begin
+      rst_fab_n = 1'b1;
+      if (core) begin
+        rst_core_n = 1'b1;
+      end
+    end else begin
+      rst_core_n = 1'b1;
+    end
+    check_core_reset_burst({"start=", start}, 1'b0);
+
+    // Registers: reset values, or those that a core reset keeps
+    register_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd0, {"start=", start, ": CTRL"});
+    if (fab) begin
+      register_expect(REG_SCALE, 32'hFFFF_FFFF, 32'd0, {"start=", start, ": SCALE"});
+      register_expect(REG_OVF, 32'hFFFF_FFFF, 32'd0, {"start=", start, ": OVF"});
+      register_expect(REG_STATUS, 32'h100, 32'd0, {"start=", start, ": STATUS.LIST_OVF"});
+    end else begin
+      register_read(REG_SCALE, data);
+      expect_equal("start=core: SCALE bits above 7", 64'(data[31:8]), 64'd0);
+      scale_register = data[7:0];
+      register_read(REG_OVF, data);
+      ovf_expected = data[2:0];
+      register_read(REG_STATUS, data);
+      list_ovf_expected = data[STATUS_LIST_OVF];
+      $display("BENCH start=core: SCALE %h, OVF %b and LIST_OVF %b kept from the start state", scale_register,
+               ovf_expected, list_ovf_expected);
+    end
+    watch_flags_steady(60, {"start=", start});
+    wait_status(STATUS_SYNC_PENDING, 1'b0, 64, {"start=", start, ": settings handshake idle"});
+    wait_fab_cycles(20);
+    register_expect(REG_STATUS, 32'h3E, 32'd0, {"start=", start, ": STATUS busy and banks"});
+    register_expect(REG_LIST_LEN, 32'hFFFF_FFFF, 32'd0, {"start=", start, ": LIST_LEN"});
+    register_write(REG_OVF, 32'd7);
+    register_write(REG_STATUS, 32'h100);
+    register_expect(REG_OVF, 32'hFFFF_FFFF, 32'd0, {"start=", start, ": OVF cleared"});
+
+    // Closed until ENABLE, then one job
+    send_random_job(3, 2, 64, scale_register);
+    wait_core_cycles(60);
+    if (stream_beats_accepted != 0) begin
+      fail({"start=", start, ": beats accepted before ENABLE"});
+    end
+    register_write(REG_CTRL, 32'd1);
+    wait_status(STATUS_SYNC_PENDING, 1'b0, 64, {"start=", start, ": ENABLE"});
+    wait_drained(3000, {"start=", start});
+    settle_and_check({"start=", start});
+
+    // The run proper starts with clear flags, whatever SCALE the start left
+    register_write(REG_OVF, 32'd7);
+    register_write(REG_STATUS, 32'h100);
+    $display("BENCH start=%s: resets of %0.1f ns, checked", start, reset_length_ns());
   endtask
 
   // ------------------------------------------------------------------
@@ -1155,6 +1279,7 @@ module fpe_tb;
 
   task automatic run_overflow();
     logic [31:0] data;
+    logic jitter_paused;
     start_engine(8'd50);
 
     // Consecutive groups with every beat flagged
@@ -1198,9 +1323,16 @@ module fpe_tb;
     wait_register_bits(REG_OVF, 32'hFFFF_FFFF, 32'd4, 64, "OVF keeps the later group's z");
     register_write(REG_OVF, 32'd7);
 
-    // An event in the same cycle as the clear
+    // An event in the same cycle as the clear. The trials must repeat, so any
+    // synchronizer jitter is paused for them.
+    jitter_paused = scan_in[18];
+    scan_in[18] = 1'b0;
+    if (jitter_paused) begin
+      $display("BENCH synchronizer jitter paused for the event race trials");
+    end
     event_race(1'b0);
     event_race(1'b1);
+    scan_in[18] = jitter_paused;
     settle_and_check("overflow");
   endtask
 
@@ -1357,21 +1489,26 @@ module fpe_tb;
   // ck_core reset in mid-list and mid-group
 
   // Release rst_core_n between edges of ck_fab and read STATUS in the first ck_fab cycle after it
-  // STATUS.CORE_RESET may read 1 for four ck_fab cycles after the release, so
-  // the sixth and later reads of the burst must find it clear. A settings
-  // write made during the reset keeps SYNC_PENDING set while the core is seen
-  // in reset.
   task automatic release_core_with_access(string what, logic settings_pending);
-    ahb_request_t requests[$];
     @(posedge ck_fab);
     #(1.7);
     reset_release_core();
+    check_core_reset_burst(what, settings_pending);
+  endtask
+
+  // Eight STATUS reads from the first ck_fab cycle after a release of either
+  // reset. A read whose data phase ends more than six ck_fab cycles after the
+  // release, the sixth and later, must find CORE_RESET clear. A settings write
+  // made during the reset keeps SYNC_PENDING set while the core is seen in
+  // reset.
+  task automatic check_core_reset_burst(string what, logic settings_pending);
+    ahb_request_t requests[$];
     repeat (8) begin
       requests.push_back(ahb_word(1'b0, REG_STATUS, 32'd0));
     end
     ahb_sequence(requests);
     if (ahb_replies[0].error !== 1'b0) begin
-      fail({what, ": AHB read in the first cycle after the core reset answered ERROR"});
+      fail({what, ": AHB read in the first cycle after the reset answered ERROR"});
     end
     for (int slot = 5; slot < 8; slot++) begin
       if (ahb_replies[slot].rdata[STATUS_CORE_RESET] !== 1'b0) begin
@@ -1483,6 +1620,69 @@ module fpe_tb;
     snapshot_in_flight(REG_CTRL, 1'b0, "CTRL snapshot before the core took it");
     snapshot_in_flight(REG_CTRL, 1'b1, "CTRL snapshot taken, acknowledge in flight");
     snapshot_in_flight(REG_SCALE, 1'b0, "SCALE snapshot in flight");
+
+    scan_mode_reset();
+  endtask
+
+  // rst_core_n in capture mode, asserted with both clocks stopped while
+  // results wait in the tiles' slots. In scan mode every reset pin follows its
+  // port. The RTL has no chains (they are stitched after placement), so the
+  // ports show the stream ports cleared with the clocks stopped, CORE_RESET
+  // following rst_core_n without the synchronizers, and after ENABLE a core
+  // and tiles that return no result from before the reset.
+  task automatic scan_mode_reset();
+    ahb_request_t requests[$];
+    @(posedge ck_core);
+    #(DRIVE_DELAY_NS);
+    scan_mode = 1'b1;
+
+    // Both result slots of every tile taken, and a beat at the port
+    result_hold_low = 1'b1;
+    send_random_job(40, 12, 512, scale_register);
+    wait_core_cycles(600);
+    if (res_valid_seen !== 1'b1 || expected_beats.size() != 36) begin
+      fail($sformatf("scan-mode reset: no results waiting (valid %b, %0d beats expected)", res_valid_seen,
+                     expected_beats.size()));
+    end
+
+    // Clocks stopped, then the reset
+    clocks_stopped = 1'b1;
+    #(2.0 * FAB_PERIOD_PS / 1000.0);
+    reset_assert(1'b1, 1'b0);
+    #(1.0);
+    checks_done++;
+    if (node_ready !== 1'b0 || tgt_ready !== 1'b0 || res_valid !== 1'b0) begin
+      fail($sformatf("scan-mode reset with the clocks stopped: node_ready %b tgt_ready %b res_valid %b",
+                     node_ready, tgt_ready, res_valid));
+    end
+
+    // Clocks again for the reset's minimum length, beats offered
+    clocks_stopped = 1'b0;
+    result_hold_low = 1'b0;
+    send_random_job(12, 6, 512, scale_register);
+    send_random_job(LIST_LIMIT, 4, 512, scale_register);
+    fork
+      #(reset_length_ns());
+      register_expect(REG_STATUS, 32'h1, 32'h1, "scan-mode reset: STATUS.CORE_RESET in the reset");
+    join
+
+    // The first read after the release finds the core out of reset
+    @(posedge ck_fab);
+    #(1.7);
+    reset_release_core();
+    requests.push_back(ahb_word(1'b0, REG_STATUS, 32'd0));
+    ahb_sequence(requests);
+    expect_equal("scan-mode reset: STATUS.CORE_RESET in the first read after the release",
+                 64'(ahb_replies[0].rdata[STATUS_CORE_RESET]), 64'd0);
+    check_closed_after_reset("scan-mode reset");
+    register_write(REG_CTRL, 32'd1);
+    wait_status(STATUS_SYNC_PENDING, 1'b0, 64, "scan-mode reset: ENABLE");
+    wait_drained(6000, "after the scan-mode reset");
+    settle_and_check("after the scan-mode reset");
+
+    @(posedge ck_core);
+    #(DRIVE_DELAY_NS);
+    scan_mode = 1'b0;
   endtask
 
   // CTRL and SCALE written while the core is in reset
@@ -1606,6 +1806,23 @@ module fpe_tb;
     register_expect(REG_STATUS, 32'hFFFF_FFFE, 32'd0, {what, ": STATUS"});
   endtask
 
+  // OVF and LIST_OVF keep the values the bench expects for a while
+  task automatic watch_flags_steady(int reads, string what);
+    logic [31:0] data;
+    for (int count = 0; count < reads; count++) begin
+      register_read(count % 2 == 0 ? REG_OVF : REG_STATUS, data);
+      checks_done++;
+      if (count % 2 == 0 && data[2:0] !== ovf_expected) begin
+        fail($sformatf("%s: OVF went from %b to %b", what, ovf_expected, data[2:0]));
+        return;
+      end
+      if (count % 2 == 1 && data[STATUS_LIST_OVF] !== list_ovf_expected) begin
+        fail($sformatf("%s: LIST_OVF went from %b to %b", what, list_ovf_expected, data[STATUS_LIST_OVF]));
+        return;
+      end
+    end
+  endtask
+
   // OVF and LIST_OVF read clear for a while
   task automatic watch_no_false_flags(int reads, string what);
     logic [31:0] data;
@@ -1675,7 +1892,8 @@ module fpe_tb;
     reset_assert(1'b0, 1'b1);
     #(reset_length_ns() + 4.0);
     result_hold_low = 1'b0;
-    release_fab_with_access(1'b0, REG_STATUS, 32'd0, "ck_fab reset 3");
+    reset_release_fab();
+    check_core_reset_burst("ck_fab reset 3", 1'b0);
     wait_core_out_of_reset("ck_fab reset 3");
     wait_core_cycles(100);
     start_engine(8'd28);
@@ -2193,6 +2411,141 @@ module fpe_tb;
     register_write(REG_CTRL, 32'd1);
     wait_drained(6000, "after ENABLE again");
     settle_and_check("registers");
+
+    status_lag_limits[0] = 1.0e9;
+    status_lag_limits[1] = 0.0;
+    for (int trial = 0; trial < 8; trial++) begin
+      status_lag_trial(trial);
+    end
+    $display("FIGURE status_lag_min_ns %0.1f", status_lag_limits[0]);
+    $display("FIGURE status_lag_max_ns %0.1f", status_lag_limits[1]);
+    settle_and_check("status lag");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Lag of STATUS and LIST_LEN behind the core
+  //
+  // A change that the core makes at a ck_core edge must not show in a read
+  // whose data phase ends at or before the fourth ck_fab edge after the next
+  // ck_core edge, and must show in every read whose data phase ends five
+  // ck_core and ten ck_fab cycles or more after it. Each trial reads one
+  // register in every ck_fab cycle around such a change, at a random phase of
+  // the status handshake.
+
+  task automatic check_lag(string what, realtime change_ns, realtime reads_from_ns, logic [31:0] mask,
+                           logic [31:0] old_value, logic [31:0] new_value);
+    realtime old_until_ns;
+    realtime new_from_ns;
+    realtime first_new_ns;
+    logic [31:0] value;
+    logic seen_new;
+    logic covered_old;
+    logic covered_new;
+    old_until_ns = fab_edge_after(change_ns + period_ns) + 3.0 * FAB_PERIOD_PS / 1000.0;
+    new_from_ns = change_ns + 5.0 * period_ns + 10.0 * FAB_PERIOD_PS / 1000.0;
+    seen_new = 1'b0;
+    covered_old = 1'b0;
+    covered_new = 1'b0;
+    first_new_ns = 0;
+    if (change_ns < reads_from_ns) begin
+      fail($sformatf("%s: the change at %0.1f ns came before the reads", what, change_ns));
+      return;
+    end
+    foreach (ahb_replies[slot]) begin
+      value = ahb_replies[slot].rdata & mask;
+      checks_done++;
+      if (ahb_reply_times[slot] < old_until_ns + 0.01) begin
+        covered_old = 1'b1;
+        if (value !== (old_value & mask)) begin
+          fail($sformatf("%s: read ending %0.1f ns after the change shows %h, before the lower bound (%0.1f ns)",
+                         what, ahb_reply_times[slot] - change_ns, value, old_until_ns - change_ns));
+          return;
+        end
+      end else if (ahb_reply_times[slot] >= new_from_ns) begin
+        covered_new = 1'b1;
+        if (value !== (new_value & mask)) begin
+          fail($sformatf("%s: read ending %0.1f ns after the change shows %h, after the upper bound (%0.1f ns)",
+                         what, ahb_reply_times[slot] - change_ns, value, new_from_ns - change_ns));
+          return;
+        end
+      end else if (value !== (old_value & mask) && value !== (new_value & mask)) begin
+        fail($sformatf("%s: read ending %0.1f ns after the change shows %h", what,
+                       ahb_reply_times[slot] - change_ns, value));
+        return;
+      end
+      if (seen_new && value !== (new_value & mask)) begin
+        fail($sformatf("%s: the old value returned %0.1f ns after the change", what,
+                       ahb_reply_times[slot] - change_ns));
+        return;
+      end
+      if (!seen_new && value === (new_value & mask)) begin
+        seen_new = 1'b1;
+        first_new_ns = ahb_reply_times[slot];
+      end
+    end
+    if (!covered_old || !covered_new) begin
+      fail($sformatf("%s: the reads did not span both bounds", what));
+      return;
+    end
+    if (first_new_ns - change_ns < status_lag_limits[0]) begin
+      status_lag_limits[0] = first_new_ns - change_ns;
+    end
+    if (first_new_ns - change_ns > status_lag_limits[1]) begin
+      status_lag_limits[1] = first_new_ns - change_ns;
+    end
+  endtask
+
+  // Reads of one register in every ck_fab cycle, and a change started after a delay
+  task automatic lag_reads(logic [4:0] address, real delay_ns, int change, int length,
+                           output realtime reads_from_ns);
+    ahb_request_t requests[$];
+    logic [255:0] list[$];
+    repeat (40) begin
+      requests.push_back(ahb_word(1'b0, address, 32'd0));
+    end
+    repeat (length) begin
+      list.push_back(random_node(64));
+    end
+    @(posedge ck_fab);
+    reads_from_ns = $realtime;
+    fork
+      ahb_sequence(requests);
+      begin
+        #(delay_ns);
+        if (change == 0) begin
+          send_list(list);
+        end else begin
+          result_hold_low = 1'b0;
+        end
+      end
+    join
+  endtask
+
+  task automatic status_lag_trial(int trial);
+    position_t group[$];
+    realtime reads_from_ns;
+    int length;
+
+    // BUSY rises at the edge where an idle core accepts a beat
+    lag_reads(REG_STATUS, real'(random_range(0, 800)) / 10.0, 0, 1, reads_from_ns);
+    check_lag("BUSY rising", list_first_beat_ns, reads_from_ns, 32'h2, 32'h0, 32'h2);
+
+    // LIST_LEN takes the length two ck_core edges after the last beat
+    length = 2 + trial % 2;
+    lag_reads(REG_LIST_LEN, real'(random_range(0, 800)) / 10.0, 0, length, reads_from_ns);
+    check_lag("LIST_LEN", list_last_beat_ns + 2.0 * period_ns, reads_from_ns, 32'h1FF, 32'd1, 32'(length));
+
+    // BUSY falls at the edge where the last result beat moves
+    result_hold_low = 1'b1;
+    repeat (2) begin
+      group = {random_target(8)};
+      send_group(group, scale_register);
+    end
+    wait_core_cycles(500);
+    lag_reads(REG_STATUS, real'(random_range(0, 800)) / 10.0, 1, 0, reads_from_ns);
+    check_lag("BUSY falling", result_last_ns, reads_from_ns, 32'h2, 32'h2, 32'h0);
+    wait_drained(2000, "status lag");
+    wait_fab_cycles(20);
   endtask
 
   // ------------------------------------------------------------------
@@ -2407,8 +2760,16 @@ module fpe_tb;
   // ------------------------------------------------------------------
   // Sequencing, watchdog and verdict
 
+  // The design's assertions wait until the resets have acted. From a random
+  // start a reset net derived by a flop can begin low, and its RTL flops are
+  // then reset only at their first clock edge, which the assertions sample.
+  initial begin
+    $assertoff;
+  end
+
   initial begin
     longint watchdog_us;
+    string start;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
@@ -2419,6 +2780,10 @@ module fpe_tb;
       watchdog_us = 3000;
     end
     random_seed(seed);
+    if ($value$plusargs("sync_jitter=%d", sync_jitter_seed)) begin
+      scan_in = {1'b1, 18'(sync_jitter_seed)};
+      $display("BENCH synchronizer jitter on, seed %0d", sync_jitter_seed);
+    end
     node_random = new(seed, 1);
     target_random = new(seed, 2);
     sink_random = new(seed, 3);
@@ -2433,10 +2798,21 @@ module fpe_tb;
     join_none
 
     $display("BENCH run %s seed %0d, ck_core %0.3f ns", test_name, seed, period_ns);
-    power_up();
+    if (!$value$plusargs("start=%s", start)) begin
+      power_up();
+    end else if (start inside {"core", "fab", "both"}) begin
+      power_up_alone(start);
+    end else begin
+      fail($sformatf("no start named %s", start));
+    end
     run_go = 1'b1;
     wait (run_finished);
 
+`ifdef FPE_SYNC_JITTER_REPORT
+    // Only RTL builds hold the model's package
+    $display("BENCH synchronizer jitter: %0d synchronizers, %0d of %0d changes delayed",
+             fpe_sync_jitter_pkg::states.size(), fpe_sync_jitter_pkg::delays, fpe_sync_jitter_pkg::draws);
+`endif
     $display("FIGURE cycles %0d", core_cycle);
     $display("BENCH %s: %0d checks, %0d result beats, %0d failures", test_name, checks_done, result_beats_received,
              error_count);

@@ -9,9 +9,12 @@ BENCH_RUNS    := workload random backpressure scale overflow core_reset fab_rese
 BENCH_SEEDS   := 1
 PERIOD_NS     ?= 7.5
 
-# The runs in the simulator: one run per plusargs line
+# The runs in the simulator: one run per plusargs line. FPE_SYNC_JITTER builds the synchronizers'
+# jitter model, which only +sync_jitter=SEED turns on, and FPE_SYNC_JITTER_REPORT lets the bench
+# print the model's counts, which only RTL builds have.
+BENCH_DEFINES = +define+FUNCTIONAL +define+FPE_SYNC_JITTER +define+FPE_SYNC_JITTER_REPORT
 BENCH_SIM = $(SIM) sim -f $(BENCH_FILES) $(BENCH_CELLS) --top fpe_tb --timescale 1ns/1ps --threads $(THREADS) \
-	+define+FUNCTIONAL -nospecify
+	$(BENCH_DEFINES) -nospecify
 
 bench-%:
 	@mkdir -p $(BENCH_DIR)
@@ -21,16 +24,45 @@ bench-%:
 bench-random-seed2:
 	$(MAKE) -f tools/bench.mk bench-random SEED=2 BENCH_DIR=$(BENCH_DIR)/seed2
 
-bench: $(addprefix bench-,$(BENCH_RUNS)) bench-random-seed2 bench-tile
+# Each synchronizer's output one cycle late at random, per change: bench-jitter-TEST-SEED
+JITTER_TESTS := reset_cross core_reset fab_reset overflow scale
+JITTER_SEEDS := 1 2 3
+JITTER_RUNS  := $(foreach test,$(JITTER_TESTS),$(foreach seed,$(JITTER_SEEDS),jitter-$(test)-$(seed)))
+
+bench-jitter-%:
+	@mkdir -p $(BENCH_DIR)/jitter
+	$(BENCH_SIM) +test=$(word 1,$(subst -, ,$*)) +seed=$(word 2,$(subst -, ,$*)) +sync_jitter=$(word 2,$(subst -, ,$*)) \
+		+period_ns=$(PERIOD_NS) > $(BENCH_DIR)/jitter/$*.log 2>&1; \
+	status=$$?; grep 'synchronizer jitter:' $(BENCH_DIR)/jitter/$*.log; tail -n 1 $(BENCH_DIR)/jitter/$*.log; \
+	test $$status -eq 0 && grep -q 'changes delayed' $(BENCH_DIR)/jitter/$*.log \
+		&& tail -n 1 $(BENCH_DIR)/jitter/$*.log | grep -qx 'BENCH PASS'
+
+# Power-up from a random two-state start of the design, resets of the minimum length alone and
+# together: bench-start-RESET-TEST-SEED
+START_SEEDS := 1 2 3
+START_RUNS  := $(foreach seed,$(START_SEEDS),start-core-core_reset-$(seed) start-fab-fab_reset-$(seed) \
+	start-both-reset_cross-$(seed))
+
+bench-start-%:
+	@mkdir -p $(BENCH_DIR)/start
+	$(BENCH_SIM) --two-state=random:$(word 3,$(subst -, ,$*)) --two-state-module fpe_top \
+		+test=$(word 2,$(subst -, ,$*)) +start=$(word 1,$(subst -, ,$*)) +seed=$(word 3,$(subst -, ,$*)) \
+		+period_ns=$(PERIOD_NS) > $(BENCH_DIR)/start/$*.log 2>&1; \
+	status=$$?; tail -n 1 $(BENCH_DIR)/start/$*.log; \
+	test $$status -eq 0 && grep -q '^BENCH start=' $(BENCH_DIR)/start/$*.log \
+		&& tail -n 1 $(BENCH_DIR)/start/$*.log | grep -qx 'BENCH PASS'
+
+bench: $(addprefix bench-,$(BENCH_RUNS)) bench-random-seed2 $(addprefix bench-,$(JITTER_RUNS) $(START_RUNS)) bench-tile
 
 # The same bench built as sign-off builds it
 BENCH_VERILATOR_DIR := $(BENCH_DIR)/verilator
 bench-verilator:
 	@mkdir -p $(BENCH_VERILATOR_DIR)
-	$(SIM) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL -j $(THREADS) \
+	$(SIM) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps $(BENCH_DEFINES) -j $(THREADS) \
 		--top-module fpe_tb -f $(BENCH_FILES) $(BENCH_CELLS) -Mdir $(BENCH_VERILATOR_DIR)/obj \
 		> $(BENCH_VERILATOR_DIR)/build.log 2>&1
-	for run in $(BENCH_RUNS) "random +seed=2"; do \
+	for run in $(BENCH_RUNS) "random +seed=2" "core_reset +start=core" "fab_reset +start=fab" \
+		"reset_cross +start=both" "reset_cross +seed=2 +sync_jitter=2"; do \
 		$(BENCH_VERILATOR_DIR)/obj/Vfpe_tb +test=$$run +period_ns=$(PERIOD_NS) | grep -v '^- ' | tail -n 1 \
 			| grep -qx 'BENCH PASS' \
 			|| { echo "run $$run failed"; exit 1; }; \
