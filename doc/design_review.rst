@@ -135,8 +135,11 @@ Second review
      - The reset indication asserts asynchronously and has fewer flops than
        the toggle synchronizers; edges are ignored and the reference retaken
        while it is raised.
-     - ``test=reset_cross``; reasoning only for metastable ordering, which
-       zero-delay simulation cannot show
+     - ``test=reset_cross``; the synchronizer jitter runs, in which each
+       synchronizer's output change comes one edge late at random
+       (reset_cross, core_reset, fab_reset, overflow and scale with seeds 1
+       to 5, and one seed in the design bench). A first stage held
+       metastable for part of a cycle is not modelled.
    * - 15
      - Software could not know when a written SCALE had reached the core, so a
        group sent right after the write could use the old value.
@@ -209,6 +212,7 @@ of review, by working the measured sizes through the new arrangement.
        corner region is taller than 52% needs and the top comes to 50.6% at
        the floorplan.
      - minor
-     - None yet; placement brings it to 52.2%. Shorter channels or a lower
-       band would recover it and are left for the outline freeze.
-     - The floorplan check in CI reports both figures; listed as pending
+     - The corridor beside the column is sized from the wires and cells that
+       it carries (204.32 um in place of 250 um), and the notch widens inside
+       the locked box, so the top comes to 52.3% at the floorplan.
+     - ``fpe_top_corridor`` run record; the floorplan check in CI

@@ -92,6 +92,19 @@ handoff_checks = \
 	  $(handoff_check) view --lib $(HANDOFF_DIR)/fpe_top/fpe_top_$(corner).lib --log $(TOP_DIR)/logs/views_$(corner).log \
 	    --corner $(corner) --libraries 3 &&) true
 
+# Pin tables of the integration notes, generated from each level's abstract.
+# The hand-off stops when the committed table no longer matches the abstract.
+.PHONY: pin-tables
+pin_table = python3 scripts/pin_table.py --lef $(handoff_from_$(1))/$(1).lef --macro $(1) \
+	--source "the LEF abstract of $(1) (make pin-tables)" --output $(2)
+pin-tables: $(TILE_DIR)/fpe_tile.lef $(TOP_DIR)/fpe_top.lef
+	$(foreach level,$(HANDOFF_LEVELS),$(call pin_table,$(level),doc/$(level)_pins.rst) &&) true
+
+handoff_pin_tables = $(foreach level,$(HANDOFF_LEVELS),$(call pin_table,$(level),$(HANDOFF_WORK)/$(level)_pins.rst) && \
+	{ cmp -s $(HANDOFF_WORK)/$(level)_pins.rst doc/$(level)_pins.rst \
+	  && echo "PASS pin table: doc/$(level)_pins.rst matches the abstract" \
+	  || echo "FAIL pin table: doc/$(level)_pins.rst does not match the abstract; run make pin-tables"; } &&) true
+
 handoff_results := $(HANDOFF_WORK)/checks.txt $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_WORK)/$(level)/scan.txt \
 	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(level)/$(mode)/compare.txt))
 
@@ -106,7 +119,7 @@ handoff: handoff-views
 	  test -s $$file || { echo "handoff: FAIL, $$file is missing or empty"; exit 1; }; \
 	done
 	$(foreach level,$(HANDOFF_LEVELS),cp $(call handoff_files,$(level)) $(HANDOFF_DIR)/$(level)/ &&) true
-	{ $(handoff_checks); } >$(HANDOFF_WORK)/checks.txt 2>&1 || { cat $(HANDOFF_WORK)/checks.txt; exit 1; }
+	{ $(handoff_checks) && $(handoff_pin_tables); } >$(HANDOFF_WORK)/checks.txt 2>&1 || { cat $(HANDOFF_WORK)/checks.txt; exit 1; }
 	cat $(HANDOFF_WORK)/checks.txt
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --reports $(HANDOFF_REPORTS) \
 	  $(addprefix --checks ,$(handoff_results)) --allow-unsigned $(HANDOFF_UNSIGNED) \
