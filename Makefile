@@ -50,7 +50,7 @@ TOP_EARLY         ?= $(BUILD)/fpe_top/7_detail_place.def
 FLOW_CI_TARGETS   ?= tile-check tile-views top-route top-check
 FLOW_ALL_TARGETS  ?= tile-route tile-views tile-picture top-final top-abstract top-views top-picture handoff-views
 
-.PHONY: all ci signoff synth-tile synth-top equiv-tile equiv-top equiv-tile-placed bench \
+.PHONY: all ci signoff checks-routed synth-tile synth-top equiv-tile equiv-top equiv-tile-placed bench \
 	check-tile check-top early-tile early-top signoff-tile signoff-top FORCE
 
 all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-tile early-top
@@ -152,7 +152,11 @@ signoff-top: signoff-tile
 	$(SIGNOFF) run signoff/fpe_top.toml
 
 # The hand-off is gathered only from layouts that have just signed off
-signoff: signoff-top checks flat-timing
+signoff: signoff-top checks checks-routed flat-timing
 	$(MAKE) --no-print-directory handoff
+
+# Scan shift of the routed netlists of both levels
+checks-routed: signoff-top
+	$(MAKE) --no-print-directory scan-tile scan-top SCAN_TILE_NETLIST=build/fpe_tile/fpe_tile.v SCAN_TOP_STAGE=routed
 
 FORCE:

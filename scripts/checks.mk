@@ -115,18 +115,33 @@ scan-tile-bad: scan-tile
 	@printf '%s\n' $(SIM_KIT_MODELS) $(SCAN_TILE_BAD_DIR)/fpe_tile_cut.v $(SCAN_TILE_BENCH) >$(SCAN_TILE_BAD_DIR)/files.f
 	@$(call sim_rejects,scan-tile-bad,$(call sim_check,$(SCAN_TILE_BAD_DIR)/files.f,fpe_tile_scan_tb,$(call scan_plusargs,$(SCAN_TILE_DIR)/lengths.txt)),$(SCAN_TILE_BAD_DIR)/sim.log,SCAN FAIL chain 2:)
 
-# Scan shift of the placed top with the tiles' netlists inside: its own three
-# chains and the 16 tile chains through their top-level ports. The netlist is
-# written from the top's DEF unless the flow has written one.
+# Scan shift of the top with the tiles' netlists inside: its own three chains
+# and the 16 tile chains through their top-level ports, then every chain
+# shifted out after each reset port alone, asserted and released with the
+# clocks stopped. SCAN_TOP_STAGE=placed (the default, as CI runs it) reads the
+# placed top, whose netlist is written from its DEF unless the flow has written
+# one, with the placed tile. SCAN_TOP_STAGE=routed reads the routed top and the
+# routed tile.
 SCAN_TOP_DIR := $(CHECKS_DIR)/scan_top
 SCAN_TOP_BENCH := tests/scan/fpe_scan_chain.sv tests/scan/fpe_top_scan_tb.sv
+SCAN_TOP_STAGE ?= placed
 scan_top_flow_netlist := $(firstword $(wildcard build/fpe_top/*detail_place*.v))
+ifeq ($(SCAN_TOP_STAGE),placed)
 SCAN_TOP_NETLIST ?= $(if $(scan_top_flow_netlist),$(scan_top_flow_netlist),$(SCAN_TOP_DIR)/fpe_top.v)
+SCAN_TOP_TILE_NETLIST ?= $(SCAN_TILE_NETLIST)
+else ifeq ($(SCAN_TOP_STAGE),routed)
+SCAN_TOP_NETLIST ?= build/fpe_top/fpe_top.v
+SCAN_TOP_TILE_NETLIST ?= build/fpe_tile/fpe_tile.v
+else
+$(error SCAN_TOP_STAGE is placed or routed, not $(SCAN_TOP_STAGE))
+endif
 scan_top_lefs := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF) $(SCAN_TILE_LEF)
 scan_top_reports := $(SCAN_TOP_REPORT) $(foreach tile,0 4 8 12,$(tile):$(SCAN_TILE_REPORT))
+scan_top_plusargs = $(call scan_plusargs,$(SCAN_TOP_DIR)/lengths.txt) +reset_values=$(SCAN_TOP_DIR)/reset_values.txt
 
 scan-top:
-	@$(call require_files,scan-top,$(SCAN_TOP_REPORT) $(SCAN_TILE_NETLIST) $(SCAN_TILE_REPORT) $(checks_kit_files) $(SCAN_TOP_BENCH))
+	@$(call require_files,scan-top,$(filter-out $(SCAN_TOP_DIR)/%,$(SCAN_TOP_NETLIST)) $(SCAN_TOP_REPORT) \
+	  $(SCAN_TOP_TILE_NETLIST) $(SCAN_TILE_REPORT) $(checks_kit_files) $(SCAN_TOP_BENCH))
 	@rm -rf $(SCAN_TOP_DIR) && mkdir -p $(SCAN_TOP_DIR)
 	@if [ "$(SCAN_TOP_NETLIST)" = "$(SCAN_TOP_DIR)/fpe_top.v" ]; then \
 	  $(call require_files,scan-top,$(SCAN_TOP_DEF) $(scan_top_lefs)); \
@@ -134,39 +149,91 @@ scan-top:
 	    $(OPENROAD) -threads $(THREADS) -no_splash -exit scripts/def_to_verilog.tcl >$(SCAN_TOP_DIR)/netlist.log 2>&1 \
 	    || { tail -n 5 $(SCAN_TOP_DIR)/netlist.log; echo "scan-top: FAIL, no netlist from $(SCAN_TOP_DEF)"; exit 1; }; \
 	fi
-	@python3 scripts/scan_trace.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TILE_NETLIST) --top fpe_top \
+	@echo "scan-top: $(SCAN_TOP_STAGE) top $(SCAN_TOP_NETLIST), tile $(SCAN_TOP_TILE_NETLIST)"
+	@python3 scripts/scan_trace.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TOP_TILE_NETLIST) --top fpe_top \
 	  --chains 19 $(addprefix --report ,$(scan_top_reports)) --lengths $(SCAN_TOP_DIR)/lengths.txt \
 	  --order $(SCAN_TOP_DIR)/order.txt >$(SCAN_TOP_DIR)/trace.txt \
 	  || { cat $(SCAN_TOP_DIR)/trace.txt; echo "scan-top: FAIL in the trace"; exit 1; }
 	@tail -n 1 $(SCAN_TOP_DIR)/trace.txt
 	@awk '{ position[$$1]++ } /u_tile_reset/ { printf "tile reset register %s: chain %s, flop %d\n", $$2, $$1, position[$$1] }' \
 	  $(SCAN_TOP_DIR)/order.txt
-	@printf '%s\n' $(SIM_KIT_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_BENCH) >$(SCAN_TOP_DIR)/files.f
-	@$(call sim_pass,scan-top,$(call sim_check,$(SCAN_TOP_DIR)/files.f,fpe_top_scan_tb,$(call scan_plusargs,$(SCAN_TOP_DIR)/lengths.txt)),$(SCAN_TOP_DIR)/sim.log,SCAN)
+	@python3 scripts/scan_bad_netlist.py --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TOP_TILE_NETLIST) --top fpe_top \
+	  --order $(SCAN_TOP_DIR)/order.txt --lengths $(SCAN_TOP_DIR)/lengths.txt \
+	  --reset-values $(SCAN_TOP_DIR)/reset_values.txt >$(SCAN_TOP_DIR)/reset_values.log \
+	  || { cat $(SCAN_TOP_DIR)/reset_values.log; echo "scan-top: FAIL in the reset values"; exit 1; }
+	@awk '{ count[$$3]++ } END { printf "reset values: %d flops cleared, %d set, %d without a reset\n", count["0"], count["1"], count["none"] }' \
+	  $(SCAN_TOP_DIR)/reset_values.txt
+	@printf '%s\n' $(SIM_KIT_MODELS) $(SCAN_TOP_NETLIST) $(SCAN_TOP_TILE_NETLIST) $(SCAN_TOP_BENCH) >$(SCAN_TOP_DIR)/files.f
+	@$(call sim_pass,scan-top,$(call sim_check,$(SCAN_TOP_DIR)/files.f,fpe_top_scan_tb,$(scan_top_plusargs)),$(SCAN_TOP_DIR)/sim.log,SCAN)
 
-# The top with one scan connection cut in chain 17, and the top with tile 1's
-# rst_n taken from the register ahead of its scan-mode mux, whose shifting
-# zeros then clear that tile's chains. Only tile 1's chains (4 to 7) may fail
-# then, and a chain of flops without a reset pin passes.
+# Faulty copies of the top, each against the good top's chains and reset
+# values:
+#   cut: one scan connection cut in chain 17.
+#   bypass: tile 1's rst_n taken from the register ahead of its scan-mode mux,
+#     whose shifting zeros then clear that tile's chains. Only tile 1's chains
+#     (4 to 7) may fail in the flush, and a chain of flops without a reset pin
+#     passes.
+#   select: the data inputs of tile 2's reset mux swapped, which is the RTL
+#     mutant with that mux's select inverted. In scan mode tile 2 then takes the
+#     register, which the reset clears and the shift then refills. Only tile 2's
+#     chains (8 to 11) may fail after a reset.
+#   late: as select, with the register capturing its tied 1 in place of
+#     shifting, so that the tile leaves reset at the first edge after the port.
+#     The tile chains pass the flush, and chain 16, which holds the register,
+#     fails it.
+#   port: tile 2's reset mux tied inactive in place of the port, so the tile
+#     shifts as it should and no reset reaches it in scan mode. The flush
+#     passes, and only the reset phase may fail, on tile 2's chains with a
+#     reset (9 to 11).
 SCAN_TOP_BAD_DIR := $(CHECKS_DIR)/scan_top_bad
+
+# $(call scan_top_bad_sim,CASE,NETLIST,LINE)
+scan_top_bad_sim = printf '%s\n' $(SIM_KIT_MODELS) $(2) $(SCAN_TOP_TILE_NETLIST) $(SCAN_TOP_BENCH) >$(SCAN_TOP_BAD_DIR)/$(1).f; \
+	$(call sim_rejects,scan-top-bad $(1),$(call sim_check,$(SCAN_TOP_BAD_DIR)/$(1).f,fpe_top_scan_tb,$(scan_top_plusargs)),$(SCAN_TOP_BAD_DIR)/$(1).log,$(3))
+
+# Chains whose lines of one kind show mismatches, all of them in an allowed set.
+# $(call scan_top_bad_chains,CASE,LINES,MISMATCH FIELD,CHAIN FIELD,ALLOWED)
+scan_top_bad_chains = grep '$(2)' $(SCAN_TOP_BAD_DIR)/$(1).log | awk '$$($(3)) != 0 { chain = $$($(4)) + 0; failed[chain] = 1; \
+	if (chain !~ /^($(5))$$/) other = 1 } END { for (chain = 0; chain < 19; chain++) if (chain in failed) list = list " " chain; \
+	print "scan-top-bad $(1), chains that failed ($(2)):" list; exit list == "" || other }'
+
+# On the late release, each of tile 2's chains with a reset must show exactly
+# its first-edge flops as mismatches, and no chain but those and 16 may fail.
+scan_top_bad_first_edge = grep '^SCAN RESET' $(SCAN_TOP_BAD_DIR)/late.log | awk '{ chain = $$5 + 0; mismatches = $$(NF - 1); \
+	if (chain >= 9 && chain <= 11) { if (mismatches == 0 || mismatches != $$14) bad = 1; else seen++ } \
+	else if (chain != 16 && mismatches != 0) bad = 1 } \
+	END { print "scan-top-bad late: " seen " of 6 tile chain lines fail at exactly their first-edge flops"; exit bad || seen != 6 }'
 
 scan-top-bad: scan-top
 	@rm -rf $(SCAN_TOP_BAD_DIR) && mkdir -p $(SCAN_TOP_BAD_DIR)
 	@python3 scripts/scan_bad_netlist.py --netlist $(SCAN_TOP_NETLIST) --top fpe_top \
 	  --order $(SCAN_TOP_DIR)/order.txt --cut 17:300 --output $(SCAN_TOP_BAD_DIR)/fpe_top_cut.v
-	@! python3 scripts/scan_trace.py --netlist $(SCAN_TOP_BAD_DIR)/fpe_top_cut.v --netlist $(SCAN_TILE_NETLIST) \
+	@! python3 scripts/scan_trace.py --netlist $(SCAN_TOP_BAD_DIR)/fpe_top_cut.v --netlist $(SCAN_TOP_TILE_NETLIST) \
 	  --top fpe_top --chains 19 --lengths $(SCAN_TOP_BAD_DIR)/lengths.txt >$(SCAN_TOP_BAD_DIR)/trace.txt
 	@grep 'FAIL fpe_top chain from scan_in\[17\]' $(SCAN_TOP_BAD_DIR)/trace.txt
-	@printf '%s\n' $(SIM_KIT_MODELS) $(SCAN_TOP_BAD_DIR)/fpe_top_cut.v $(SCAN_TILE_NETLIST) $(SCAN_TOP_BENCH) \
-	  >$(SCAN_TOP_BAD_DIR)/cut.f
-	@$(call sim_rejects,scan-top-bad cut,$(call sim_check,$(SCAN_TOP_BAD_DIR)/cut.f,fpe_top_scan_tb,$(call scan_plusargs,$(SCAN_TOP_DIR)/lengths.txt)),$(SCAN_TOP_BAD_DIR)/cut.log,SCAN FAIL chain 17:)
+	@$(call scan_top_bad_sim,cut,$(SCAN_TOP_BAD_DIR)/fpe_top_cut.v,SCAN FAIL chain 17:)
 	@python3 scripts/scan_bad_netlist.py --netlist $(SCAN_TOP_NETLIST) --top fpe_top \
-	  --reset-bypass-off 'g_tile[1].u_tile' --output $(SCAN_TOP_BAD_DIR)/fpe_top_reset.v
-	@printf '%s\n' $(SIM_KIT_MODELS) $(SCAN_TOP_BAD_DIR)/fpe_top_reset.v $(SCAN_TILE_NETLIST) $(SCAN_TOP_BENCH) \
-	  >$(SCAN_TOP_BAD_DIR)/reset.f
-	@$(call sim_rejects,scan-top-bad reset,$(call sim_check,$(SCAN_TOP_BAD_DIR)/reset.f,fpe_top_scan_tb,$(call scan_plusargs,$(SCAN_TOP_DIR)/lengths.txt)),$(SCAN_TOP_BAD_DIR)/reset.log,SCAN FAIL tile 1: rst_n is 0)
-	@grep '^SCAN chain' $(SCAN_TOP_BAD_DIR)/reset.log | awk '$$9 != 0 { failed = failed " " $$3; if ($$3 !~ /^[4-7]:$$/) other = 1 } \
-	  END { print "chains that failed:" failed; exit failed == "" || other }'
+	  --reset-bypass-off 'g_tile[1].u_tile' --output $(SCAN_TOP_BAD_DIR)/fpe_top_bypass.v
+	@$(call scan_top_bad_sim,bypass,$(SCAN_TOP_BAD_DIR)/fpe_top_bypass.v,SCAN FAIL tile 1: rst_n is 0)
+	@$(call scan_top_bad_chains,bypass,^SCAN chain,9,3,[4-7])
+	@python3 scripts/scan_bad_netlist.py --netlist $(SCAN_TOP_NETLIST) --top fpe_top \
+	  --reset-select-inverted 'g_tile[2].u_tile' --output $(SCAN_TOP_BAD_DIR)/fpe_top_select.v
+	@$(call scan_top_bad_sim,select,$(SCAN_TOP_BAD_DIR)/fpe_top_select.v,SCAN FAIL reset rst_core_n chain)
+	@$(call scan_top_bad_chains,select,^SCAN RESET rst_core_n,NF-1,5,8|9|10|11)
+	@$(call scan_top_bad_chains,select,^SCAN RESET rst_fab_n,NF-1,5,8|9|10|11)
+	@python3 scripts/scan_bad_netlist.py --netlist $(SCAN_TOP_NETLIST) --top fpe_top \
+	  --reset-late 'g_tile[2].u_tile' --output $(SCAN_TOP_BAD_DIR)/fpe_top_late.v
+	@$(call scan_top_bad_sim,late,$(SCAN_TOP_BAD_DIR)/fpe_top_late.v,SCAN FAIL reset rst_core_n chain 9:)
+	@! grep -q 'SCAN FAIL chain \([0-9]\|1[0-5]\):\|SCAN FAIL tile' $(SCAN_TOP_BAD_DIR)/late.log \
+	  || { echo "scan-top-bad late: FAIL, a tile chain failed the flush"; exit 1; }
+	@$(call scan_top_bad_first_edge)
+	@python3 scripts/scan_bad_netlist.py --netlist $(SCAN_TOP_NETLIST) --top fpe_top \
+	  --reset-port-off 'g_tile[2].u_tile' --output $(SCAN_TOP_BAD_DIR)/fpe_top_port.v
+	@$(call scan_top_bad_sim,port,$(SCAN_TOP_BAD_DIR)/fpe_top_port.v,SCAN FAIL reset rst_core_n chain)
+	@! grep -q 'SCAN FAIL chain\|SCAN FAIL tile' $(SCAN_TOP_BAD_DIR)/port.log \
+	  || { echo "scan-top-bad port: FAIL, the flush failed too"; exit 1; }
+	@$(call scan_top_bad_chains,port,^SCAN RESET rst_core_n,NF-1,5,9|10|11)
+	@$(call scan_top_bad_chains,port,^SCAN RESET rst_fab_n,NF-1,5,9|10|11)
 
 # Flat timing of the top with the tiles' routed netlists and parasitics, every
 # mode at the slow corner for setup and the fast one for hold, one session
