@@ -1,17 +1,17 @@
 name,figure,value
 fpe_tile,bench_workload_span_cycles,3072
-fpe_tile,cell_area_um2,589822
+fpe_tile,cell_area_um2,586793
 fpe_tile,core_area_um2,1.11096e+06
 fpe_tile,die_area_um2,1.12254e+06
 fpe_tile,excepted_endpoints,0
 fpe_tile,exceptions,6
-fpe_tile,hold_slack_ns,0.075634
+fpe_tile,hold_slack_ns,0.091987
 fpe_tile,period_ns,7.5
-fpe_tile,power_mw,58.5585
-fpe_tile,setup_slack_ns,0.40085
-fpe_tile,synth_cells,32273
+fpe_tile,power_mw,58.2206
+fpe_tile,setup_slack_ns,0.503081
+fpe_tile,synth_cells,31782
 fpe_tile,timed_endpoints,30471
-fpe_tile,wire_length_um,1.4923e+06
+fpe_tile,wire_length_um,1.46021e+06
 fpe_top,bench_backpressure_held_cycles,600
 fpe_top,bench_cycles,4278
 fpe_top,bench_interactions_per_tile_cycle,1
