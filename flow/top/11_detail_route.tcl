@@ -22,6 +22,10 @@ close $file
 set faults [check_wiring]
 set antennas [check_antennas -report_file $report_dir/11_detail_route_antennas.rpt]
 puts "detailed route: $violations violations, $faults wiring faults, $antennas antenna violations"
+if {$violations > 0 || $faults > 0} {
+  error "the routed top has $violations router violations and $faults wiring faults,\
+    listed in $report_dir/11_detail_route_check.rpt"
+}
 
 # The database is written ahead of the extraction, which drops the router's patches.
 write_db $::env(TOP_DIR)/11_detail_route.odb

@@ -220,14 +220,29 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # The notch is closed to cells and wires here only; the abstract leaves it
-# open. The wiring blockage stops short of the node pins on its top edge.
+# open.
 set notch_box [lmap value [list 0 0 $notch_width $notch_height] {expr {round($value * $dbu)}}]
 odb::dbBlockage_create $block {*}$notch_box
-set pin_clearance 0.5
-lset notch_box 3 [expr {round(($notch_height - $pin_clearance) * $dbu)}]
+
+# The L's polygon closes every layer of the notch up to its top edge with
+# obstructions of its own, and the node pins on Metal4 stand on that edge,
+# so the router reads each pin as a short to the notch. On the pin layer that
+# obstruction is replaced by one that stops exactly one minimum spacing short
+# of the edge. The pins then keep their spacing, and no legal Metal4 shape
+# fits between the obstruction and the edge.
+set pin_layer Metal4
+foreach obstruction [$block getObstructions] {
+  if {[$obstruction isSystemReserved] && [[[$obstruction getBBox] getTechLayer] getName] eq $pin_layer} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
 foreach layer [[$block getTech] getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer {*}$notch_box
+    set box $notch_box
+    if {[$layer getName] eq $pin_layer} {
+      lset box 3 [expr {[lindex $box 3] - [$layer getSpacing]}]
+    }
+    odb::dbObstruction_create $block $layer {*}$box
   }
 }
 

@@ -131,6 +131,21 @@ foreach port $node_ports {
   place_pin -pin_name $port -layer Metal4 -location [list $x [expr {$notch_height + 1.0}]] -pin_size {0.30 2.0}
   set x [expr {$x - $node_pitch}]
 }
+
+# Each node pin must stand on the edge and reach no further. The floorplan
+# keeps the notch's Metal4 obstruction one spacing below the edge for them.
+set edge_y [expr {round($notch_height * $dbu)}]
+set reach_x [expr {round(($notch_width - $node_reach) * $dbu)}]
+foreach port $node_ports {
+  foreach pin [[$block findBTerm $port] getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box yMin] != $edge_y || [$box xMin] < $reach_x || [$box xMax] > round($notch_width * $dbu) ||
+          [[$box getTechLayer] getName] ne "Metal4"} {
+        error "pins: $port lies at ([$box xMin], [$box yMin]), not on the notch's top edge"
+      }
+    }
+  }
+}
 puts [format "pins: %d node pins from x %.2f to %.2f on the notch's top edge" \
   [llength $node_ports] [expr {$x + $node_pitch}] [expr {$notch_width - $node_offset}]]
 
