@@ -39,7 +39,8 @@ top_corner_views := $(top_views) $(TILE_FAST_LIB)
 top_cts_inputs := flow/top/9_cts.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/8_global_route.odb $(TOP_FLOW_SDC) $(SDC_HELPER)
 top_route_inputs := flow/top/10_global_route.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/9_cts.odb $(TOP_FLOW_SDC)
 top_detail_route_inputs := flow/top/11_detail_route.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/10_global_route.odb $(TOP_FLOW_SDC)
-top_finish_inputs := flow/top/12_finish.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/11_detail_route.odb $(TOP_FLOW_SDC) $(TILE_GDS)
+top_hold_eco_inputs := flow/top/11b_hold_eco.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/11_detail_route.odb $(TOP_FLOW_SDC)
+top_finish_inputs := flow/top/12_finish.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/11b_hold_eco.odb $(TOP_FLOW_SDC) $(TILE_GDS)
 top_abstract_inputs := flow/top/abstract.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_DIR)/12_finish.odb
 
 $(eval $(call content_stamp,top-floorplan,$(top_floorplan_inputs),$(TOP_PNR_VERSION)))
@@ -85,6 +86,10 @@ $(TOP_DIR)/10_global_route.odb: $(STAMPS)/top-final-global-route.md5
 $(eval $(call content_stamp,top-detail-route,$(top_detail_route_inputs),$(TOP_PNR_VERSION)))
 $(TOP_DIR)/11_detail_route.odb: $(STAMPS)/top-detail-route.md5
 	$(call top_stage,11_detail_route,$(TOP_CORNERS_ENV))
+
+$(eval $(call content_stamp,top-hold-eco,$(top_hold_eco_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/11b_hold_eco.odb: $(STAMPS)/top-hold-eco.md5
+	$(call top_stage,11b_hold_eco,$(TOP_CORNERS_ENV))
 
 $(eval $(call content_stamp,top-finish,$(top_finish_inputs),$(TOP_PNR_VERSION)))
 $(TOP_DIR)/12_finish.odb: $(STAMPS)/top-finish.md5

@@ -1,7 +1,7 @@
 # fpe_top fill, final DEF, netlist, parasitics and GDS with the tiles and SRAMs merged
 
 source flow/top/common.tcl
-read_db $::env(TOP_DIR)/11_detail_route.odb
+read_db $::env(TOP_DIR)/11b_hold_eco.odb
 set ::clock_tree_built 1
 read_top_constraints
 set_propagated_clock [all_clocks]
@@ -15,31 +15,17 @@ global_connect
 check_placement -verbose
 
 # router's checks with the fill in
-# The router takes the die's notch for an obstruction, which the node pins on
-# its top edge touch, and no wire mends that. Those markers lie on
-# the notch's top edge and are counted apart; sign-off's routing check does
-# not report them.
-source $::env(TOP_DIR)/floorplan_sizes.tcl
 set report_dir $::env(TOP_DIR)/reports
 drt::check_drc -output_file $report_dir/12_finish_drc.rpt
 set file [open $report_dir/12_finish_drc.rpt]
-set text [read $file]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
-set notch_markers 0
-foreach {all type sources x0 y0 x1 y1} [regexp -all -inline \
-    {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
-  if {[string trim $type] eq "Short" && [string match "net:* obstruction:" [string trim $sources]] &&
-      abs($y0 - $notch_height) < 0.01 && abs($y1 - $notch_height) < 0.01 && $x1 <= $notch_width} {
-    incr notch_markers
-  }
-}
-set violations [expr {[regexp -all -line {^\s*violation type} $text] - $notch_markers}]
 set faults [check_wiring]
 set antennas [check_antennas -report_file $report_dir/12_finish_antennas.rpt]
-puts "finish: $violations router violations, $notch_markers markers of pins on the notch's edge,\
-  $faults wiring faults, $antennas antenna violations"
+puts "finish: $violations router violations, $faults wiring faults, $antennas antenna violations"
 if {$violations > 0 || $faults > 0} {
-  error "the routed top has $violations router violations and $faults wiring faults"
+  error "the routed top has $violations router violations and $faults wiring faults,\
+    listed in $report_dir/12_finish_drc.rpt"
 }
 
 # hand-off views
