@@ -40,7 +40,9 @@ top_cts_inputs := flow/top/9_cts.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_D
 top_route_inputs := flow/top/10_global_route.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/9_cts.odb $(TOP_FLOW_SDC)
 top_detail_route_inputs := flow/top/11_detail_route.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/10_global_route.odb $(TOP_FLOW_SDC)
 top_hold_eco_inputs := flow/top/11b_hold_eco.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/11_detail_route.odb $(TOP_FLOW_SDC)
-top_finish_inputs := flow/top/12_finish.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/11b_hold_eco.odb $(TOP_FLOW_SDC) $(TILE_GDS)
+top_antenna_check_inputs := flow/top/11c_antenna_check.tcl $(TILE_LEF) $(TOP_DIR)/11b_hold_eco.def
+top_finish_inputs := flow/top/12_finish.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/11b_hold_eco.odb $(TOP_FLOW_SDC) $(TILE_GDS) \
+	$(STAMPS)/top-antenna-check.pass
 top_abstract_inputs := flow/top/abstract.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_DIR)/12_finish.odb
 
 $(eval $(call content_stamp,top-floorplan,$(top_floorplan_inputs),$(TOP_PNR_VERSION)))
@@ -90,6 +92,17 @@ $(TOP_DIR)/11_detail_route.odb: $(STAMPS)/top-detail-route.md5
 $(eval $(call content_stamp,top-hold-eco,$(top_hold_eco_inputs),$(TOP_PNR_VERSION)))
 $(TOP_DIR)/11b_hold_eco.odb: $(STAMPS)/top-hold-eco.md5
 	$(call top_stage,11b_hold_eco,$(TOP_CORNERS_ENV))
+
+# OpenROAD checks the repaired top's antennas from its DEF and LEFs, as sign-off
+# reads them, and the finish waits for that check.
+$(TOP_DIR)/11b_hold_eco.def: $(TOP_DIR)/11b_hold_eco.odb
+$(eval $(call content_stamp,top-antenna-check,$(top_antenna_check_inputs),$(call tool_version,$(OPENROAD))))
+$(STAMPS)/top-antenna-check.pass: $(STAMPS)/top-antenna-check.md5
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@$(TOP_ENV) $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/top/11c_antenna_check.tcl \
+	  >$(TOP_DIR)/logs/11c_antenna_check.log 2>&1 || { tail -n 20 $(TOP_DIR)/logs/11c_antenna_check.log; exit 1; }
+	@grep -h "antenna check:" $(TOP_DIR)/logs/11c_antenna_check.log
+	touch $@
 
 $(eval $(call content_stamp,top-finish,$(top_finish_inputs),$(TOP_PNR_VERSION)))
 $(TOP_DIR)/12_finish.odb: $(STAMPS)/top-finish.md5

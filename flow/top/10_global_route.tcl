@@ -12,11 +12,55 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set block [ord::get_db_block]
 set dbu [[$block getTech] getDbUnitsPerMicron]
 
+# tile input gates on every layer
+# The tile's abstract states each input's gate area on the layer where the
+# tile's wiring reaches the gate (mostly Metal4), and the router then counts
+# no gate below that layer, while sign-off's check counts it on every layer.
+# The gate areas are restated without a layer, and the tile's own ratios are
+# read back from the abstract because the new model starts empty.
+set tile_ratios [dict create]
+set lef [open $::env(TILE_LEF)]
+foreach line [split [read $lef] "\n"] {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    continue
+  }
+  if {[regexp {^\s*ANTENNAMAX(AREA|SIDEAREA|CUT)CAR\s+(\S+)\s+LAYER\s+(\S+)} $line -> kind value layer]} {
+    dict lappend tile_ratios $pin [list $kind $value $layer]
+  }
+}
+close $lef
+set restated 0
+foreach mterm [[[ord::get_db] findMaster $tile_master] getMTerms] {
+  if {![$mterm hasDefaultAntennaModel] || [$mterm getIoType] ne "INPUT"} {
+    continue
+  }
+  set gate_areas [[$mterm getDefaultAntennaModel] getGateArea]
+  if {[llength $gate_areas] == 0} {
+    continue
+  }
+  set model [$mterm createDefaultAntennaModel]
+  foreach entry $gate_areas {
+    $model addGateAreaEntry [lindex $entry 0] NULL
+  }
+  if {[dict exists $tile_ratios [$mterm getName]]} {
+    foreach ratio [dict get $tile_ratios [$mterm getName]] {
+      lassign $ratio kind value layer
+      set layer [[$block getTech] findLayer $layer]
+      switch $kind {
+        AREA {$model addMaxAreaCAREntry $value $layer}
+        SIDEAREA {$model addMaxSideAreaCAREntry $value $layer}
+        CUT {$model addMaxCutCAREntry $value $layer}
+      }
+    }
+  }
+  incr restated
+}
+puts "tile inputs with gates on every layer: $restated"
+
 # antenna diodes at the tiles' edges
-# The tile's abstract states no antenna values, so the router's antenna check
-# can't see a wire into a tile's input or out of its output, while the GDS
-# holds the tile's gates and drivers. Every tile input gets a diode beside its
-# pin, and every gate that a tile output drives gets one beside it.
+# The tile's abstract gives only summary antenna values for its pins, while
+# the GDS holds the tile's gates and drivers. Every tile input gets a diode
+# beside its pin, and every gate that a tile output drives gets one beside it.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y {group NULL}} {

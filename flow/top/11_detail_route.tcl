@@ -26,6 +26,9 @@ if {$violations > 0 || $faults > 0} {
   error "the routed top has $violations router violations and $faults wiring faults,\
     listed in $report_dir/11_detail_route_check.rpt"
 }
+if {$antennas > 0} {
+  error "the routed top has $antennas antenna violations, listed in $report_dir/11_detail_route_antennas.rpt"
+}
 
 # The database is written ahead of the extraction, which drops the router's patches.
 write_db $::env(TOP_DIR)/11_detail_route.odb

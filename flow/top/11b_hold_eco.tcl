@@ -133,9 +133,14 @@ if {$violations > 0 || $faults > 0} {
   error "the repaired top has $violations router violations and $faults wiring faults,\
     listed in $report_dir/11b_hold_eco_check.rpt"
 }
+if {$antennas > 0} {
+  error "the repaired top has $antennas antenna violations, listed in $report_dir/11b_hold_eco_antennas.rpt"
+}
 
-# The database is written ahead of the extraction, as after the detailed route.
+# The database and the DEF for the antenna check are written ahead of the
+# extraction, as after the detailed route.
 write_db $::env(TOP_DIR)/11b_hold_eco.odb
+write_def $::env(TOP_DIR)/11b_hold_eco.def
 
 # timing on the new wires
 # The repair must leave setup met and no new slew, load or fanout violation.
