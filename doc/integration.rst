@@ -3,9 +3,183 @@ Integration notes
 =================
 
 The engine is delivered as the partition ``fpe_top`` with four placed copies of
-the hardened tile ``fpe_tile`` inside it. Chip integration places it in the die
-corner with the SDRAM controller in its notch, joins its power to the chip's
-TopMetal grid, and drives its streams, AHB-Lite port, clocks, resets and scan.
+the hardened tile ``fpe_tile`` and eight 256 x 64 SRAMs inside it. It stands
+in a corner of the die, with the SDRAM controller in its notch. The controller
+drives the node stream into the pins on the notch's top edge, and the rest of
+the chip reaches the target and result streams, the AHB-Lite slave, the second
+clock and reset, and scan on the long outer edge. Every figure below names the
+run that gave it. Sign-off runs are those recorded in ``runs/`` at the commit
+given in the hand-off's manifest.
+
+Placement and outline
+=====================
+
+The engine's origin is its lower left corner, and it is placed unrotated (N)
+with its notch at the lower left. The outline is an L in a bounding box of
+2,570.40 x 3,281.04 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - bounding box
+     - 2,570.40 x 3,281.04 um
+   * - L, counterclockwise from the notch's top left
+     - (0, 1,304.10), (1,569.60, 1,304.10), (1,569.60, 0), (2,570.40, 0),
+       (2,570.40, 3,281.04), (0, 3,281.04)
+   * - notch, free for the controller
+     - x from 0 to 1,569.60 um, y from 0 to 1,304.10 um (24.3% of the box)
+   * - tiles, orientation N, lower left corners
+     - (1,942.56, 1,493.10), (1,295.04, 1,493.10), (647.52, 1,493.10),
+       (0, 1,493.10), each 627.84 x 1,787.94 um
+
+The abstract describes the L with an OVERLAP polygon and has no obstruction in
+the notch, so the controller can be placed there. No shape of the engine
+reaches into the notch. The engine uses Metal1 to Metal5 for signals and
+TopMetal1 and TopMetal2 for power over its whole area, so the chip may route
+over it only where the abstract leaves a layer free.
+
+Pins
+====
+
+Every signal pin stands on the outline's edge. The node pins, ck_core and
+rst_core_n stand on the notch's top edge (y = 1,304.10 um) within 300 um of
+the inner corner, on Metal4. All other signals stand on the right edge
+(x = 2,570.40 um) on Metal3. The table gives each bus by edge, layer and span,
+written from the abstract (``make pin-tables``).
+
+.. include:: fpe_top_pins.rst
+
+The tile's pins, which only the top's own wiring reaches, all stand on its
+bottom edge on Metal2 and Metal4:
+
+.. include:: fpe_tile_pins.rst
+
+Power
+=====
+
+VDD and VSS are one supply of 1.2 V (1.08 V at the slow corner). The engine's
+grid has straps 2.2 um wide every 75.6 um on TopMetal1 (vertical) and
+TopMetal2 (horizontal) over the whole L, and the chip joins them from its own
+grid on TopMetal2 or above. The sign-off analysis feeds each rail at the
+TopMetal2 pin shapes as an ideal supply. The specification allows 3% of
+static drop per rail, shared as 2.0% in the top and 1.0% in the tile. The
+engine's drops were 0.82% in the top (whole top sign-off run 9)
+and 0.099% in the tile (whole tile sign-off run 8), so the chip's grid must
+keep its own drop up to the TopMetal2 pins within 2.08% per rail for
+the 3% to hold.
+
+On the sustained workload at the typical corner the engine takes
+278.6 mW with its four tiles (58.2 mW each, whole tile sign-off
+run 8), most of it in the SRAMs.
+
+Clocks
+======
+
+ck_core runs at 133.3 MHz (7.5 ns) and ck_fab at 100 MHz (10 ns). They are
+asynchronous to each other, and every crossing between them goes through the
+engine's own synchronizers. The engine's port budgets count from the mean
+clock arrival at its port registers, so the chip's tree must balance each
+clock pin of the engine against these insertion delays (mean arrival at the
+port registers, whole top sign-off run 9):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - slow
+     - typical
+     - fast
+   * - ck_core
+     - 3.055 ns
+     - 1.913 ns
+     - 1.265 ns
+   * - ck_fab
+     - 0.519 ns
+     - 0.336 ns
+     - 0.236 ns
+
+Inside the top, each tile's ck_core pin is balanced against the tile's own
+insertion delay (1.367, 0.876 and 0.602 ns at the slow, typical and fast
+corners, whole tile sign-off run 8).
+
+Resets
+======
+
+rst_core_n is asynchronous. It resets the core through the engine's
+synchronizer and raises STATUS.CORE_RESET. rst_fab_n is asserted
+asynchronously and must be released synchronously to ck_fab, because the
+AHB-Lite slave takes an address phase in the first cycle after its release.
+It resets the ck_fab logic directly and the core as well. Each reset must be
+held for at least 16 cycles of ck_core and of ck_fab (160 ns) with both
+clocks running. A reset with either clock stopped throughout is outside this
+rule (``doc/interface.rst``, Where requests meet). Either reset may come at
+any time, and ``doc/interface.rst`` gives what each one discards.
+
+Scan
+====
+
+scan_mode and scan_en are held at 0 in functional use. In test, scan_mode is
+1, both resets are held inactive, and the chains shift with scan_en = 1 at
+25 MHz (40 ns) on both clocks. Capture runs with scan_en = 0 at the
+functional periods. In scan mode every reset pin follows its reset port, and
+while the chains shift every clock gate is open. There are 19 chains. Tile t's chain c uses
+scan_in[4t+c] and scan_out[4t+c], the top's ck_core chains use ports 16 and
+17, and its ck_fab chain port 18. No chain is longer than 1,500 flops, and the
+hand-off's scan description lists each chain's length and order. The
+project's scan check shifts every chain through the routed netlists of both
+levels and shifts them out after each reset port with the clocks stopped
+(``make signoff``, scan checks on the routed netlists).
+
+Timing exceptions
+=================
+
+No exception touches the stream paths or the accumulate loop, and the tile
+has none in its sign-off modes. The exceptions of the top are the clock
+crossings and the asynchronous resets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - exception
+     - reason
+   * - rst_core_n, and rst_fab_n into ck_core
+     - reset synchronizers, and every ck_core reset pin in the test modes
+     - max delay 7.5 ns, no hold
+     - the ports are asynchronous to ck_core
+   * - the core's reset synchronizer
+     - the reset pins of the indicator synchronizer in ck_fab
+     - max delay 7.5 ns, no hold
+     - the reset is asynchronous to ck_fab
+   * - request and acknowledge toggles, overflow toggles
+     - the first stage of their synchronizers
+     - max delay 7.5 ns, no hold
+     - the toggles cross between the asynchronous clocks
+   * - CTRL and SCALE snapshot, status snapshot
+     - their capture registers in the other domain
+     - max delay 7.5 ns, no hold
+     - each snapshot is held from its request until the acknowledge returns
+   * - scan_en
+     - everything
+     - false path in the layout's constraints only
+     - scan_en is held constant in every sign-off mode
+
+The hand-off SDC files of each mode carry these exceptions and the port
+delays with the values resolved.
+
+Software sequence
+=================
+
+After power-up or either reset, software writes SCALE, sets CTRL.ENABLE and
+waits for STATUS.SYNC_PENDING to clear before the first group. A SCALE for a
+later group is written between groups, and again the next group waits for
+SYNC_PENDING to clear. After a reset in mid-traffic both stream sources must
+restart at a list and group boundary before ENABLE is set again, since the
+engine has discarded every partial list and group. To stop cleanly, software
+writes 0 to ENABLE, and each stream closes at its next boundary.
 
 Hand-off views
 ==============
@@ -83,42 +257,3 @@ helper. Read back that way, they give the same slack as the project's
 constraints at every endpoint and corner. A session with one corner loaded
 may choose another register near the mean, so its slack can differ slightly.
 
-Outline and pins
-================
-
-The top's abstract describes the L with an OVERLAP polygon and puts no routing
-obstruction in the notch, so the controller can be placed there and wired to
-the node pins. The node pins (node_valid, node_ready, node_data, node_last),
-ck_core and rst_core_n sit on the notch's top edge within 300 um of the inner
-corner. Targets, results, AHB-Lite, scan, ck_fab and rst_fab_n sit on the right
-edge, the long outer edge. The partition's signals stay on Metal5 and below,
-and its power straps run on TopMetal1 and TopMetal2 over the whole L.
-
-Clocks and resets
-=================
-
-ck_core (133.3 MHz) and ck_fab (100 MHz) are asynchronous to each other.
-rst_fab_n must be released synchronously to ck_fab, because the AHB-Lite slave
-takes an address phase in the first cycle after the release. Each reset must
-be held for at least 16 cycles of both clocks, with both clocks running. The
-engine's port budgets count from the mean clock arrival at its port
-registers, so the chip's clock tree should balance each clock pin against the
-insertion delay that the views give (1.95 ns for the tile at the slow corner).
-
-Software sequence
-=================
-
-After power-up or either reset, software writes SCALE, sets CTRL.ENABLE and
-waits for STATUS.SYNC_PENDING to clear before the first group. A SCALE for a
-later group is written between groups, and again the next group waits for
-SYNC_PENDING to clear. After a reset in mid-traffic both stream sources must
-restart at a list and group boundary before ENABLE is set again, since the
-engine has discarded every partial list and group. To stop cleanly, software
-writes 0 to ENABLE; each stream closes at its next boundary.
-
-Scan
-====
-
-scan_mode and scan_en are 0 in functional use. The 19 chains use scan_in and
-scan_out bit 4t+c for tile t's chain c, and bits 16 and 17 (ck_core) and 18
-(ck_fab) for the top's own. No chain is longer than 1,500 flops.

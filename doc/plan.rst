@@ -637,13 +637,17 @@ measures both, since sign-off's own figure counts the bounding box.
 Freeze
 ------
 
-The RTL is frozen at commit ``25e0f42``, the last commit that changed
-``rtl/``, and the outline with it. Later RTL changes need a reason from a
-report, a review or a failing test. The outline's figures stand in
+The RTL was frozen at commit ``25e0f42``, and the outline with it. Later RTL
+changes need a reason from a report, a review or a failing test. Two have
+been made since, both given below: the accumulator's registers were named for
+the register-level check (commit ``d723e9c``), and the synchronizer wrappers
+gained a simulation model of late resolution for the testbench (commit
+``d6fc23a``), which only the testbench's define switches on and synthesis
+never reads. The outline's figures stand in
 ``flow/outline.tcl``, and the floorplan scripts of both levels take them from
 there and stop when the netlist or the macros no longer fit them.
 
-After the freeze, fpe_accum was changed once, with no change of function.
+fpe_accum was changed once after the freeze, with no change of function.
 Sign-off's register-level check could not pair the accumulate loop, because
 the accumulators and result slots were arrays of 64-bit words, which the RTL
 reader flattens into one vector (accumulator[170]) while synthesis names each

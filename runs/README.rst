@@ -228,6 +228,95 @@ and fixes.
      -
      -
      - flat_timing
-
+   * - top, corridor of 204.32 um (notch 1,569.60 um)
+     - GDS, partial sign-off
+     - +0.654 (+0.654)
+     - 0
+     - +0.049
+     - 4
+     - 0
+     - 52.3% at the floorplan, 54.0% placed
+     - fpe_top_corridor
+   * - both levels, synthesis on the platform's views, modules in place, fence rule
+     - GDS, partial sign-off
+     - tile +0.013, top +0.763
+     - 0
+     - tile +0.076, top +0.051
+     - 9
+     - 0
+     - tile 31,782 cells, top 5,704
+     - synthesis_views_trial
+   * - tile, clock tree from the tile's shape
+     - GDS, partial sign-off
+     - +0.486
+     - 0
+     - +0.091
+     -
+     - 0
+     - 587,180 um2
+     - fpe_tile_clock_tree
+   * - top, node pins one Metal4 spacing clear of the notch's obstruction
+     - GDS, partial sign-off
+     - +0.43 (router)
+     - 0
+     - +0.04 (router)
+     -
+     - 0 (was 69 in the router's checker)
+     -
+     - fpe_top_node_pins
+   * - tile, whole sign-off run 8 (all of the above)
+     - whole sign-off, SIGNOFF PASS
+     - +0.503
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - 586,793 um2
+     - fpe_tile_signoff.txt
+   * - top, post-route hold repair
+     - GDS, partial sign-off
+     - +0.503
+     - 0
+     - +0.106 (was +0.042)
+     - 6
+     - 0
+     - 9 cells added, 16 resized
+     - fpe_top_hold_eco
+   * - top, whole sign-off run 8
+     - whole sign-off, SIGNOFF FAIL (antenna, record)
+     - +0.503
+     - 0
+     - +0.042
+     - 6
+     - 0
+     - 247,379 um2
+     - fpe_top_antenna
+   * - top, tile inputs' gates on every layer, antenna check of the DEF
+     - GDS, partial sign-off
+     - +0.503
+     - 0
+     - +0.106
+     - 6
+     - 0
+     - 1 diode added
+     - fpe_top_antenna
+   * - top, whole sign-off run 9
+     - whole sign-off, SIGNOFF PASS
+     - +0.503
+     - 0
+     - +0.106
+     - 6
+     - 0
+     - 247,520 um2
+     - fpe_top_signoff.txt
+   * - flat, both levels, closure layouts
+     - timing of the routed levels
+     - +0.466
+     - 0
+     - +0.100
+     -
+     -
+     -
+     - flat_timing
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.

@@ -77,3 +77,41 @@ meets.
 
 The worst hold rose from +0.026 to +0.041 ns. Inside the tiles it is
 +0.102 ns, so the worst hold now lies on the top's own paths.
+
+Closure layouts
+===============
+
+The closure changed both levels: synthesis on the platform's cell views, the
+tile's clock tree from its shape, the top's corridor and notch, and the
+top's post-route hold repair (records ``synthesis_views_trial``,
+``fpe_tile_clock_tree``, ``fpe_top_corridor`` and ``fpe_top_hold_eco``).
+``make flat-timing`` on those layouts (commit e5d231c) read the figures below,
+and every mode meets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - worst (ns)
+     - into tiles
+     - out of tiles
+     - inside tiles
+   * - func and capture, slow, setup
+     - +0.466
+     - +0.572
+     - +0.676
+     - +0.466
+   * - shift, slow, setup
+     - +5.597
+     - +28.822
+     - +29.002
+     - +32.966
+   * - every mode, fast, hold
+     - +0.100
+     - +0.245
+     - +0.276
+     - +0.122
+
+The worst hold rose from +0.034 ns before the hold repair to +0.100 ns, on the
+record slots' data into the SRAMs. The worst setup lies inside the tiles,
+where the tile's own sign-off reads +0.503 ns on its own extraction.

@@ -23,17 +23,19 @@ fpe_top,bench_ovf_race_event_slot,32
 fpe_top,bench_reset_cross_iterations,276
 fpe_top,bench_settings_transfer_ns,90
 fpe_top,bench_staged_records,3
+fpe_top,bench_status_lag_max_ns,100.1
+fpe_top,bench_status_lag_min_ns,47.6
 fpe_top,bench_workload_span_cycles,3072
-fpe_top,cell_area_um2,260161
+fpe_top,cell_area_um2,247515
 fpe_top,core_area_um2,3.80303e+06
 fpe_top,die_area_um2,8.43359e+06
-fpe_top,excepted_endpoints,202
+fpe_top,excepted_endpoints,200
 fpe_top,exceptions,28
-fpe_top,hold_slack_ns,0.038458
+fpe_top,hold_slack_ns,0.106205
 fpe_top,max_delays_ns,7.5
 fpe_top,period_ns,7.5
-fpe_top,power_mw,282.114
-fpe_top,setup_slack_ns,0.477541
-fpe_top,synth_cells,5905
-fpe_top,timed_endpoints,21196
-fpe_top,wire_length_um,2.21038e+06
+fpe_top,power_mw,278.624
+fpe_top,setup_slack_ns,0.502815
+fpe_top,synth_cells,5692
+fpe_top,timed_endpoints,21195
+fpe_top,wire_length_um,2.22081e+06

@@ -16,7 +16,7 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
 # clock trees
 # The kit's fanout limit of 8 holds on clock nets too. Each tile's ck_core
-# pin is a sink whose insertion delay, about 1.95 ns at the slow corner, the
+# pin is a sink whose insertion delay, about 1.37 ns at the slow corner, the
 # tree takes from the tile's clock tree path in its timing view, so the tile
 # pins are reached that much earlier than the top's own registers.
 estimate_parasitics -placement
@@ -90,9 +90,9 @@ unset_case_analysis [get_ports {scan_mode scan_en}]
 set_case_analysis 0 [get_ports scan_mode]
 
 # hold, both corners loaded
-# Hold into the SRAMs' data and address pins loses about 0.06 ns from
-# placement estimates to the routed top: a margin of 0.1 ns left +0.038 ns at
-# sign-off, and 0.15 ns is used.
+# Hold into the SRAMs' data and address pins loses about 0.1 ns from
+# placement estimates to the routed top, so the margin here is 0.15 ns and the
+# post-route hold stage mends what is left under 0.1 ns.
 repair_timing -hold -hold_margin 0.15
 detailed_placement
 
