@@ -100,7 +100,7 @@ pin_table = python3 scripts/pin_table.py --lef $(handoff_from_$(1))/$(1).lef --m
 pin-tables: $(TILE_DIR)/fpe_tile.lef $(TOP_DIR)/fpe_top.lef
 	$(foreach level,$(HANDOFF_LEVELS),$(call pin_table,$(level),doc/$(level)_pins.rst) &&) true
 
-handoff_pin_tables = $(foreach level,$(HANDOFF_LEVELS),$(call pin_table,$(level),$(HANDOFF_WORK)/$(level)_pins.rst) && \
+handoff_pin_tables = $(foreach level,$(HANDOFF_LEVELS),$(call pin_table,$(level),$(HANDOFF_WORK)/$(level)_pins.rst) >/dev/null && \
 	{ cmp -s $(HANDOFF_WORK)/$(level)_pins.rst doc/$(level)_pins.rst \
 	  && echo "PASS pin table: doc/$(level)_pins.rst matches the abstract" \
 	  || echo "FAIL pin table: doc/$(level)_pins.rst does not match the abstract; run make pin-tables"; } &&) true
