@@ -297,6 +297,42 @@ reached 1.65 to 2.02 ns (estimate). Without the x2 cells, spacings of 430
 and 490 um gave estimates within 45 ps of the one at 375 um. With them,
 300 um gave 100 ps more than 375 um.
 
+Whole runs on the final netlist
+===============================
+
+The runs above used the RTL and the cell views of the time. With the closure's
+other changes in (synthesis on the platform's cell views, accumulator
+registers named for pairing), whole tile sign-off run 8 measured the kept tree
+on the final tile, and whole top sign-off run 9 the top balanced to it. Both
+gave SIGNOFF PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - whole tile run 6, old tree
+     - whole tile run 8, new tree
+   * - mean latency at the port registers, slow / typical / fast
+     - 1.949 / 1.218 / 0.815 ns
+     - 1.367 / 0.876 / 0.602 ns
+   * - clock skew, port register skew
+     - 0.122 / 0.067 ns
+     - 0.099 / 0.055 ns
+   * - clock slew at the typical corner
+     - 85.7 ps
+     - 64.2 ps
+   * - clock power, typical corner, workload
+     - 9.70 mW
+     - 9.44 mW
+   * - setup / hold slack
+     - +0.401 / +0.076 ns
+     - +0.503 / +0.092 ns
+
+The top's own registers see ck_core at 3.06 ns (slow), and its clocks check
+passed on port skew in every mode. The not-run list below belongs to the
+trials above; the whole runs have since covered it, and the pictures in
+``runs/`` and the integration notes follow the new tree.
+
 Not run
 =======
 
