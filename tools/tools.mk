@@ -35,7 +35,8 @@ synthesize = $(SYNTH) tools/synth.tcl top=$(1) sdc=$(2) out=$(3) \
 
 # Equivalence of a netlist with its RTL, in the real folder of OUTDIR
 # $(call prove_equal,TOP,NETLIST,STAGES,OUTDIR,BLACKBOXES,FILES)
-prove_equal = tools/eqcheck_job.sh "$(SYNTH)" "$(EQUIV)" $(1) $(2) $(3) $(4) "$(5)" \
+EQUIV_JOB := tools/eqcheck_job.sh
+prove_equal = $(EQUIV_JOB) "$(SYNTH)" "$(EQUIV)" $(1) $(2) $(3) $(4) "$(5)" \
 	"$(CELL_LIB) $(SRAM_LIB)" "$(6)" $(THREADS)
 
 # Version line of a tool, for the content stamps
