@@ -77,17 +77,17 @@ equiv-tile: $(STAMPS)/equiv-tile.pass
 equiv-top: $(STAMPS)/equiv-top.pass
 equiv-tile-placed: $(STAMPS)/equiv-tile-placed.pass
 
-$(eval $(call content_stamp,equiv-tile,$(TILE_NET) $(TILE_RTL) tools/eqcheck_job.sh tools/tools.mk,$(EQUIV_VERSION)))
+$(eval $(call content_stamp,equiv-tile,$(TILE_NET) $(TILE_RTL) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION)))
 $(STAMPS)/equiv-tile.pass: $(STAMPS)/equiv-tile.md5
 	$(call prove_equal,fpe_tile,$(TILE_NET),$(BUILD)/fpe_tile/synth/stages,$(BUILD)/fpe_tile/equiv,,$(TILE_RTL))
 	touch $@
 
-$(eval $(call content_stamp,equiv-top,$(TOP_NET) $(TOP_RTL) tools/eqcheck_job.sh tools/tools.mk,$(EQUIV_VERSION)))
+$(eval $(call content_stamp,equiv-top,$(TOP_NET) $(TOP_RTL) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION)))
 $(STAMPS)/equiv-top.pass: $(STAMPS)/equiv-top.md5
 	$(call prove_equal,fpe_top,$(TOP_NET),$(BUILD)/fpe_top/synth/stages,$(BUILD)/fpe_top/equiv,fpe_tile,$(TOP_RTL))
 	touch $@
 
-$(eval $(call content_stamp,equiv-tile-placed,$(TILE_FLOW_NETLIST) $(TILE_RTL) tools/eqcheck_job.sh tools/tools.mk,$(EQUIV_VERSION)))
+$(eval $(call content_stamp,equiv-tile-placed,$(TILE_FLOW_NETLIST) $(TILE_RTL) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION)))
 $(STAMPS)/equiv-tile-placed.pass: $(STAMPS)/equiv-tile-placed.md5
 	$(call prove_equal,fpe_tile,$(TILE_FLOW_NETLIST),$(BUILD)/fpe_tile/synth/stages,$(BUILD)/fpe_tile/equiv_placed,,$(TILE_RTL))
 	touch $@
