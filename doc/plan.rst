@@ -343,6 +343,38 @@ are sg13g2_slgcp_1 with scan_en on SCE. The tester holds both resets inactive
 while it shifts and captures, so the constraints of those modes time no reset
 path.
 
+Clock trees and hold margins
+----------------------------
+
+The tile is 2.85 times as tall as it is wide, and its clock pin sits on the
+south edge with the other pins. Each of the 34 stage clock gates stands at the
+middle of the registers it drives, since a stage register spreads over up to
+1.1 mm of the tile. The tree is built on ck_core as a whole, so that gated
+branches are balanced against the few directly clocked registers, with cells
+at most 375 um apart. That is the wire, half Metal3 and half Metal4 as the
+upper tree is routed, on which an x16 inverter keeps 100 ps of slew at the
+slow corner. The slew at the far end is about
+s0 + ln 4 (R (c L + Cin) + r L (c L / 2 + Cin)), with R = 279 ohm, s0 = 12 ps
+and Cin = 41 fF for sg13g2_inv_16, and r = 1.09 ohm/um and c = 0.195 fF/um for
+the mixed wire with the slow corner's 12% of extra capacitance. It comes to
+100 ps at L = 375 um (run record ``fpe_tile_clock_tree``). Leaves drive at most 8 sinks, the kit's fanout limit, and the trunk
+from the pin to the root keeps to Metal3 and Metal4. The mean latency at the
+port registers is 1.37, 0.88 and 0.60 ns at the slow, typical and fast
+corners, and the skew 0.10 ns (whole tile sign-off run 8).
+
+The top's tree takes each tile's ck_core pin as a sink with the tile's
+insertion delay from its timing view, so the tile pins are reached that much
+earlier than the top's own registers, and the port registers of both levels
+meet within the port budgets.
+
+Hold is repaired in two places. The tile repairs to 0.1 ns after its tree,
+which leaves +0.09 ns at sign-off. At the top, placement estimates overstate
+the load of the short nets into the SRAMs' write data, and about 0.1 ns of
+hold is lost from the tree's estimate to the routed top. The top therefore
+repairs to 0.15 ns after its tree, and a stage after detailed routing mends
+every end still under 0.1 ns on the extracted wires, which leaves +0.106 ns
+at sign-off (whole top sign-off run 9).
+
 Pipeline and timing
 ===================
 
