@@ -26,9 +26,9 @@ final DEF and LEFs, reported:
 The net runs from the target loader's register ``tl_data_q[6]`` (y = 1,126 um)
 up to the tile's pin on the tile's lower edge (Metal2, y = 1,493.10 um). Its
 last 200 um, from y = 1,292.76 um to the pin, are Metal2, nearly all of it
-one straight run. The diode that the flow puts beside each
-tile input (``tile_antenna_319``) is joined to that run only through Metal3,
-with a Via2 up from the run and another down to the diode's own Metal2 stub.
+one straight run. The diode that the flow puts beside each tile input
+(``tile_antenna_319``) is joined to that run only through Metal3, with a
+Via2 up from the run and another down to the diode's own Metal2 stub.
 While Metal2 is etched, the tile's gate then sees the whole run without a
 diode.
 
@@ -141,16 +141,27 @@ Before and after
    * - sign-off electrical
      - 28 of 28
      - 28 of 28
-   * - sign-off DRC
-     - 0
-     - DRC_RESULT
+   * - sign-off DRC, violations
+     - not run (0 before the hold repair)
+     - 0 (3 of 3 items)
 
 The before column is the fpe_top hold repair record's layout, whose
 sign-off figures come from that record. The after column comes from partial
 sign-off runs on the new layout: antenna and routing, then slack and
-electrical, then antenna, routing, slack, electrical and DRC together. The
-netlist keeps every cell; only the names of the detailed router's five
-diodes moved between nets.
+electrical, then antenna, routing, slack, electrical and DRC together, all
+of which passed. The last one read:
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        60 of 60 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   figures: wire_length_um=2.2208e+06 period_ns=7.5 setup_slack_ns=0.50282 hold_slack_ns=0.1062
+
+The netlist keeps every cell; only the names of the detailed router's five
+diodes moved between nets. The DRC run took 55 minutes on a loaded machine.
 
 Not run or open
 ===============
@@ -164,6 +175,6 @@ Not run or open
 * The restated gates are pessimistic where the tile's wiring truly reaches
   the gate only on a higher layer. Sign-off reads them so, and the flow now
   follows sign-off.
-* The kit's stricter antenna deck (the klayout run that counts a diode only
-  on its own layer) was not run on the new GDS.
+* A stricter variant of the kit's antenna deck, which counts a diode only
+  where a lower metal joins it, was not run on the new GDS.
 * The tile's own layout is unchanged and was not rerun.
