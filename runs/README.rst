@@ -318,5 +318,14 @@ and fixes.
      -
      -
      - flat_timing
+   * - both levels, release 1.0 from a clean clone of 7795659
+     - make signoff and signoff --release, SIGNOFF PASS at both levels
+     - tile +0.503, top +0.503
+     - 0
+     - tile +0.092, top +0.106
+     - 6
+     - 0
+     - tile 586,793 um2, top 247,520 um2
+     - release_1_0
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.
