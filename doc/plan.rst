@@ -385,6 +385,61 @@ significands with its rounding fits in one stage. An add takes two stages
 (alignment, then addition, normalization and rounding), and each conversion
 one. Stage registers are clock-gated by their valid bit.
 
+Operands that only wait for a later stage stand in delay lines rather than in
+a chain of stage registers. A line of depth D is a ring of D - 1 entries and
+an output register. The ring is written on every ck_core edge, one entry at a
+time, each entry behind its own clock gate, and a write pointer counts the
+edges modulo D - 1. The output register sits on the last stage's own gated
+clock and loads the entry written D - 1 edges before, which the same edge
+then overwrites. Because the pipeline never stalls and a line's input is
+itself a register gated by a valid bit, the input changes only on the edges
+at which a node enters the line. The ring therefore holds, for every node,
+what it held when the node stood at the line's input, bubbles included, and
+the output register loads exactly what a chain of D gated stage registers
+would hold, on the same edges. The latency is unchanged. After a reset the
+pointer restarts at entry 0, and nodes that were in flight are dropped with
+their valid bits, so no node reads an entry written before the reset. Only
+two registers a bit are clocked each cycle, in place of D, which matters
+because on the sustained workload every stage is valid on every cycle and
+valid gating saves nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - width
+     - depth
+     - from, to
+   * - mass
+     - 16
+     - 16
+     - stage 0 to 16
+   * - eps2
+     - 16
+     - 6
+     - stage 0 to 6
+   * - displacement
+     - 48
+     - 1, 6, 10
+     - stage 1 to 2, 8 and 18
+   * - q (in fpe_quad)
+     - 48
+     - 5
+     - stage 8 to 13
+   * - w·q (in fpe_combine)
+     - 48
+     - 5
+     - stage 14 to 19
+   * - g (in fpe_combine)
+     - 16
+     - 7
+     - stage 14 to 21
+
+The line of depth 1 is a single gated register. Chains of two or three stages
+(rinv, the seed and its flags, the third products, dq_z, w) stay as stage
+registers, since a ring saves at most one register in three there and adds a
+read mux and a clock gate per entry.
+
 The quadrupole contraction runs beside the distance and inverse square root,
 so Q is never carried down the pipeline, only q and dqd. Two shortcuts give the
 same bits as the operations they replace. The square s = y0·y0 of the Newton
@@ -478,6 +533,9 @@ Units
    * - tile
      - fpe_combine
      - force combine
+   * - tile
+     - fpe_delay_line
+     - operands waiting for their stage, in a ring written once a cycle
    * - tile
      - fpe_accum
      - conversion, three 64-bit accumulators, shadow and active targets with
@@ -670,12 +728,13 @@ Freeze
 ------
 
 The RTL was frozen at commit ``25e0f42``, and the outline with it. Later RTL
-changes need a reason from a report, a review or a failing test. Two have
-been made since, both given below: the accumulator's registers were named for
-the register-level check (commit ``d723e9c``), and the synchronizer wrappers
+changes need a reason from a report, a review or a failing test. Three have
+been made since, all given below: the accumulator's registers were named for
+the register-level check (commit ``d723e9c``), the synchronizer wrappers
 gained a simulation model of late resolution for the testbench (commit
 ``d6fc23a``), which only the testbench's define switches on and synthesis
-never reads. The outline's figures stand in
+never reads, and the tile's delay lines became rings written once a cycle for
+power (release 1.1). The outline's figures stand in
 ``flow/outline.tcl``, and the floorplan scripts of both levels take them from
 there and stop when the netlist or the macros no longer fit them.
 
@@ -690,6 +749,24 @@ alike on both sides, and the check pairs and proves every register of the
 loop. The equivalence check proved the changed RTL equal to the netlist
 synthesized from the frozen RTL, and synthesis gave the same 32,273 cells
 and 4,696 flops on the same cell views.
+
+The delay lines were rebuilt after the freeze for power, with no change of
+function or latency. Sign-off's power check at the typical corner, on the
+activity of the sustained workload, gave the tile 58.22 mW in release 1.0
+(whole tile sign-off run 8): registers 34.7 mW, combinational cells 14.1 mW and
+the clock tree 9.4 mW. The five delay lines (mass 16 x 16, eps2 6 x 16 and
+displacement 1, 6 and 10 stages of 48 bits, 1,168 flops) took 9.8 mW, 17% of
+the tile, because with the pipeline full every stage is clocked and every bit
+moves every cycle. The chains of q in fpe_quad (2.8 mW with its other stage
+registers), of w·q (2.3 mW) and of g (0.9 mW) in fpe_combine were the largest
+register groups after them. All seven now stand in fpe_delay_line as rings
+(Pipeline and timing), and the tile's bench at its ports and the design bench
+pass unchanged. Synthesis gives 33,483 cells and 4,717 flops against 31,782 and
+4,696, and 17,400 um2 more cell area for the read muxes, the entry clock
+gates and the pointers, so the tile's utilization at the floorplan leaves the
+check's window (see Sizing and the README). Latches would be smaller than scan
+flops, but they would need a scan and test plan of their own, so the entries
+stay scan flops.
 
 The outline was corrected once after the freeze, because the frozen one missed
 the specification's top utilization: 50.6% at the floorplan against 52%. Its

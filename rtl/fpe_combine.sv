@@ -1,6 +1,9 @@
 // Force combine a = g*(m*d - w*q), with m = mass + (2.5*(dqd*w))*w. The
 // products w*q are formed as soon as w arrives and wait for m*d.
 module fpe_combine (
+  input  logic         ck_core,
+  input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [22:14] stage_clock,
   input  logic [15:0]  w,
   input  logic [15:0]  g,
@@ -18,28 +21,18 @@ module fpe_combine (
   logic [15:0] w_14;
   logic [15:0] scaled_next;
   logic [15:0] scaled;
-  logic [15:0] wq_15 [3];
   logic [15:0] w_15;
-  logic [15:0] g_15;
   logic [15:0] c_next;
   logic [15:0] c;
-  logic [15:0] wq_16 [3];
-  logic [15:0] g_16;
   logic [23:0] m_aligned_next;
   logic [23:0] m_aligned;
-  logic [15:0] wq_17 [3];
-  logic [15:0] g_17;
   logic [15:0] m_next;
   logic [15:0] m;
-  logic [15:0] wq_18 [3];
-  logic [15:0] g_18;
   logic [15:0] md_next [3];
   logic [15:0] md [3];
-  logic [15:0] wq_19 [3];
-  logic [15:0] g_19;
+  logic [47:0] wq_19;
   logic [23:0] f_aligned_next [3];
   logic [23:0] f_aligned [3];
-  logic [15:0] g_20;
   logic [15:0] f_next [3];
   logic [15:0] f [3];
   logic [15:0] g_21;
@@ -67,7 +60,7 @@ module fpe_combine (
 
     fpe_bf16_add_align u_f_align (
       .operand_a (md[axis]),
-      .operand_b ({~wq_19[axis][15], wq_19[axis][14:0]}),
+      .operand_b ({~wq_19[16*axis+15], wq_19[16*axis +: 15]}),
       .aligned   (f_aligned_next[axis])
     );
 
@@ -89,6 +82,31 @@ module fpe_combine (
     w_14 <= w;
   end
 
+  // w*q waits for m*d, and g for f
+  fpe_delay_line #(
+    .WIDTH (48),
+    .DEPTH (5)
+  ) u_wq_delay (
+    .ck_core    (ck_core),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .last_clock (stage_clock[19]),
+    .data_in    ({wq_14[2], wq_14[1], wq_14[0]}),
+    .data_out   (wq_19)
+  );
+
+  fpe_delay_line #(
+    .WIDTH (16),
+    .DEPTH (7)
+  ) u_g_delay (
+    .ck_core    (ck_core),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .last_clock (stage_clock[21]),
+    .data_in    (g),
+    .data_out   (g_21)
+  );
+
   // 2.5*(dqd*w)
   fpe_bf16_mul u_scaled (
     .operand_a (16'h4020),
@@ -98,9 +116,7 @@ module fpe_combine (
 
   always_ff @(posedge stage_clock[15]) begin
     scaled <= scaled_next;
-    wq_15 <= wq_14;
     w_15 <= w_14;
-    g_15 <= g;
   end
 
   // c = (2.5*(dqd*w))*w
@@ -112,8 +128,6 @@ module fpe_combine (
 
   always_ff @(posedge stage_clock[16]) begin
     c <= c_next;
-    wq_16 <= wq_15;
-    g_16 <= g_15;
   end
 
   // m = mass + c
@@ -125,8 +139,6 @@ module fpe_combine (
 
   always_ff @(posedge stage_clock[17]) begin
     m_aligned <= m_aligned_next;
-    wq_17 <= wq_16;
-    g_17 <= g_16;
   end
 
   fpe_bf16_add_round u_m_round (
@@ -136,26 +148,20 @@ module fpe_combine (
 
   always_ff @(posedge stage_clock[18]) begin
     m <= m_next;
-    wq_18 <= wq_17;
-    g_18 <= g_17;
   end
 
   // m*d
   always_ff @(posedge stage_clock[19]) begin
     md <= md_next;
-    wq_19 <= wq_18;
-    g_19 <= g_18;
   end
 
   // f = m*d - w*q
   always_ff @(posedge stage_clock[20]) begin
     f_aligned <= f_aligned_next;
-    g_20 <= g_19;
   end
 
   always_ff @(posedge stage_clock[21]) begin
     f <= f_next;
-    g_21 <= g_20;
   end
 
   // a = g*f

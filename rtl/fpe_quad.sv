@@ -3,6 +3,9 @@
 // displacement converts. The third product of each row is formed one stage
 // after the first two, once q_zz and dz are both in hand.
 module fpe_quad (
+  input  logic        ck_core,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [13:1] stage_clock,
   input  logic [79:0] quadrupole,
   input  logic [31:0] displacement_xy,
@@ -44,18 +47,14 @@ module fpe_quad (
   logic [15:0] q_8 [3];
   logic [15:0] dq_next [3];
   logic [15:0] dq [3];
-  logic [15:0] q_9 [3];
   logic [23:0] dq_xy_aligned_next;
   logic [23:0] dq_xy_aligned;
   logic [15:0] dq_z_10;
-  logic [15:0] q_10 [3];
   logic [15:0] dq_xy_sum_next;
   logic [15:0] dq_xy_sum;
   logic [15:0] dq_z_11;
-  logic [15:0] q_11 [3];
   logic [23:0] dqd_aligned_next;
   logic [23:0] dqd_aligned;
-  logic [15:0] q_12 [3];
   logic [15:0] dqd_next;
 
   // q_xx + q_yy
@@ -198,8 +197,20 @@ module fpe_quad (
   // d*q
   always_ff @(posedge stage_clock[9]) begin
     dq <= dq_next;
-    q_9 <= q_8;
   end
+
+  // q waits five stages more, to leave with dqd
+  fpe_delay_line #(
+    .WIDTH (48),
+    .DEPTH (5)
+  ) u_q_delay (
+    .ck_core    (ck_core),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .last_clock (stage_clock[13]),
+    .data_in    ({q_8[2], q_8[1], q_8[0]}),
+    .data_out   (q)
+  );
 
   fpe_bf16_add_align u_dq_xy_align (
     .operand_a (dq[0]),
@@ -210,7 +221,6 @@ module fpe_quad (
   always_ff @(posedge stage_clock[10]) begin
     dq_xy_aligned <= dq_xy_aligned_next;
     dq_z_10 <= dq[2];
-    q_10 <= q_9;
   end
 
   fpe_bf16_add_round u_dq_xy_round (
@@ -221,7 +231,6 @@ module fpe_quad (
   always_ff @(posedge stage_clock[11]) begin
     dq_xy_sum <= dq_xy_sum_next;
     dq_z_11 <= dq_z_10;
-    q_11 <= q_10;
   end
 
   fpe_bf16_add_align u_dqd_align (
@@ -232,7 +241,6 @@ module fpe_quad (
 
   always_ff @(posedge stage_clock[12]) begin
     dqd_aligned <= dqd_aligned_next;
-    q_12 <= q_11;
   end
 
   fpe_bf16_add_round u_dqd_round (
@@ -242,7 +250,6 @@ module fpe_quad (
 
   always_ff @(posedge stage_clock[13]) begin
     dqd <= dqd_next;
-    q <= {q_12[2], q_12[1], q_12[0]};
   end
 
 endmodule

@@ -1,6 +1,7 @@
 // Force-pipeline tile: one node a cycle against the tile's own target. Each
 // stage register group is clocked through a gate opened by the valid bit of
-// the stage before it. Nodes of a pass whose target was never loaded do not
+// the stage before it. Operands that only wait for their stage stand in
+// delay lines whose entries are written once a cycle (fpe_delay_line). Nodes of a pass whose target was never loaded do not
 // enter the pipeline.
 module fpe_tile (
   input  logic         ck_core,
@@ -89,45 +90,60 @@ module fpe_tile (
     .WIDTH (16),
     .DEPTH (16)
   ) u_mass_delay (
-    .stage_clock (stage_clock[16:1]),
-    .data_in     (mass_0),
-    .data_out    (mass_16)
+    .ck_core    (ck_core),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .last_clock (stage_clock[16]),
+    .data_in    (mass_0),
+    .data_out   (mass_16)
   );
 
   fpe_delay_line #(
     .WIDTH (16),
     .DEPTH (6)
   ) u_eps2_delay (
-    .stage_clock (stage_clock[6:1]),
-    .data_in     (eps2_0),
-    .data_out    (eps2_6)
+    .ck_core    (ck_core),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .last_clock (stage_clock[6]),
+    .data_in    (eps2_0),
+    .data_out   (eps2_6)
   );
 
   fpe_delay_line #(
     .WIDTH (48),
     .DEPTH (1)
   ) u_displacement_delay_2 (
-    .stage_clock (stage_clock[2]),
-    .data_in     (displacement_1),
-    .data_out    (displacement_2)
+    .ck_core    (ck_core),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .last_clock (stage_clock[2]),
+    .data_in    (displacement_1),
+    .data_out   (displacement_2)
   );
 
   fpe_delay_line #(
     .WIDTH (48),
     .DEPTH (6)
   ) u_displacement_delay_8 (
-    .stage_clock (stage_clock[8:3]),
-    .data_in     (displacement_2),
-    .data_out    (displacement_8)
+    .ck_core    (ck_core),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .last_clock (stage_clock[8]),
+    .data_in    (displacement_2),
+    .data_out   (displacement_8)
   );
 
   fpe_delay_line #(
     .WIDTH (48),
     .DEPTH (10)
   ) u_displacement_delay_18 (
-    .stage_clock (stage_clock[18:9]),
-    .data_in     (displacement_8),
-    .data_out    (displacement_18)
+    .ck_core    (ck_core),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .last_clock (stage_clock[18]),
+    .data_in    (displacement_8),
+    .data_out   (displacement_18)
   );
 
   // Units
@@ -147,6 +163,9 @@ module fpe_tile (
   );
 
   fpe_quad u_quad (
+    .ck_core          (ck_core),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .stage_clock      (stage_clock[13:1]),
     .quadrupole       (quadrupole),
     .displacement_xy  (displacement_1[31:0]),
@@ -157,6 +176,9 @@ module fpe_tile (
   );
 
   fpe_combine u_combine (
+    .ck_core      (ck_core),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .stage_clock  (stage_clock[22:14]),
     .w            (w),
     .g            (g),
