@@ -120,8 +120,13 @@ tile-route: $(TILE_DIR)/10_finish.odb
 tile-views: $(TILE_DIR)/fpe_tile.lef $(TILE_DIR)/fpe_tile.def $(TILE_DIR)/fpe_tile.gds $(TILE_DIR)/fpe_tile.v \
 	$(foreach corner,$(TILE_CORNERS),$(TILE_DIR)/fpe_tile_$(corner).lib)
 tile-picture: $(TILE_DIR)/fpe_tile_placed.png $(TILE_DIR)/fpe_tile_routed.png
+# A failed item passes only while it stands in signoff/pending as a listed
+# miss, and a listed item that passes fails the target.
 tile-check: $(TILE_DIR)/2_scan_swap.def $(TILE_DIR)/6_detail_place.def
-	$(tile_check) --placed-def $(TILE_DIR)/6_detail_place.def
+	$(tile_check) --placed-def $(TILE_DIR)/6_detail_place.def >$(TILE_DIR)/floorplan_check.txt; \
+	  status=$$?; cat $(TILE_DIR)/floorplan_check.txt; \
+	  python3 scripts/listed_misses.py --key fpe_tile:floorplan_check --report $(TILE_DIR)/floorplan_check.txt \
+	    --status $$status
 
 # The check must fail on a placed tile with one node pin moved to the north
 # edge, and on a shared outline wider than the tile was built for.
@@ -130,6 +135,9 @@ tile-check-bad: $(TILE_DIR)/2_scan_swap.def $(TILE_DIR)/6_detail_place.def
 	  $(TILE_DIR)/6_detail_place.def >$(TILE_DIR)/bad_pin_side.def
 	$(tile_check) --placed-def $(TILE_DIR)/bad_pin_side.def >$(TILE_DIR)/bad_pin_side.txt; test $$? = 1
 	grep '^FAIL pin side' $(TILE_DIR)/bad_pin_side.txt
+	! python3 scripts/listed_misses.py --key fpe_tile:floorplan_check --report $(TILE_DIR)/bad_pin_side.txt --status 1
+	head -n -1 $(TILE_DIR)/bad_pin_side.txt >$(TILE_DIR)/bad_cut_report.txt
+	! python3 scripts/listed_misses.py --key fpe_tile:floorplan_check --report $(TILE_DIR)/bad_cut_report.txt --status 1
 	awk '/^set tile_width_sites/ {$$3 += 100} {print}' flow/outline.tcl >$(TILE_DIR)/bad_outline.tcl
 	$(tile_check) --placed-def $(TILE_DIR)/6_detail_place.def --outline $(TILE_DIR)/bad_outline.tcl \
 	  >$(TILE_DIR)/bad_outline.txt; test $$? = 1

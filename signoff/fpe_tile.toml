@@ -63,3 +63,9 @@ reason = "the scan flops are swapped in after the floorplan and the chains stitc
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the tile's reset arrives already switched by the top's scan-mode mux, so the tile reads no scan_mode of its own; the port keeps every partition's test ports alike"
+
+# Power recovery of release 1.1: the tile at the typical corner on the
+# sustained workload, 14% below release 1.0's 58.2 mW
+[[goal]]
+figure = "power_mw"
+max = 50.0

@@ -76,3 +76,9 @@ reason = "no register is wider than 9 bits (LIST_LEN and STATUS), so the upper r
 what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] tells a transfer; no register bit lies above bit 8, so the upper write data bits are ignored"
+
+# Power recovery of release 1.1: four tiles at 50.0 mW and the top's own
+# 45.7 mW of release 1.0, at the typical corner on the sustained workload
+[[goal]]
+figure = "power_mw"
+max = 246.0
