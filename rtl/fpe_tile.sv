@@ -32,6 +32,10 @@ module fpe_tile (
   logic [LAST_STAGE-1:0] valid;
   logic [LAST_STAGE-1:0] first;
   logic [LAST_STAGE-1:0] last;
+  logic [LAST_STAGE-1:0] valid_next;
+  logic [LAST_STAGE-1:0] first_next;
+  logic [LAST_STAGE-1:0] last_next;
+  logic                  control_clock;
   logic [95:0]           node_position;
   logic [79:0]           quadrupole;
   logic [15:0]           mass_0;
@@ -65,15 +69,29 @@ module fpe_tile (
   end
 
   // Valid, first and last
-  always_ff @(posedge ck_core or negedge rst_n) begin
+  // The three shift registers are clocked only on cycles where a bit would
+  // change. On the sustained workload valid is all ones and first and last
+  // are all zeros on most cycles.
+  assign valid_next = {valid[LAST_STAGE-2:0], node_accept};
+  assign first_next = {first[LAST_STAGE-2:0], nd_first};
+  assign last_next = {last[LAST_STAGE-2:0], nd_last};
+
+  fpe_clock_gate u_control_gate (
+    .clk_in  (ck_core),
+    .enable  ({valid_next, first_next, last_next} != {valid, first, last}),
+    .scan_en (scan_en),
+    .clk_out (control_clock)
+  );
+
+  always_ff @(posedge control_clock or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
       first <= '0;
       last <= '0;
     end else begin
-      valid <= {valid[LAST_STAGE-2:0], node_accept};
-      first <= {first[LAST_STAGE-2:0], nd_first};
-      last <= {last[LAST_STAGE-2:0], nd_last};
+      valid <= valid_next;
+      first <= first_next;
+      last <= last_next;
     end
   end
 
