@@ -52,7 +52,41 @@ bench-start-%:
 	test $$status -eq 0 && grep -q '^BENCH start=' $(BENCH_DIR)/start/$*.log \
 		&& tail -n 1 $(BENCH_DIR)/start/$*.log | grep -qx 'BENCH PASS'
 
-bench: $(addprefix bench-,$(BENCH_RUNS)) bench-random-seed2 $(addprefix bench-,$(JITTER_RUNS) $(START_RUNS)) bench-tile
+# The delay line's own bench against its reference chain: bench-delay-line-WIDTH-DEPTH-SEED
+DELAY_LINE_DIR     := $(BENCH_DIR)/delay_line
+DELAY_LINE_SHAPES  := 16-1 16-2 48-5 16-6 48-6 16-7 48-10 16-16
+DELAY_LINE_SEEDS   := 1 2
+DELAY_LINE_RUNS    := $(foreach shape,$(DELAY_LINE_SHAPES),$(foreach seed,$(DELAY_LINE_SEEDS),$(shape)-$(seed)))
+DELAY_LINE_SIM = $(SIM) sim $(BENCH_CELLS) rtl/fpe_clock_gate.sv --top fpe_delay_line_tb --timescale 1ns/1ps \
+	--threads $(THREADS) +define+FUNCTIONAL -nospecify
+
+bench-delay-line: $(addprefix bench-delay-line-,$(DELAY_LINE_RUNS))
+
+bench-delay-line-%:
+	@mkdir -p $(DELAY_LINE_DIR)
+	$(DELAY_LINE_SIM) rtl/fpe_delay_line.sv tb/fpe_delay_line_tb.sv -G WIDTH=$(word 1,$(subst -, ,$*)) \
+		-G DEPTH=$(word 2,$(subst -, ,$*)) +seed=$(word 3,$(subst -, ,$*)) > $(DELAY_LINE_DIR)/$*.log 2>&1; \
+	status=$$?; tail -n 3 $(DELAY_LINE_DIR)/$*.log; \
+	test $$status -eq 0 && grep -q '^delay line WIDTH=$(word 1,$(subst -, ,$*)) DEPTH=$(word 2,$(subst -, ,$*)) ' \
+		$(DELAY_LINE_DIR)/$*.log && tail -n 1 $(DELAY_LINE_DIR)/$*.log | grep -qx 'BENCH PASS'
+
+# Copies of the line with one fault each, which the bench must reject: the write pointer wrapping
+# one entry early, and the output register on ck_core instead of last_clock
+bench-delay-line-bad:
+	@mkdir -p $(DELAY_LINE_DIR)/bad
+	sed 's/(ENTRIES - 1)/(ENTRIES - 2)/' rtl/fpe_delay_line.sv > $(DELAY_LINE_DIR)/bad/wrap.sv
+	sed 's/posedge last_clock/posedge ck_core/' rtl/fpe_delay_line.sv > $(DELAY_LINE_DIR)/bad/clock.sv
+	for fault in wrap clock; do \
+		! cmp -s rtl/fpe_delay_line.sv $(DELAY_LINE_DIR)/bad/$$fault.sv || { echo "fault $$fault not made"; exit 1; }; \
+		$(DELAY_LINE_SIM) $(DELAY_LINE_DIR)/bad/$$fault.sv tb/fpe_delay_line_tb.sv -G WIDTH=16 -G DEPTH=6 +seed=1 \
+			> $(DELAY_LINE_DIR)/bad/$$fault.log 2>&1; \
+		status=$$?; grep -m 1 'ERROR' $(DELAY_LINE_DIR)/bad/$$fault.log; tail -n 1 $(DELAY_LINE_DIR)/bad/$$fault.log; \
+		test $$status -ne 0 && tail -n 1 $(DELAY_LINE_DIR)/bad/$$fault.log | grep -q '^BENCH FAIL' \
+			|| { echo "fault $$fault not caught"; exit 1; }; \
+	done
+
+bench: $(addprefix bench-,$(BENCH_RUNS)) bench-random-seed2 $(addprefix bench-,$(JITTER_RUNS) $(START_RUNS)) bench-tile \
+	bench-delay-line
 
 # The same bench built as sign-off builds it
 BENCH_VERILATOR_DIR := $(BENCH_DIR)/verilator
@@ -96,4 +130,4 @@ bench-tile:
 			|| { echo "run $$run failed"; exit 1; }; \
 	done
 
-.PHONY: bench bench-verilator bench-random-seed2 bench-tile model-check
+.PHONY: bench bench-verilator bench-random-seed2 bench-tile bench-delay-line bench-delay-line-bad model-check
