@@ -51,7 +51,7 @@ FLOW_CI_TARGETS   ?= tile-check tile-views top-route top-check
 FLOW_ALL_TARGETS  ?= tile-route tile-views tile-picture top-final top-abstract top-views top-picture handoff-views
 
 .PHONY: all ci signoff checks-routed synth-tile synth-top equiv-tile equiv-top equiv-tile-placed bench \
-	check-tile check-top early-tile early-top signoff-tile signoff-top FORCE
+	check-tile check-top early-tile early-top signoff-tile signoff-top delay-line-bench FORCE
 
 all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-tile early-top
 
@@ -142,7 +142,11 @@ stage-logs-bad:
 # global route with their floorplan checks, equivalence of the placed tile, the constraints of both
 # levels, and the own checks of unknown outputs and scan chains.
 ci: check-tile check-top synth-tile synth-top $(FLOW_CI_TARGETS) stage-logs equiv-tile-placed early-tile early-top \
-	xcheck scan-tile scan-top
+	xcheck scan-tile scan-top delay-line-bench
+
+# The delay line's unit bench, and its runs on two faulty copies of the line
+delay-line-bench:
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-delay-line bench-delay-line-bad
 
 # Sign-off of both levels, tile first; outside CI
 signoff-tile: all
