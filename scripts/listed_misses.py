@@ -16,7 +16,7 @@ def main():
     parser.add_argument("--report", required=True, help="the check's output")
     parser.add_argument("--status", type=int, required=True, help="the check's exit code")
     parser.add_argument("--pending", default="signoff/pending", help="the project's list of open items")
-    parser.add_argument("--key", required=True, help="pending key of the check, such as fpe_tile:floorplan_check")
+    parser.add_argument("--key", required=True, help="pending key of the check, such as floorplan_check-fpe_tile")
     args = parser.parse_args()
 
     lines = open(args.report).read().splitlines()
