@@ -25,7 +25,8 @@ tile_global_place_inputs := flow/tile/4_global_place.tcl $(LAYOUT_HOOKS) $(TILE_
 tile_scan_stitch_inputs := flow/tile/5_scan_stitch.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl $(TILE_DIR)/4_global_place.odb
 tile_detail_place_inputs := flow/tile/6_detail_place.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/5_scan_stitch.odb $(TILE_FLOW_SDC)
 tile_cts_inputs := flow/tile/7_cts.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/6_detail_place.odb $(TILE_FLOW_SDC) $(SDC_HELPER)
-tile_global_route_inputs := flow/tile/8_global_route.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/7_cts.odb $(TILE_FLOW_SDC)
+tile_power_recovery_inputs := flow/tile/7b_power_recovery.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/7_cts.odb $(TILE_FLOW_SDC) $(SDC_HELPER)
+tile_global_route_inputs := flow/tile/8_global_route.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/7b_power_recovery.odb $(TILE_FLOW_SDC)
 tile_detail_route_inputs := flow/tile/9_detail_route.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/8_global_route.odb $(TILE_FLOW_SDC)
 tile_finish_inputs := flow/tile/10_finish.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/9_detail_route.odb $(TILE_FLOW_SDC)
 
@@ -56,6 +57,10 @@ $(TILE_DIR)/6_detail_place.odb: $(STAMPS)/tile-detail-place.md5
 $(eval $(call content_stamp,tile-cts,$(tile_cts_inputs),$(TILE_PNR_VERSION)))
 $(TILE_DIR)/7_cts.odb: $(STAMPS)/tile-cts.md5
 	$(call tile_stage,7_cts)
+
+$(eval $(call content_stamp,tile-power-recovery,$(tile_power_recovery_inputs),$(TILE_PNR_VERSION)))
+$(TILE_DIR)/7b_power_recovery.odb: $(STAMPS)/tile-power-recovery.md5
+	$(call tile_stage,7b_power_recovery)
 
 $(eval $(call content_stamp,tile-global-route,$(tile_global_route_inputs),$(TILE_PNR_VERSION)))
 $(TILE_DIR)/8_global_route.odb: $(STAMPS)/tile-global-route.md5

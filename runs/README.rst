@@ -327,5 +327,15 @@ and fixes.
      - 0
      - tile 586,793 um2, top 247,520 um2
      - release_1_0
+   * - tile, power recovery after the clock tree (``recover_m400_ports``)
+     - GDS, partial sign-off (power and timing)
+     - +0.365 (49.41 mW, was 49.53)
+     - 0
+     - +0.081 (was +0.086)
+     - 0
+     - 0
+     - 604,261 um2
+     - fpe_tile_power_recovery
+
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.

@@ -4,7 +4,7 @@ set platform $::env(PLATFORM_DIR)
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_db $::env(TILE_DIR)/7_cts.odb
+read_db $::env(TILE_DIR)/7b_power_recovery.odb
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
