@@ -336,6 +336,34 @@ and fixes.
      - 0
      - 604,261 um2
      - fpe_tile_power_recovery
+   * - tile, whole sign-off run 9, release 1.1 (rings, control gate, power
+       recovery)
+     - GDS, SIGNOFF PASS (49.34 mW, goal 50.0)
+     - +0.468
+     - 0
+     - +0.105
+     - 0
+     - 0
+     - 605,364 um2, 51.37% at the floorplan
+     - fpe_tile_power, fpe_tile_signoff.txt
+   * - top, whole sign-off run 10, release 1.1, with the tiles of run 9
+     - GDS, SIGNOFF PASS (244.3 mW, goal 246)
+     - +0.638
+     - 0
+     - +0.097
+     - 3
+     - 0
+     - 252,731 um2
+     - fpe_tile_power, fpe_top_signoff.txt
+   * - both levels, release 1.1 flat timing
+     - routed netlists and parasitics of runs 9 and 10
+     - +0.619
+     - 0
+     - +0.090
+     - 
+     - 
+     - 
+     - flat_timing
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.

@@ -115,3 +115,40 @@ and every mode meets.
 The worst hold rose from +0.034 ns before the hold repair to +0.100 ns, on the
 record slots' data into the SRAMs. The worst setup lies inside the tiles,
 where the tile's own sign-off reads +0.503 ns on its own extraction.
+
+Release 1.1
+===========
+
+The tiles of release 1.1 carry their delay lines as rings, and the top was
+rebuilt on their timing views (commit ``7afb307``, whole sign-off runs 9 of
+the tile and 10 of the top). ``make flat-timing`` on those layouts read the
+figures below, and every mode meets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - worst (ns)
+     - into tiles
+     - out of tiles
+     - inside tiles
+   * - func and capture, slow, setup
+     - +0.619
+     - +0.733
+     - +0.665
+     - +0.619
+   * - shift, slow, setup
+     - +6.018
+     - +28.983
+     - +28.914
+     - +33.119
+   * - every mode, fast, hold
+     - +0.090
+     - +0.272
+     - +0.214
+     - +0.118
+
+The worst hold lies on the top's own paths, +0.007 ns under the top's own
+sign-off, which reads each tile as its timing view. Inside the tiles, setup
+reads +0.619 ns against the tile's own +0.468 ns, which sign-off reads with
+the port budgets in place of the top's real paths.

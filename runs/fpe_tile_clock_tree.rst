@@ -347,3 +347,47 @@ Not run
 * The pictures in ``runs/`` were not drawn again.
 * The tile's latency of 1.95 ns is still quoted in ``doc/integration.rst``
   and in a comment of the top's clock tree script.
+
+Release 1.1
+===========
+
+The delay-line rings brought 48 entry gates and the control registers' gate,
+so the tree now serves 83 gates and 4,717 registers. It was built again with
+the same settings in ``flow/tile/7_cts.tcl``. Figures from that stage's log
+and report and from whole tile sign-off run 9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (run 8)
+     - release 1.1 (run 9)
+   * - clock gates
+     - 34
+     - 83
+   * - tree cells
+     - 914
+     - 966 (704 x4, 122 x8 and 27 x16 inverters; 30 x4, 56 x8 and 27 x16
+       buffers)
+   * - leaf cells
+     - not recorded
+     - 693
+   * - levels
+     - 11 to 13
+     - up to 14
+   * - latency by the tree builder, slow corner
+     - not recorded
+     - 1.270 to 1.346 ns
+   * - mean latency at the port registers, slow, typical, fast
+     - 1.367, 0.876, 0.602 ns
+     - 1.380, 0.880, 0.602 ns
+   * - skew by sign-off
+     - 0.099 ns
+     - 0.102 ns
+   * - clock power, typical corner
+     - 9.44 mW
+     - 7.19 mW
+
+The clock power fell by 2.25 mW although the tree has 52 more cells, because
+the leaves behind the 48 entry gates switch only when their entry is
+written, once in 4 to 15 cycles.

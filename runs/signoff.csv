@@ -1,17 +1,17 @@
 name,figure,value
 fpe_tile,bench_workload_span_cycles,3072
-fpe_tile,cell_area_um2,586793
+fpe_tile,cell_area_um2,605364
 fpe_tile,core_area_um2,1.11096e+06
 fpe_tile,die_area_um2,1.12254e+06
 fpe_tile,excepted_endpoints,0
 fpe_tile,exceptions,6
-fpe_tile,hold_slack_ns,0.091987
+fpe_tile,hold_slack_ns,0.104765
 fpe_tile,period_ns,7.5
-fpe_tile,power_mw,58.2206
-fpe_tile,setup_slack_ns,0.503081
-fpe_tile,synth_cells,31782
-fpe_tile,timed_endpoints,30471
-fpe_tile,wire_length_um,1.46021e+06
+fpe_tile,power_mw,49.3397
+fpe_tile,setup_slack_ns,0.468416
+fpe_tile,synth_cells,33468
+fpe_tile,timed_endpoints,30807
+fpe_tile,wire_length_um,1.52655e+06
 fpe_top,bench_backpressure_held_cycles,600
 fpe_top,bench_cycles,4278
 fpe_top,bench_interactions_per_tile_cycle,1
@@ -26,16 +26,16 @@ fpe_top,bench_staged_records,3
 fpe_top,bench_status_lag_max_ns,100.1
 fpe_top,bench_status_lag_min_ns,47.6
 fpe_top,bench_workload_span_cycles,3072
-fpe_top,cell_area_um2,247515
+fpe_top,cell_area_um2,252731
 fpe_top,core_area_um2,3.80303e+06
 fpe_top,die_area_um2,8.43359e+06
 fpe_top,excepted_endpoints,200
 fpe_top,exceptions,28
-fpe_top,hold_slack_ns,0.106205
+fpe_top,hold_slack_ns,0.096544
 fpe_top,max_delays_ns,7.5
 fpe_top,period_ns,7.5
-fpe_top,power_mw,278.624
-fpe_top,setup_slack_ns,0.502815
+fpe_top,power_mw,244.318
+fpe_top,setup_slack_ns,0.638253
 fpe_top,synth_cells,5692
 fpe_top,timed_endpoints,21195
-fpe_top,wire_length_um,2.22081e+06
+fpe_top,wire_length_um,2.19895e+06
