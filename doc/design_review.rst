@@ -216,3 +216,97 @@ of review, by working the measured sizes through the new arrangement.
        it carries (204.32 um in place of 250 um), and the notch widens inside
        the locked box, so the top comes to 52.3% at the floorplan.
      - ``fpe_top_corridor`` run record; the floorplan check in CI
+
+Review of the delay-line rings
+==============================
+
+The rings that replaced the tile's delay lines for release 1.1 changed the
+structure that the plan describes, so the revised plan went through a review
+of its own, against the requirements and the revised plan alone. The cases
+worked without a fault were the latency at each depth, bubbles, the output
+register on edges where its stage is not valid, the first node after reset,
+a reset in mid-stream, target and pass switches, scan shift and capture
+through the entry gates, and the pointer into the gates' enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - The rings add about 17,600 um2 of cells to a frozen outline, so the
+       tile's utilization at the floorplan goes from 50.0% to about 51.6%,
+       outside the floorplan check's window of 50 +- 0.5%.
+     - major
+     - The outline stays frozen and the window is not widened. The miss is
+       listed in ``signoff/pending`` with its figure and cause, and the
+       README says so.
+     - The tile's floorplan check in CI (51.37%, a listed miss)
+   * - 24
+     - "Two registers a bit are clocked" counts clock pins only. A held entry
+       still draws internal power whenever its input changes, the read mux
+       switches on most edges and every entry gate takes the clock, so the
+       saving per line is nearer half than (D - 2)/D.
+     - major
+     - The saving is taken from sign-off's power check on the sustained
+       workload, before and after, and the plan states what is clocked.
+     - ``fpe_tile_power`` run record, whole tile sign-off
+   * - 25
+     - Every mutant of a pointer's reset value within its count only renames
+       the entries, and most values outside it only drop writes that no node
+       reads, so such mutants are equivalent at the tile's ports. Only eps2's
+       pointer reset to 5 or 6 is seen, by a node taken on the first edge
+       after reset.
+     - major
+     - Listed as equivalent mutants in the testbench notes. The bench is
+       locked for this change, so a survivor of this kind is listed with its
+       cause and is not removed by a design change.
+     - Sign-off's mutant check, ``tb/README.rst``
+   * - 26
+     - Ring entries and chain stages hold different values in bubbles, so no
+       register-paired check can compare release 1.1 with release 1.0, and
+       "no change of function" rests on the benches.
+     - major
+     - A sequential equivalence check of the release 1.0 RTL against the
+       release 1.1 netlist from reset, and the delay line's unit bench
+       against a chain of gated stage registers.
+     - ``fpe_tile_power`` run record (equivalence from reset),
+       ``make delay-line-bench``
+   * - 27
+     - If the entries were an array, the RTL reader would flatten them and
+       synthesis would name each word, the fault that the accumulators had.
+     - question
+     - Each entry is a register of its own inside a generate block.
+     - Sign-off's register-level check, whole tile run
+   * - 28
+     - Figures in the plan came from release 1.0's runs: the 34 stage gates
+       (now 82 gates with the rings'), the clock latency and skew, hold, and
+       the cell counts.
+     - minor
+     - The plan's clock tree, Freeze and Sizing figures are restated from
+       the release 1.1 runs, each with its run.
+     - ``doc/plan.rst``
+   * - 29
+     - An entry is read on the edge that overwrites it, and the entry and the
+       output register sit on different gated branches, so the path from
+       entry through the read mux has little hold margin before repair.
+     - note
+     - Hold is repaired to 0.1 ns after the tree, as on every path.
+     - Hold at the fast corner in every mode, whole tile sign-off
+   * - 30
+     - 48 small gated branches are balanced against 34 large ones, and the
+       top balances its tree to the tile's insertion delay.
+     - minor
+     - The tile's tree is rebuilt and recorded, and the top is rebuilt on the
+       tile's new timing views.
+     - ``fpe_tile_clock_tree`` run record, whole top sign-off, flat timing
+   * - 31
+     - Unwritten entries start unknown. A valid node never reads one, and the
+       output register is unknown until the first node, as the chain's was.
+     - note
+     - None needed.
+     - The four-state check and the delay line's unit bench

@@ -65,14 +65,14 @@ TopMetal2 (horizontal) over the whole L, and the chip joins them from its own
 grid on TopMetal2 or above. The sign-off analysis feeds each rail at the
 TopMetal2 pin shapes as an ideal supply. The specification allows 3% of
 static drop per rail, shared as 2.0% in the top and 1.0% in the tile. The
-engine's drops were 0.82% in the top (whole top sign-off run 9)
-and 0.099% in the tile (whole tile sign-off run 8), so the chip's grid must
+engine's drops were 0.70% in the top (whole top sign-off run 10)
+and 0.127% in the tile (whole tile sign-off run 9), so the chip's grid must
 keep its own drop up to the TopMetal2 pins within 2.08% per rail for
 the 3% to hold.
 
 On the sustained workload at the typical corner the engine takes
-278.6 mW with its four tiles (58.2 mW each, whole tile sign-off
-run 8), most of it in the SRAMs.
+244.3 mW with its four tiles (49.3 mW each, whole tile sign-off
+run 9), of which the SRAMs take 24.1 mW (whole top sign-off run 10).
 
 Clocks
 ======
@@ -82,7 +82,7 @@ asynchronous to each other, and every crossing between them goes through the
 engine's own synchronizers. The engine's port budgets count from the mean
 clock arrival at its port registers, so the chip's tree must balance each
 clock pin of the engine against these insertion delays (mean arrival at the
-port registers, whole top sign-off run 9):
+port registers, whole top sign-off run 10):
 
 .. list-table::
    :header-rows: 1
@@ -92,17 +92,17 @@ port registers, whole top sign-off run 9):
      - typical
      - fast
    * - ck_core
-     - 3.055 ns
-     - 1.913 ns
-     - 1.265 ns
+     - 3.215 ns
+     - 2.017 ns
+     - 1.353 ns
    * - ck_fab
-     - 0.519 ns
-     - 0.336 ns
-     - 0.236 ns
+     - 0.553 ns
+     - 0.361 ns
+     - 0.258 ns
 
 Inside the top, each tile's ck_core pin is balanced against the tile's own
-insertion delay (1.367, 0.876 and 0.602 ns at the slow, typical and fast
-corners, whole tile sign-off run 8).
+insertion delay (1.380, 0.880 and 0.602 ns at the slow, typical and fast
+corners, whole tile sign-off run 9).
 
 Resets
 ======

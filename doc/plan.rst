@@ -347,8 +347,9 @@ Clock trees and hold margins
 ----------------------------
 
 The tile is 2.85 times as tall as it is wide, and its clock pin sits on the
-south edge with the other pins. Each of the 34 stage clock gates stands at the
-middle of the registers it drives, since a stage register spreads over up to
+south edge with the other pins. Each of the 83 clock gates (34 stage gates,
+48 delay-line entry gates and the gate of the valid, first and last
+registers) stands at the middle of the registers it drives, since a stage register spreads over up to
 1.1 mm of the tile. The tree is built on ck_core as a whole, so that gated
 branches are balanced against the few directly clocked registers, with cells
 at most 375 um apart. That is the wire, half Metal3 and half Metal4 as the
@@ -359,21 +360,22 @@ and Cin = 41 fF for sg13g2_inv_16, and r = 1.09 ohm/um and c = 0.195 fF/um for
 the mixed wire with the slow corner's 12% of extra capacitance. It comes to
 100 ps at L = 375 um (run record ``fpe_tile_clock_tree``). Leaves drive at most 8 sinks, the kit's fanout limit, and the trunk
 from the pin to the root keeps to Metal3 and Metal4. The mean latency at the
-port registers is 1.37, 0.88 and 0.60 ns at the slow, typical and fast
-corners, and the skew 0.10 ns (whole tile sign-off run 8).
+port registers is 1.38, 0.88 and 0.60 ns at the slow, typical and fast
+corners, and the skew 0.10 ns (whole tile sign-off run 9, release 1.1).
 
 The top's tree takes each tile's ck_core pin as a sink with the tile's
 insertion delay from its timing view, so the tile pins are reached that much
 earlier than the top's own registers, and the port registers of both levels
 meet within the port budgets.
 
-Hold is repaired in two places. The tile repairs to 0.1 ns after its tree,
-which leaves +0.09 ns at sign-off. At the top, placement estimates overstate
+Hold is repaired in two places. The tile repairs to 0.1 ns after its tree
+and again after its power recovery, which leaves +0.08 to +0.10 ns at
+sign-off, depending on the route (+0.105 ns in whole tile sign-off run 9). At the top, placement estimates overstate
 the load of the short nets into the SRAMs' write data, and about 0.1 ns of
 hold is lost from the tree's estimate to the routed top. The top therefore
 repairs to 0.15 ns after its tree, and a stage after detailed routing mends
-every end still under 0.1 ns on the extracted wires, which leaves +0.106 ns
-at sign-off (whole top sign-off run 9).
+every end still under 0.1 ns on the extracted wires, which leaves +0.097 ns
+at sign-off (whole top sign-off run 10).
 
 Pipeline and timing
 ===================
@@ -383,7 +385,10 @@ clock-to-Q, 0.2 ns of setup, 0.18 ns for the scan mux and 5% derate, a stage
 has about 6 ns of logic at the slow corner. A BF16 multiply of 8-bit
 significands with its rounding fits in one stage. An add takes two stages
 (alignment, then addition, normalization and rounding), and each conversion
-one. Stage registers are clock-gated by their valid bit.
+one. Stage registers are clock-gated by their valid bit. The valid, first
+and last shift registers themselves sit behind one gate that opens only on
+cycles where one of their bits would change, since on the sustained workload
+valid is all ones and first and last are all zeros on most cycles.
 
 Operands that only wait for a later stage stand in delay lines rather than in
 a chain of stage registers. A line of depth D is a ring of D - 1 entries and
@@ -716,7 +721,8 @@ first row floorplan.
 Utilization
 -----------
 
-Tile utilization is cell area over core area, 50.0% at the floorplan. Top
+Tile utilization is cell area over core area, 50.0% at the floorplan as
+frozen, and 51.37% with release 1.1's delay lines (see Freeze). Top
 utilization is the top's cell area plus SRAM area over the L's area less the
 tile footprints and the channels between them, s·X + Xr·h = 1.791 mm2. With
 191,960 um2 of cells (scan flops counted) and 745,444 um2 of SRAM it is 52.3%
@@ -757,16 +763,19 @@ activity of the sustained workload, gave the tile 58.22 mW in release 1.0
 the clock tree 9.4 mW. The five delay lines (mass 16 x 16, eps2 6 x 16 and
 displacement 1, 6 and 10 stages of 48 bits, 1,168 flops) took 9.8 mW, 17% of
 the tile, because with the pipeline full every stage is clocked and every bit
-moves every cycle. The chains of q in fpe_quad (2.8 mW with its other stage
-registers), of w·q (2.3 mW) and of g (0.9 mW) in fpe_combine were the largest
+moves every cycle. The chains of q in fpe_quad (2.8 mW), of w·q (2.3 mW) and of g (0.9 mW) in fpe_combine were the largest
 register groups after them. All seven now stand in fpe_delay_line as rings
 (Pipeline and timing), and the tile's bench at its ports and the design bench
-pass unchanged. Synthesis gives 33,483 cells and 4,717 flops against 31,782 and
-4,696, and 17,400 um2 more cell area for the read muxes, the entry clock
-gates and the pointers, so the tile's utilization at the floorplan leaves the
-check's window (see Sizing and the README). Latches would be smaller than scan
+pass unchanged. On the platform's cell views, which release 1.0 already
+synthesized from (31,782 cells and 4,696 flops), synthesis now gives 33,468
+cells and 4,717 flops, and 17,600 um2 more cell area for the read muxes, the
+entry clock gates and the pointers. The tile's utilization at the floorplan
+is therefore 51.37%, outside the floorplan check's window of 50 +- 0.5%, and
+the miss stands in signoff/pending and the README. Latches would be smaller than scan
 flops, but they would need a scan and test plan of their own, so the entries
-stay scan flops.
+stay scan flops. The same activity showed the 72 valid, first and last flops
+clocked on every cycle while they changed on 2% of cycles, so they got the
+one clock gate described under Pipeline and timing.
 
 The outline was corrected once after the freeze, because the frozen one missed
 the specification's top utilization: 50.6% at the floorplan against 52%. Its
