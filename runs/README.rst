@@ -364,6 +364,15 @@ and fixes.
      - 
      - 
      - flat_timing
+   * - both levels, release 1.1 from a clean clone of e9c6b76
+     - make signoff and signoff --release
+     - tile +0.468, top +0.638
+     - 0
+     - tile +0.105, top +0.097
+     - 3
+     - 0
+     - tile 605,364 um2, top 252,731 um2
+     - release_1_1
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.
