@@ -128,8 +128,8 @@ Transfers with ``ahb_hsel`` and ``ahb_hready`` high and ``ahb_htrans`` NONSEQ
 or SEQ start an address phase. Word transfers (``ahb_hsize`` = 2) at
 word-aligned addresses complete with no wait state and an OKAY response. Any
 other size or alignment gets a two-cycle ERROR response and changes nothing.
-Addresses 0x14 to 0x1C read as zero and ignore writes. IDLE and BUSY
-transfers get a zero-wait OKAY.
+Addresses 0x18 and 0x1C read as zero and ignore writes; so did 0x14 up to
+release 1.1. IDLE and BUSY transfers get a zero-wait OKAY.
 
 The slave takes an address phase in the first cycle after ``rst_fab_n`` is
 released.
@@ -200,6 +200,12 @@ Registers
      - W1C
      - 0
      - sticky overflow of z, y and x (bit 0 is x)
+   * - 0x14
+     - INTERACTIONS
+     - 31:0
+     - RO
+     - 0
+     - interactions issued, modulo 2^32 (release 1.2); writes are ignored
 
 Bits not listed read as zero and ignore writes.
 
@@ -213,8 +219,10 @@ bypassed, so CORE_RESET follows the reset ports at once.
 Status copies
 -------------
 
-BUSY, BANK0, BANK1 and LIST_LEN are copies of core state. The core takes a
-snapshot at a ck_core edge and sends a request toggle through a three-flop
+BUSY, BANK0, BANK1 and LIST_LEN, and from release 1.2 INTERACTIONS, are
+copies of core state. All five travel in one snapshot, so every read returns
+them as they stood at one ck_core edge, never bits from two edges. The core
+takes a snapshot at a ck_core edge and sends a request toggle through a three-flop
 synchronizer to ck_fab. The copy is loaded three ck_fab edges after the first
 ck_fab edge that follows the snapshot, and the toggle returns through another
 three-flop synchronizer, after which the core takes the next snapshot at once.
@@ -240,6 +248,18 @@ changes this state at these edges:
   stream, and falls at the edge at which the last result beat moves.
 * LIST_LEN takes a list's length two ck_core edges after the edge at which
   the list's last beat is accepted, when a bank is free to fill.
+* INTERACTIONS (release 1.2) rises at each ck_core edge at which the
+  broadcast's last stage takes a node of a pass for the tiles, by the number
+  of targets in that pass (1 to NUM_TILES). That edge is the one after which
+  the node stands on the tiles' node inputs. It counts modulo 2^32, so
+  2^32 - 1 is followed by 0 plus the rest of the step, and it returns to 0 on
+  either reset, like every other register of the core. The count after a
+  stream of work is the sum over its passes of nodes times targets; for a
+  group of G targets and a list of N nodes that is G·N.
+
+The snapshot grew from 14 to 46 bits in release 1.2. It is taken, held and
+copied as before, by the same toggles and at the same edges, so the round and
+both lag bounds above are unchanged and hold for INTERACTIONS as well.
 
 Where requests meet
 ===================
@@ -293,6 +313,24 @@ Where requests meet
        clocks. A false OVF or LIST_OVF bit can follow, because the ck_fab side
        takes a toggle's level as its reference only on its own edges while it
        sees the core in reset.
+   * - INTERACTIONS read while either domain is in reset (release 1.2)
+     - During rst_fab_n the slave is held in reset and its read data are 0. While the
+       core is in reset, whichever reset holds it, the copy is held at 0, so a
+       read returns 0; the counter itself is 0 from the reset's assertion.
+   * - INTERACTIONS read in the first ck_fab cycle after rst_fab_n or
+       rst_core_n is released (release 1.2)
+     - It completes normally and returns 0: the core is still seen in reset,
+       or has come out of it with the count at 0 and no node broadcast yet.
+   * - INTERACTIONS read while a pass runs (release 1.2)
+     - It returns the count at one ck_core edge between 137.5 ns and 47.5 ns
+       before the read's data phase ends (Status copies), so it can lie
+       inside a pass, between two nodes' steps, and two reads in a row may
+       return the same count.
+   * - INTERACTIONS at the wrap (release 1.2)
+     - A step that passes 2^32 - 1 leaves the count modulo 2^32 (for example
+       2^32 - 2 plus 4 reads 2). Nothing else is raised.
+   * - A write to INTERACTIONS, or to 0x18 or 0x1C
+     - It completes with OKAY and changes nothing.
    * - A new target's first beat in the first ck_core cycle after the core's
        reset ends
      - It is accepted only once CTRL.ENABLE has been set again and has reached

@@ -52,6 +52,36 @@ the result sink always ready. The testbench prints
 cycles from the first node broadcast to the last, both included. The
 specification's limit is R of at least 1.0.
 
+Interaction counter (release 1.2)
+---------------------------------
+
+The host reads the work done from INTERACTIONS (0x14, interface
+description, Registers), so that it can tell from the registers when the node
+stream or the result drain holds the engine below its sustained rate. The
+count rises at each ck_core edge at which the broadcast's last stage (B2)
+takes a node of a pass for the tiles, by the pass's target count, 1 to
+NUM_TILES, and wraps modulo 2^32. Either reset clears it.
+
+The count for each node comes with the node. The pass's last tile index,
+which the target loader gives at the pass's start, is taken in the broadcast
+at the edge at which the list buffer issues the pass's first read, and moves
+through the output, capture and select stages beside the node's valid flag.
+Passes follow each other with no idle cycle, so nodes of two passes stand in
+the broadcast at once and a single register per pass could not serve both.
+The counter is a 32-bit register in the broadcast on ck_core with the core's
+reset; it adds the select stage's index plus one whenever the select stage
+holds a node, at the edge at which B2 takes it.
+
+The count returns to ck_fab in the status snapshot (Crossings), which grows
+from 14 to 46 bits; the request and acknowledge toggles, their edges and the
+round are unchanged, and so are the lag bounds of the status copies. A read
+therefore returns the count at one ck_core edge. The copy is held at 0 while
+the core is seen in reset, as the other copies are. The AHB-Lite slave returns
+the copy at 0x14 and ignores writes there.
+
+Release 1.2 is made on release 1.1's routed top as an ECO (Freeze); the tile
+does not change.
+
 Formats
 =======
 
@@ -271,8 +301,9 @@ taken after the last such write. Software waits for SYNC_PENDING to clear
 before it starts the next group, and the core takes a new SCALE at the first
 target of a group.
 
-LIST_LEN, the busy bit and the bank states return by a second handshake that
-the core repeats continuously. Overflow events (x, y, z and the list overflow)
+LIST_LEN, the busy bit, the bank states and, from release 1.2, the
+interaction counter return by a second handshake that the core repeats
+continuously, all in one snapshot. Overflow events (x, y, z and the list overflow)
 return as toggles that set sticky bits on the ck_fab side. Each crossing is
 bounded by set_max_delay of 7.5 ns with set_false_path -hold.
 
@@ -776,6 +807,22 @@ flops, but they would need a scan and test plan of their own, so the entries
 stay scan flops. The same activity showed the 72 valid, first and last flops
 clocked on every cycle while they changed on 2% of cycles, so they got the
 one clock gate described under Pipeline and timing.
+
+Release 1.2 changes the function of the top after the freeze, and so it is
+made as an ECO on release 1.1's routed top, which stays buildable as it is:
+its RTL, bench and scripts do not change, and the new RTL and bench are
+patches that the build applies to copies (``eco/``). Synthesis of the patched
+RTL gives the ECO's reference netlist. The changed registers' fan-in cones
+(the interaction counter and its pass index, the snapshot's and the copy's
+new bits, and the read data outputs) are copied from it into the routed
+database, matched by register name, and what becomes dead is removed. The new
+cells are placed without moving any other cell, the new flops are clocked from
+the nearest leaves of the existing clock tree and joined to the top's scan
+chains of their own clock, hold and slew are repaired on the touched nets, the
+touched nets are routed again and the fill is restored. The ECO's sign-off
+configuration holds the ports, pins, pin order, outline, placement and clock
+tree frozen against release 1.1, and lists every cell that the ECO adds to
+the tree or removes.
 
 The outline was corrected once after the freeze, because the frozen one missed
 the specification's top utilization: 50.6% at the floorplan against 52%. Its
