@@ -1,0 +1,46 @@
+# Release 1.2 (ECO 1): the interaction counter, made on release 1.1's routed top
+#
+# Release 1.1's sources stay as they are. The ECO's sources are copies of
+# rtl/, tb/ and model/ under build/eco1/src with the patches of eco/ applied,
+# in the order of their names.
+
+ECO1_DIR     := $(BUILD)/eco1
+ECO1_SRC     := $(ECO1_DIR)/src
+ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+ECO1_RTL     := $(call design_list,fpe_top_eco1,)
+ECO1_NET     := $(ECO1_DIR)/synth/fpe_top.v
+ECO1_SETUP   := designs/fpe_top_eco1.json signoff/fpe_top_eco1.toml signoff/fpe_top.limits.toml \
+	$(wildcard signoff/pending tb/pending)
+ECO1_BASE_FILES := $(wildcard rtl/* tb/* tb/cells/* model/*)
+
+$(eval $(call content_stamp,eco1-src,$(ECO1_BASE_FILES) $(ECO1_PATCHES) eco/eco1.mk,))
+$(ECO1_SRC)/applied: $(STAMPS)/eco1-src.md5
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model $(ECO1_SRC)/
+	for patch in $(ECO1_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --forward -s -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
+	done
+	@for file in $(ECO1_RTL); do test -f $$file || { echo "eco1: $$file missing after the patches"; exit 1; }; done
+	@! cmp -s rtl/fpe_top.sv $(ECO1_SRC)/rtl/fpe_top.sv || { echo "eco1: the RTL patch changed nothing"; exit 1; }
+	touch $@
+
+$(ECO1_RTL): $(ECO1_SRC)/applied
+
+# Synthesis of the patched RTL: the ECO's reference netlist, with the tile a
+# black box as in release 1.1
+$(eval $(call content_stamp,eco1-synth,$(ECO1_SRC)/applied $(ECO1_RTL) constraints/fpe_top.sdc $(SDC_HELPER) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(ECO1_NET): $(STAMPS)/eco1-synth.md5
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,fpe_top,constraints/fpe_top.sdc,$(@D),fpe_tile,$(ECO1_RTL),rst_core_n rst_fab_n) || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(@D)/synth.log
+
+# Equivalence of the reference netlist with the patched RTL
+$(eval $(call content_stamp,eco1-equiv,$(ECO1_NET) $(ECO1_RTL) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION)))
+$(STAMPS)/eco1-equiv.pass: $(STAMPS)/eco1-equiv.md5
+	$(call prove_equal,fpe_top,$(ECO1_NET),$(ECO1_DIR)/synth/stages,$(ECO1_DIR)/equiv,fpe_tile,$(ECO1_RTL))
+	touch $@
+
+.PHONY: eco1-src eco1-synth eco1-equiv
+eco1-src: $(ECO1_SRC)/applied
+eco1-synth: $(ECO1_NET)
+eco1-equiv: $(STAMPS)/eco1-equiv.pass
