@@ -11,7 +11,7 @@ ECO1_RTL     := $(call design_list,fpe_top_eco1,)
 ECO1_NET     := $(ECO1_DIR)/synth/fpe_top.v
 ECO1_SETUP   := designs/fpe_top_eco1.json signoff/fpe_top_eco1.toml signoff/fpe_top.limits.toml \
 	$(wildcard signoff/pending tb/pending)
-ECO1_BASE_FILES := $(wildcard rtl/* tb/* tb/cells/* model/*)
+ECO1_BASE_FILES := $(filter-out tb/cells,$(wildcard rtl/* tb/* tb/cells/* model/*))
 
 $(eval $(call content_stamp,eco1-src,$(ECO1_BASE_FILES) $(ECO1_PATCHES) eco/eco1.mk,))
 $(ECO1_SRC)/applied: $(STAMPS)/eco1-src.md5
@@ -44,3 +44,6 @@ $(STAMPS)/eco1-equiv.pass: $(STAMPS)/eco1-equiv.md5
 eco1-src: $(ECO1_SRC)/applied
 eco1-synth: $(ECO1_NET)
 eco1-equiv: $(STAMPS)/eco1-equiv.pass
+
+# Layout of the ECO on the routed top
+include flow/eco1.mk

@@ -1,6 +1,6 @@
 # fpe_top, release 1.2: the interaction counter as an ECO on release 1.1's
 # routed top, under the top's locked limits
-include = "signoff/fpe_top.limits.toml"
+include = ["signoff/fpe_top.limits.toml", "signoff/fpe_top_eco1.frozen.toml"]
 name = "fpe_top-eco1"
 design = "designs/fpe_top_eco1.json"
 
@@ -78,3 +78,28 @@ reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] tells a t
 [[goal]]
 figure = "power_mw"
 max = 246.0
+
+# The ECO against release 1.1's routed top
+[frozen]
+start = "build/fpe_top/fpe_top.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+
+# The ECO's own targets. The cones that scripts/eco_cones.py copies from the
+# resynthesized netlist hold 422 cells (104 registers and 318 gates), so at
+# most 633 cells may be added, repair buffers and new clock leaves included;
+# the read data's cone in release 1.1's netlist holds 89 gates, and no more
+# may be removed. No cell of release 1.1 may move.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 633
+
+[[goal]]
+figure = "cells_removed"
+max = 89
+
+[[goal]]
+figure = "nets_rerouted"
