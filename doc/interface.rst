@@ -255,7 +255,11 @@ changes this state at these edges:
   2^32 - 1 is followed by 0 plus the rest of the step, and it returns to 0 on
   either reset, like every other register of the core. The count after a
   stream of work is the sum over its passes of nodes times targets; for a
-  group of G targets and a list of N nodes that is G·N.
+  group of G targets and a list of N nodes that is G·min(N, 256), since a
+  longer list replays with its first 256 nodes. At the full rate of
+  NUM_TILES interactions a cycle the count wraps every 2^32 / (4 · 133.3 MHz)
+  = 8.05 s, so the host takes differences modulo 2^32 and reads at least that
+  often.
 
 The snapshot grew from 14 to 46 bits in release 1.2. It is taken, held and
 copied as before, by the same toggles and at the same edges, so the round and
@@ -315,8 +319,18 @@ Where requests meet
        sees the core in reset.
    * - INTERACTIONS read while either domain is in reset (release 1.2)
      - During rst_fab_n the slave is held in reset and its read data are 0. While the
-       core is in reset, whichever reset holds it, the copy is held at 0, so a
-       read returns 0; the counter itself is 0 from the reset's assertion.
+       core is in reset, whichever reset holds it, the copy register itself is
+       cleared and held at 0, so a read returns 0 (but see the row on the
+       indication's first edge); the counter itself is 0 from the reset's
+       assertion.
+   * - A read of INTERACTIONS, BUSY, BANK0, BANK1 or LIST_LEN whose data
+       phase ends at the first ck_fab edge after the core's reset indication
+       rises (release 1.2 states this for all the copies)
+     - The indication rises asynchronously with rst_core_n or rst_fab_n and
+       clears the copy register at the next ck_fab edge. If it rises just
+       before that edge, each bit of the copy may take the old value or 0, and
+       that one read may return such a mix. Every later read returns 0 until
+       the core leaves reset.
    * - INTERACTIONS read in the first ck_fab cycle after rst_fab_n or
        rst_core_n is released (release 1.2)
      - It completes normally and returns 0: the core is still seen in reset,

@@ -815,12 +815,27 @@ patches that the build applies to copies (``eco/``). Synthesis of the patched
 RTL gives the ECO's reference netlist. The changed registers' fan-in cones
 (the interaction counter and its pass index, the snapshot's and the copy's
 new bits, and the read data outputs) are copied from it into the routed
-database, matched by register name, and what becomes dead is removed. The new
-cells are placed without moving any other cell, the new flops are clocked from
-the nearest leaves of the existing clock tree and joined to the top's scan
-chains of their own clock, hold and slew are repaired on the touched nets, the
-touched nets are routed again and the fill is restored. The ECO's sign-off
-configuration holds the ports, pins, pin order, outline, placement and clock
+database, matched by register name, and what becomes dead is removed. Read
+data bits that had no port buffer, because they were tied low, get one. The
+new cells are placed without moving any other cell. The new flops are clocked
+from the nearest ungated leaves of the existing clock tree that are under the
+cells' fanout limit of 8 and within 80 um; the rest go by eights onto new leaf
+drivers, each a twin of the nearest leaf's driver on that driver's own input
+net, and so at the leaves' depth. The ECO stops if the reference netlist
+clocks a new flop from anything but a clock port. The new flops join the
+top's scan chains of their own clock, each unit's as one run spliced into the
+nearest link. Slew, setup and hold are repaired on the new and touched nets
+only, the touched nets are routed again and release 1.1's fill returns where
+it is free. Hold is then read on the extracted wires at the finish and in
+sign-off, at the fast corner in every mode. The new cells join no placement
+fence; an incremental global placement of the new cells alone, every other
+cell locked, finds them room before the legalizer. The constraints' crossing
+bounds on the status snapshot name its registers by a pattern
+(u_cdc/status_snapshot_q* to u_cdc/status_copy_q*/D), so they cover the new
+bits 14 to 45 unchanged. The ECO's own goals stand in its sign-off
+configuration: no cell of release 1.1 moves, at most 1.5 times the copied
+cones' cells are added, and no more are removed than the replaced cone holds
+in release 1.1's netlist. The ECO's sign-off configuration holds the ports, pins, pin order, outline, placement and clock
 tree frozen against release 1.1, and lists every cell that the ECO adds to
 the tree or removes.
 

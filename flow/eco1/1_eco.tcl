@@ -165,6 +165,9 @@ proc clock_pin {inst} {
 proc reference_net {reference} {
   set block [ord::get_db_block]
   lassign $reference kind name pin
+  if {$kind ne "port" && [$block findInst $name] eq "NULL"} {
+    set name [string map {[ \\[ ] \\]} $name]
+  }
   switch $kind {
     port {
       set bterm [$block findBTerm $name]
@@ -196,6 +199,8 @@ set new_insts [dict create]
 set register_names {}
 foreach cell $eco_cells {
   lassign $cell name master_name kind
+  # the database holds the netlist's bus brackets escaped, as in release 1.1's registers
+  set name [string map {[ \\[ ] \\]} $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
@@ -229,6 +234,7 @@ proc new_net {name} {
 set boundary {}
 foreach entry $eco_pins {
   set reference [lassign $entry name pin kind]
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [dict get $new_insts $name]
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -469,6 +475,7 @@ dict for {clock sinks} $clock_sinks {
 
 # Output ports: the cone's net replaces the old one at the first port buffer
 set old_output_nets {}
+set port_buffers {}
 foreach entry $eco_outputs {
   lassign $entry port kind net_name
   if {$kind ne "new"} {
@@ -487,8 +494,17 @@ foreach entry $eco_outputs {
   }
   set cone_net [new_net $net_name]
   if {$iterm eq "NULL"} {
+    # a bit that was tied low had no port buffer; it gets one
+    set name "${new_prefix}output_[llength $port_buffers]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] $name]
+    [input_of $buffer] connect $cone_net
     $bterm disconnect
-    $bterm connect $cone_net
+    set port_net [odb::dbNet_create $block "${name}_net"]
+    [output_of $buffer] connect $port_net
+    $bterm connect $port_net
+    dict set new_insts $name $buffer
+    dict set position $name [bterm_xy $bterm]
+    lappend port_buffers $name
   } else {
     $iterm disconnect
     $iterm connect $cone_net
