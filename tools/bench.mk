@@ -131,3 +131,126 @@ bench-tile:
 	done
 
 .PHONY: bench bench-verilator bench-random-seed2 bench-tile bench-delay-line bench-delay-line-bad model-check
+
+# Release 1.2: the interaction counter, on the patched sources of eco/ (make eco1-src). The
+# counter's runs are a copy of the bench with the runs of tb/fpe_counter_runs.svh, built as
+# sign-off builds its extra bench.
+ECO1_SRC         := build/eco1/src
+ECO1_BENCH_DIR   := $(BENCH_DIR)/eco1
+ECO1_RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpe_top_eco1.json"))["files"]))')
+ECO1_KIT_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+ECO1_BENCH_FILES := $(ECO1_SRC)/model/fpe_model_pkg.sv $(ECO1_SRC)/tb/fpe_tb_pkg.sv $(ECO1_SRC)/tb/fpe_tb.sv
+ECO1_BENCH_RUNS  := count_workload "count_random +seed=3" count_core_reset count_fab_reset count_lag \
+	"count_lag +seed=2 +sync_jitter=2" "count_core_reset +seed=3 +sync_jitter=3"
+
+# $(call eco1_build,DIR,RTL FILES)
+eco1_build = mkdir -p $(1) && $(SIM) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL \
+	+define+FPE_SYNC_JITTER -j $(THREADS) --top-module fpe_tb -I$(ECO1_SRC)/tb $(BENCH_CELLS) $(2) $(ECO1_KIT_SRAM) \
+	$(ECO1_BENCH_FILES) -Mdir $(1)/obj > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+
+bench-eco1:
+	$(MAKE) --no-print-directory eco1-src
+	$(call eco1_build,$(ECO1_BENCH_DIR)/good,$(ECO1_RTL_FILES))
+	for run in $(ECO1_BENCH_RUNS); do \
+		$(ECO1_BENCH_DIR)/good/obj/Vfpe_tb +test=$$run +period_ns=$(PERIOD_NS) | grep -v '^- ' \
+			> $(ECO1_BENCH_DIR)/good/run.log 2>&1; \
+		grep '^FIGURE count\|^FIGURE inter' $(ECO1_BENCH_DIR)/good/run.log; echo "$$run: `tail -n 1 $(ECO1_BENCH_DIR)/good/run.log`"; \
+		tail -n 1 $(ECO1_BENCH_DIR)/good/run.log | grep -qx 'BENCH PASS' || { echo "run $$run failed"; exit 1; }; \
+	done
+
+# Faulty copies of the patched RTL, each made by sed and each rejected by the runs named with it:
+# the count stepping by 1 a node, the step taken from the live pass index instead of the node's
+# own, the counter kept over a reset, the copy kept while the core is in reset, the copy loaded
+# from the live count, the count field of the snapshot refreshed every second round only, and the
+# copy's count bits 31:12 loaded one snapshot late
+ECO1_FAULTS := step index reset copy_reset live late split
+
+ECO1_FAULT_step_FILE := fpe_broadcast
+ECO1_FAULT_step_SED  := s/32'(select_last_tile_q) + 32'd1/32'd1/
+ECO1_FAULT_step_RUNS := count_workload count_lag
+
+ECO1_FAULT_index_FILE := fpe_broadcast
+ECO1_FAULT_index_SED  := s/interactions_q + 32'(select_last_tile_q)/interactions_q + 32'(pass_last_tile)/
+ECO1_FAULT_index_RUNS := count_workload
+
+ECO1_FAULT_reset_FILE := fpe_broadcast
+ECO1_FAULT_reset_SED  := s/interactions_q <= 32'd0;/interactions_q <= interactions_q;/
+ECO1_FAULT_reset_RUNS := count_core_reset count_fab_reset
+
+ECO1_FAULT_copy_reset_FILE := fpe_cdc
+ECO1_FAULT_copy_reset_SED  := /else if (core_in_reset) begin/{n;s/status_copy_q <= 46'd0;/status_copy_q <= status_copy_q;/}
+ECO1_FAULT_copy_reset_RUNS := count_core_reset
+
+ECO1_FAULT_live_FILE := fpe_cdc
+ECO1_FAULT_live_SED  := s/status_copy_q <= status_snapshot_q;/status_copy_q <= {interactions, status_snapshot_q[13:0]};/
+ECO1_FAULT_live_RUNS := count_lag
+
+ECO1_FAULT_late_FILE := fpe_cdc
+ECO1_FAULT_late_SED  := s/status_snapshot_q <= {interactions,/status_snapshot_q <= {status_request_q ? status_snapshot_q[45:14] : interactions,/
+ECO1_FAULT_late_RUNS := count_lag
+
+ECO1_FAULT_split_FILE := fpe_cdc
+ECO1_FAULT_split_SED  := s/status_copy_q <= status_snapshot_q;/status_copy_q <= {status_copy_q[45:26], status_snapshot_q[25:0]};/
+ECO1_FAULT_split_RUNS := count_lag
+
+ECO1_BAD_DIR := $(ECO1_BENCH_DIR)/bad
+
+bench-eco1-bad:
+	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory -f tools/bench.mk $(addprefix bench-eco1-bad-,$(ECO1_FAULTS))
+
+bench-eco1-bad-%:
+	@mkdir -p $(ECO1_BAD_DIR)/$*
+	sed "$(ECO1_FAULT_$*_SED)" $(ECO1_SRC)/rtl/$(ECO1_FAULT_$*_FILE).sv > $(ECO1_BAD_DIR)/$*/$(ECO1_FAULT_$*_FILE).sv
+	! cmp -s $(ECO1_SRC)/rtl/$(ECO1_FAULT_$*_FILE).sv $(ECO1_BAD_DIR)/$*/$(ECO1_FAULT_$*_FILE).sv \
+		|| { echo "fault $* not made"; exit 1; }
+	$(call eco1_build,$(ECO1_BAD_DIR)/$*,$(subst $(ECO1_SRC)/rtl/$(ECO1_FAULT_$*_FILE).sv,$(ECO1_BAD_DIR)/$*/$(ECO1_FAULT_$*_FILE).sv,$(ECO1_RTL_FILES)))
+	for run in $(ECO1_FAULT_$*_RUNS); do \
+		$(ECO1_BAD_DIR)/$*/obj/Vfpe_tb +test=$$run +period_ns=$(PERIOD_NS) | grep -v '^- ' > $(ECO1_BAD_DIR)/$*/$$run.log 2>&1; \
+		echo "fault $*, $$run: `grep -m 1 'BENCH FAIL' $(ECO1_BAD_DIR)/$*/$$run.log`"; \
+		grep -q "^BENCH FAIL" $(ECO1_BAD_DIR)/$*/$$run.log && ! tail -n 1 $(ECO1_BAD_DIR)/$*/$$run.log | grep -q "BENCH PASS" \
+			|| { echo "fault $* not caught by $$run"; exit 1; }; \
+	done
+
+# The counter's own bench: every step, the wrap from a deposit, and resets
+ECO1_COUNTER_DIR   := $(ECO1_BENCH_DIR)/counter
+ECO1_COUNTER_SEEDS := 1 2 3
+ECO1_COUNTER_SIM = $(SIM) sim $(BENCH_CELLS) $(ECO1_SRC)/rtl/fpe_clock_gate.sv --top fpe_broadcast_counter_tb \
+	--timescale 1ns/1ps --threads $(THREADS) +define+FUNCTIONAL -nospecify
+
+bench-eco1-counter:
+	$(MAKE) --no-print-directory eco1-src
+	@mkdir -p $(ECO1_COUNTER_DIR)
+	for seed in $(ECO1_COUNTER_SEEDS); do \
+		$(ECO1_COUNTER_SIM) $(ECO1_SRC)/rtl/fpe_broadcast.sv $(ECO1_SRC)/tb/fpe_broadcast_counter_tb.sv +seed=$$seed \
+			> $(ECO1_COUNTER_DIR)/$$seed.log 2>&1; \
+		status=$$?; tail -n 2 $(ECO1_COUNTER_DIR)/$$seed.log; \
+		test $$status -eq 0 && tail -n 1 $(ECO1_COUNTER_DIR)/$$seed.log | grep -qx 'BENCH PASS' || exit 1; \
+	done
+
+# The counter's bench against the broadcast's faults above and a count that sticks below the wrap
+ECO1_FAULT_wrap_FILE := fpe_broadcast
+ECO1_FAULT_wrap_SED  := s/interactions_q <= interactions_q + \(.*\);/interactions_q <= \&interactions_q[31:3] ? interactions_q : interactions_q + \1;/
+ECO1_COUNTER_FAULTS  := step index reset wrap
+
+bench-eco1-counter-bad:
+	$(MAKE) --no-print-directory eco1-src
+	@mkdir -p $(ECO1_COUNTER_DIR)/bad
+	for fault in $(ECO1_COUNTER_FAULTS); do \
+		case $$fault in \
+			step) expression="$(ECO1_FAULT_step_SED)" ;; \
+			index) expression="$(ECO1_FAULT_index_SED)" ;; \
+			reset) expression="$(ECO1_FAULT_reset_SED)" ;; \
+			wrap) expression="$(ECO1_FAULT_wrap_SED)" ;; \
+		esac; \
+		sed "$$expression" $(ECO1_SRC)/rtl/fpe_broadcast.sv > $(ECO1_COUNTER_DIR)/bad/$$fault.sv; \
+		! cmp -s $(ECO1_SRC)/rtl/fpe_broadcast.sv $(ECO1_COUNTER_DIR)/bad/$$fault.sv || { echo "fault $$fault not made"; exit 1; }; \
+		$(ECO1_COUNTER_SIM) $(ECO1_COUNTER_DIR)/bad/$$fault.sv $(ECO1_SRC)/tb/fpe_broadcast_counter_tb.sv +seed=1 \
+			> $(ECO1_COUNTER_DIR)/bad/$$fault.log 2>&1; \
+		status=$$?; echo "fault $$fault: `grep -m 1 'BENCH FAIL' $(ECO1_COUNTER_DIR)/bad/$$fault.log`"; \
+		test $$status -ne 0 && tail -n 1 $(ECO1_COUNTER_DIR)/bad/$$fault.log | grep -q '^BENCH FAIL' \
+			|| { echo "fault $$fault not caught"; exit 1; }; \
+	done
+
+.PHONY: bench-eco1 bench-eco1-bad bench-eco1-counter bench-eco1-counter-bad
