@@ -3,7 +3,7 @@
 
 The check's report (PASS/FAIL lines and a closing "N passed, M failed" line)
 is read from a file. Each failed item must stand in the pending list under
-KEY:ITEM, and each listed item under KEY must have failed, so that a miss
+KEY.ITEM, and each listed item under KEY must have failed, so that a miss
 is never hidden and a mended one is taken off the list.
 """
 import argparse
@@ -29,10 +29,12 @@ def main():
               f"does not match its {len(failed)} failed items")
         return 1
 
+    # The project's own items stand under keys without a colon, which sign-off
+    # keeps for its own checks.
     listed = {}
     for row in open(args.pending).read().splitlines():
         fields = row.split(None, 1)
-        if fields and fields[0].startswith(args.key + ":"):
+        if fields and fields[0].startswith(args.key + "."):
             listed[fields[0][len(args.key) + 1:]] = fields[1] if len(fields) > 1 else ""
 
     status = 0
@@ -40,10 +42,10 @@ def main():
         if item in listed:
             print(f"LISTED MISS {item}: {listed[item]}")
         else:
-            print(f"FAIL listed misses: {item} failed and is not in {args.pending} as {args.key}:{item}")
+            print(f"FAIL listed misses: {item} failed and is not in {args.pending} as {args.key}.{item}")
             status = 1
     for item in sorted(set(listed) - set(failed)):
-        print(f"FAIL listed misses: {args.key}:{item} is listed but did not fail; take it off the list")
+        print(f"FAIL listed misses: {args.key}.{item} is listed but did not fail; take it off the list")
         status = 1
     if status == 0:
         print(f"PASS listed misses: {len(failed)} failed items of {args.key}, each listed")
