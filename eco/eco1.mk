@@ -1,7 +1,7 @@
 # Release 1.2 (ECO 1): the interaction counter, made on release 1.1's routed top
 #
 # Release 1.1's sources stay as they are. The ECO's sources are copies of
-# rtl/, tb/ and model/ under build/eco1/src with the patches of eco/ applied,
+# rtl/, tb/, model/ and tests/xcheck/ under build/eco1/src with the patches of eco/ applied,
 # in the order of their names.
 
 ECO1_DIR     := $(BUILD)/eco1
@@ -11,12 +11,13 @@ ECO1_RTL     := $(call design_list,fpe_top_eco1,)
 ECO1_NET     := $(ECO1_DIR)/synth/fpe_top.v
 ECO1_SETUP   := designs/fpe_top_eco1.json signoff/fpe_top_eco1.toml signoff/fpe_top.limits.toml \
 	$(wildcard signoff/pending tb/pending)
-ECO1_BASE_FILES := $(filter-out tb/cells,$(wildcard rtl/* tb/* tb/cells/* model/*))
+ECO1_BASE_FILES := $(filter-out tb/cells,$(wildcard rtl/* tb/* tb/cells/* model/* tests/xcheck/*))
 
 $(eval $(call content_stamp,eco1-src,$(ECO1_BASE_FILES) $(ECO1_PATCHES) eco/eco1.mk,))
 $(ECO1_SRC)/applied: $(STAMPS)/eco1-src.md5
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	cp -r rtl tb model $(ECO1_SRC)/
+	mkdir -p $(ECO1_SRC)/tests && cp -r tests/xcheck $(ECO1_SRC)/tests/
 	for patch in $(ECO1_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch --forward -s -d $(ECO1_SRC) < $$patch || { echo "eco1: $$patch does not apply"; exit 1; }; \
 	done

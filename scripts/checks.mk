@@ -345,3 +345,17 @@ flat-timing-bad: $(flat_estimate)
 	@$(call sim_rejects,flat-timing-bad missing netlist,$(call flat_command,func,slow,$(subst CORNER,slow,$(FLAT_TILE_SPEF)),$(subst CORNER,slow,$(FLAT_TOP_SPEF)),$(FLAT_BAD_DIR)/missing,$(FLAT_BAD_DIR)/fpe_tile_absent.v),$(FLAT_BAD_DIR)/missing.log,FLAT FAIL func slow: missing $(FLAT_BAD_DIR)/fpe_tile_absent.v)
 	@awk '/^\*D_NET/ { nets++ } nets <= 20000' $(subst CORNER,slow,$(FLAT_TILE_SPEF)) >$(FLAT_BAD_DIR)/fpe_tile_cut.spef
 	@$(call sim_rejects,flat-timing-bad cut parasitics,$(call flat_command,func,slow,$(FLAT_BAD_DIR)/fpe_tile_cut.spef,$(subst CORNER,slow,$(FLAT_TOP_SPEF)),$(FLAT_BAD_DIR)/cut),$(FLAT_BAD_DIR)/cut.log,FLAT FAIL func slow: [0-9]* nets with loads have no parasitics)
+
+# Release 1.2: unknown outputs after resets of minimum length on the ECO'd
+# top's routed netlist with the routed tile, cells without timing, by the
+# patched bench that also reads INTERACTIONS (make eco1-src)
+XCHECK_ECO1_DIR := $(CHECKS_DIR)/xcheck_eco1
+XCHECK_ECO1_NETLISTS := build/fpe_top_eco1/fpe_top.v build/fpe_tile/fpe_tile.v
+XCHECK_ECO1_BENCH := build/eco1/src/tests/xcheck/fpe_xcheck_tb.sv
+
+.PHONY: xcheck-eco1
+xcheck-eco1:
+	@$(call require_files,xcheck-eco1,$(XCHECK_ECO1_NETLISTS) $(checks_kit_files) $(XCHECK_ECO1_BENCH))
+	@rm -rf $(XCHECK_ECO1_DIR) && mkdir -p $(XCHECK_ECO1_DIR)
+	@printf '%s\n' $(XCHECK_ECO1_NETLISTS) $(SIM_KIT_MODELS) $(XCHECK_ECO1_BENCH) >$(XCHECK_ECO1_DIR)/files.f
+	@$(call sim_pass,xcheck-eco1,$(call sim_check,$(XCHECK_ECO1_DIR)/files.f,fpe_xcheck_tb),$(XCHECK_ECO1_DIR)/sim.log,XCHECK)
