@@ -56,7 +56,7 @@ FLOW_ALL_TARGETS  ?= tile-route tile-views tile-picture top-final top-abstract t
 .PHONY: all ci signoff checks-routed synth-tile synth-top equiv-tile equiv-top equiv-tile-placed bench \
 	check-tile check-top early-tile early-top signoff-tile signoff-top delay-line-bench FORCE
 
-all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-tile early-top
+all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-tile early-top eco1-all
 
 # Synthesis
 synth-tile: $(TILE_NET)
@@ -145,22 +145,28 @@ stage-logs-bad:
 # global route with their floorplan checks, equivalence of the placed tile, the constraints of both
 # levels, and the own checks of unknown outputs and scan chains.
 ci: check-tile check-top synth-tile synth-top $(FLOW_CI_TARGETS) stage-logs equiv-tile-placed early-tile early-top \
-	xcheck scan-tile scan-top delay-line-bench
+	xcheck scan-tile scan-top delay-line-bench check-eco1
 
 # The delay line's unit bench, and its runs on two faulty copies of the line
 delay-line-bench:
 	$(MAKE) --no-print-directory -f tools/bench.mk bench-delay-line bench-delay-line-bad
 
-# Sign-off of both levels, tile first; outside CI
+# Sign-off of both levels, tile first, then of release 1.2's ECO on the
+# release 1.1 top; outside CI
 signoff-tile: all
 	$(SIGNOFF) run signoff/fpe_tile.toml
 
 signoff-top: signoff-tile
 	$(SIGNOFF) run signoff/fpe_top.toml
 
-# The hand-off is gathered only from layouts that have just signed off
-signoff: signoff-top checks checks-routed flat-timing
+signoff-eco1: signoff-top eco1-all eco1-except-check
+	$(SIGNOFF) run signoff/fpe_top_eco1.toml
+
+# The hand-offs are gathered only from layouts that have just signed off:
+# release 1.1's both levels, and release 1.2's ECO'd top with release 1.1's tile
+signoff: signoff-eco1 checks checks-routed flat-timing checks-eco1
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-1.2
 
 # Scan shift of the routed netlists of both levels
 checks-routed: signoff-top

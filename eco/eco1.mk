@@ -48,3 +48,32 @@ eco1-equiv: $(STAMPS)/eco1-equiv.pass
 
 # Layout of the ECO on the routed top
 include flow/eco1.mk
+
+# Release 1.2 built and checked: the reference netlist proved equal to the
+# patched RTL, the ECO'd layout, its views and picture
+.PHONY: eco1-all check-eco1 checks-eco1 handoff-1.2
+eco1-all: eco1-equiv eco1-layout eco1-views eco1-picture
+
+# CI: the patches applied, the ECO configuration's lock, design and bench, the
+# counter's runs and unit bench, and the faulty copies that each must reject
+check-eco1: $(STAMPS)/check-eco1.pass
+$(eval $(call content_stamp,check-eco1,$(ECO1_SETUP) $(ECO1_SRC)/applied $(ECO1_RTL) $(BENCH_SRC) signoff/fpe_top_eco1.frozen.toml,$(SIGNOFF_VERSION)))
+$(STAMPS)/check-eco1.pass: $(STAMPS)/check-eco1.md5
+	$(SIGNOFF) run signoff/fpe_top_eco1.toml --only lock,design,bench --out $(BUILD)/signoff_ci/eco1
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-eco1 bench-eco1-bad bench-eco1-counter bench-eco1-counter-bad
+	touch $@
+
+# Project checks on the ECO'd top: scan shift through every chain with the new
+# registers, unknown outputs after reset, and flat timing with the tiles
+checks-eco1: eco1-layout
+	$(MAKE) --no-print-directory scan-top SCAN_TOP_STAGE=routed CHECKS_DIR=$(BUILD)/checks_eco1 \
+	  SCAN_TOP_NETLIST=$(ECO_DIR)/fpe_top.v SCAN_TOP_REPORT=$(ECO_DIR)/scan_chains.txt SCAN_TILE_NETLIST=build/fpe_tile/fpe_tile.v
+	$(MAKE) --no-print-directory xcheck-eco1
+	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(BUILD)/checks_eco1 FLAT_TOP_NETLIST=$(ECO_DIR)/fpe_top.v \
+	  FLAT_TOP_SPEF=$(ECO_DIR)/fpe_top_CORNER.spef
+
+# Release 1.2's hand-off: the ECO'd top's views with release 1.1's tile
+handoff-1.2:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(BUILD)/handoff_1_2 HANDOFF_WORK=$(BUILD)/handoff_1_2_work \
+	  handoff_from_fpe_top=$(ECO_DIR) handoff_db_fpe_top=$(ECO_DIR)/3_finish.odb \
+	  HANDOFF_VARIANTS=fpe_top=fpe_top-eco1:build/fpe_top_eco1

@@ -12,6 +12,10 @@ HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 # HANDOFF_UNSIGNED=1 lets it stand, and its manifest then says UNSIGNED.
 HANDOFF_UNSIGNED ?= 0
 
+# A level whose views come from a variant's configuration, as LEVEL=NAME:FOLDER
+# (release 1.2's top: fpe_top=fpe_top-eco1:build/fpe_top_eco1)
+HANDOFF_VARIANTS ?=
+
 # Views of each level, from its routed layout
 handoff_from_fpe_tile := $(TILE_DIR)
 handoff_from_fpe_top := $(TOP_DIR)
@@ -89,7 +93,7 @@ handoff_checks = \
 	$(foreach corner,$(HANDOFF_CORNERS), \
 	  $(handoff_check) view --lib $(HANDOFF_DIR)/fpe_tile/fpe_tile_$(corner).lib --log $(TILE_DIR)/logs/views_$(corner).log \
 	    --corner $(corner) --libraries 1 && \
-	  $(handoff_check) view --lib $(HANDOFF_DIR)/fpe_top/fpe_top_$(corner).lib --log $(TOP_DIR)/logs/views_$(corner).log \
+	  $(handoff_check) view --lib $(HANDOFF_DIR)/fpe_top/fpe_top_$(corner).lib --log $(handoff_from_fpe_top)/logs/views_$(corner).log \
 	    --corner $(corner) --libraries 3 &&) true
 
 # Pin tables of the integration notes, generated from each level's abstract.
@@ -122,7 +126,7 @@ handoff: handoff-views
 	{ $(handoff_checks) && $(handoff_pin_tables); } >$(HANDOFF_WORK)/checks.txt 2>&1 || { cat $(HANDOFF_WORK)/checks.txt; exit 1; }
 	cat $(HANDOFF_WORK)/checks.txt
 	python3 scripts/handoff_manifest.py --handoff $(HANDOFF_DIR) --reports $(HANDOFF_REPORTS) \
-	  $(addprefix --checks ,$(handoff_results)) --allow-unsigned $(HANDOFF_UNSIGNED) \
+	  $(addprefix --checks ,$(handoff_results)) --allow-unsigned $(HANDOFF_UNSIGNED) $(addprefix --variant ,$(HANDOFF_VARIANTS)) \
 	  --output $(HANDOFF_DIR)/MANIFEST.txt --sums $(HANDOFF_DIR)/SHA256SUMS
 
 # Faulty inputs

@@ -69,9 +69,14 @@ def commit_of(root):
                     f"{len(untracked)} ({', '.join(listed[:8])}{', ...' if len(listed) > 8 else ''})")
 
 
-def verdict_of(level, reports, root, handoff, hashes):
-    """(signed, reasons against, notes) of one level from its sign-off report."""
-    path = os.path.join(reports, level, "report.json")
+def verdict_of(level, reports, root, handoff, hashes, variant=None):
+    """(signed, reasons against, notes) of one level from its sign-off report.
+
+    variant is (sign-off name, build folder) where the level's views come from
+    a variant's configuration, as an ECO's do; by default the level's own name
+    and build/LEVEL."""
+    name_expected, folder = variant or (level, f"build/{level}")
+    path = os.path.join(reports, name_expected, "report.json")
     if not os.path.isfile(path):
         return False, [f"there is no sign-off report {path}"], []
     try:
@@ -86,8 +91,8 @@ def verdict_of(level, reports, root, handoff, hashes):
 
     notes = [f"report {path}, signoff {report.get('version', 'of unknown version')}, verdict SIGNOFF {verdict}"]
     reasons = []
-    if name != level:
-        reasons.append(f"the report is of {name}, not {level}")
+    if name != name_expected:
+        reasons.append(f"the report is of {name}, not {name_expected}")
     if verdict != "PASS":
         reasons.append(f"the verdict is SIGNOFF {verdict}, and only SIGNOFF PASS is signed off")
     if not_run:
@@ -101,10 +106,14 @@ def verdict_of(level, reports, root, handoff, hashes):
             changed.append(f"{relative} is missing")
         elif sha256(present) != expected:
             changed.append(f"{relative} is not the file it judged")
-        copy = os.path.relpath(relative, "build") if relative.startswith("build/") else None
+        copy = None
+        if relative.startswith(folder + "/"):
+            copy = f"{level}/{os.path.relpath(relative, folder)}"
+        elif relative.startswith("build/"):
+            copy = os.path.relpath(relative, "build")
         if copy in hashes and hashes[copy] != expected:
             changed.append(f"the hand-off's {copy} is not the {relative} of the report")
-    for view in (f"build/{level}/{level}.gds", f"build/{level}/{level}.def"):
+    for view in (f"{folder}/{level}.gds", f"{folder}/{level}.def"):
         if view not in inputs:
             changed.append(f"the report names no {view}")
     if changed:
@@ -127,6 +136,8 @@ def main():
     parser.add_argument("--root", default=".", help="project root, against which the reports' inputs are read")
     parser.add_argument("--checks", action="append", default=[], help="file of the hand-off checks' result lines")
     parser.add_argument("--allow-unsigned", choices=("0", "1"), default="0")
+    parser.add_argument("--variant", action="append", default=[],
+                        help="LEVEL=NAME:FOLDER, a level signed off as configuration NAME on views in FOLDER")
     parser.add_argument("--output", required=True, help="manifest written")
     parser.add_argument("--sums", required=True, help="checksum list written, in the form sha256sum -c reads")
     args = parser.parse_args()
@@ -159,7 +170,15 @@ def main():
         results.extend(lines)
 
     commit, tree = commit_of(args.root)
-    levels = {level: verdict_of(level, args.reports, args.root, args.handoff, hashes) for level in LEVELS}
+    variants = {}
+    for entry in args.variant:
+        level, _, rest = entry.partition("=")
+        name, _, folder = rest.partition(":")
+        if level not in LEVELS or not name or not folder:
+            sys.exit(f"handoff_manifest: --variant {entry} is not LEVEL=NAME:FOLDER of a level")
+        variants[level] = (name, folder.rstrip("/"))
+    levels = {level: verdict_of(level, args.reports, args.root, args.handoff, hashes, variants.get(level))
+              for level in LEVELS}
     signed = all(level_signed for level_signed, _, _ in levels.values()) and not problems
     allowed = args.allow_unsigned == "1"
     if problems:
