@@ -109,7 +109,9 @@ def verdict_of(level, reports, root, handoff, hashes, variant=None):
         copy = None
         if relative.startswith(folder + "/"):
             copy = f"{level}/{os.path.relpath(relative, folder)}"
-        elif relative.startswith("build/"):
+        elif relative.startswith("build/") and not (variant and relative.startswith(f"build/{level}/")):
+            # a variant's report also reads the level's own build, such as an
+            # ECO's start, which is not what the hand-off holds
             copy = os.path.relpath(relative, "build")
         if copy in hashes and hashes[copy] != expected:
             changed.append(f"the hand-off's {copy} is not the {relative} of the report")
