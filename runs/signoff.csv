@@ -39,3 +39,30 @@ fpe_top,setup_slack_ns,0.638253
 fpe_top,synth_cells,5692
 fpe_top,timed_endpoints,21195
 fpe_top,wire_length_um,2.19895e+06
+fpe_top-eco1,bench_backpressure_held_cycles,600
+fpe_top-eco1,bench_cycles,4278
+fpe_top-eco1,bench_interactions_per_tile_cycle,1
+fpe_top-eco1,bench_interactions_per_tile_cycle_backpressure,0.8884
+fpe_top-eco1,bench_list_ovf_race_clear_delay,1
+fpe_top-eco1,bench_list_ovf_race_event_slot,776
+fpe_top-eco1,bench_ovf_race_clear_delay,1
+fpe_top-eco1,bench_ovf_race_event_slot,32
+fpe_top-eco1,bench_reset_cross_iterations,276
+fpe_top-eco1,bench_settings_transfer_ns,90
+fpe_top-eco1,bench_staged_records,3
+fpe_top-eco1,bench_status_lag_max_ns,100.1
+fpe_top-eco1,bench_status_lag_min_ns,47.6
+fpe_top-eco1,bench_workload_span_cycles,3072
+fpe_top-eco1,cell_area_um2,262467
+fpe_top-eco1,core_area_um2,3.80303e+06
+fpe_top-eco1,die_area_um2,8.43359e+06
+fpe_top-eco1,excepted_endpoints,392
+fpe_top-eco1,exceptions,28
+fpe_top-eco1,hold_slack_ns,0.090308
+fpe_top-eco1,max_delays_ns,7.5
+fpe_top-eco1,period_ns,7.5
+fpe_top-eco1,power_mw,245.204
+fpe_top-eco1,setup_slack_ns,0.521196
+fpe_top-eco1,synth_cells,6020
+fpe_top-eco1,timed_endpoints,21992
+fpe_top-eco1,wire_length_um,2.24698e+06
