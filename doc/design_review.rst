@@ -310,3 +310,117 @@ through the entry gates, and the pointer into the gates' enables.
      - note
      - None needed.
      - The four-state check and the delay line's unit bench
+
+Review of the interaction counter
+=================================
+
+Release 1.2 widens the status crossing for INTERACTIONS and is made as an
+ECO, so the revised plan went through a review of its own, against the
+requirements and the revised plan alone, before the ECO's layout. The cases
+worked without a fault were the round and both lag bounds recomputed for the
+46-bit snapshot (a round under 70 ns, or 87.5 ns with every synchronizer one
+edge late, giving 47.5 and 137.5 ns), the 7.5 ns bound on the wider snapshot
+(22.5 ns of setup and of hold left, so skew across the bits does not
+matter), the counting rule for back-to-back and one-node passes, short last
+passes, bubbles, ENABLE cleared mid-group and result backpressure (17 targets
+on 256 nodes give 4,352), a reset of either domain alone mid-round (the first
+read after it ends returns 0), the snapshot at the wrap, the distance from
+the broadcast to the status copy (1.5 to 3.3 mm, 0.5 to 1.5 ns buffered),
+the corridor's vertical wires (452 of 521 tracks) and the scan chains (no
+chain can end on a synchronizer stage).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - New flops hung on free-running leaves would break the counter and the
+       snapshot if the reference netlist clocked them behind a gate: an idle
+       counter would count every cycle and the snapshot's new bits would
+       reload on every edge.
+     - major
+     - The RTL holds the new registers' enables as data, so the reference
+       netlist clocks all 104 from the clock ports; the ECO stage stops if a
+       new register's clock comes from anything else. The ECO'd netlist is
+       proved equal to the reference netlist and to the patched RTL.
+     - ``flow/eco1/1_eco.tcl``; sign-off's equiv and rtl on fpe_top-eco1;
+       the synthesis equivalence of the reference netlist
+   * - 33
+     - The corridor's cells stand in exclusive fences, so new cells copied in
+       belong to no group and the legalizer pushes them out, into the lanes
+       and halos that the plan keeps free.
+     - major
+     - Not done as proposed: the corridor's fences are at the density that
+       sized them, so the new cells join no fence. An incremental global
+       placement of the new cells alone, every other cell locked, finds them
+       room before the legalizer; 30 cells still moved more than 12 rows
+       (136 um at most). The counter stays in the broadcast, where the RTL
+       puts it. Routing is clean and timing met.
+     - ``fpe_top_eco1`` run record (placement), sign-off's routing, slack and
+       frozen checks on fpe_top-eco1
+   * - 34
+     - A read whose data phase ends just as the core's reset indication
+       rises can return a mix of the old value and zeros, since the
+       indication rises asynchronously and clears the copy register at the
+       next ck_fab edge. That breaks "a read returns 0" and "never bits from
+       two edges" for that one read.
+     - major
+     - Stated in the interface description for INTERACTIONS, BUSY, BANK0,
+       BANK1 and LIST_LEN (Where requests meet); the behaviour is release
+       1.0's for the other copies. Not changed in the RTL.
+     - Rests on reasoning: a simulation without delays cannot show it
+   * - 35
+     - The kit's fanout limit is 8, and a leaf already at 8 cannot take a new
+       register.
+     - minor
+     - Registers go to the nearest ungated leaf under the limit within
+       80 um, the rest by eights onto new leaf drivers, each a twin of the
+       nearest leaf's driver on that driver's input net; the 13 new drivers
+       are listed with the registers under the frozen table's exceptions.
+     - Sign-off's electrical (fanout) and clocks checks and frozen's
+       clock_tree item on fpe_top-eco1
+   * - 36
+     - Hold is repaired on estimates before the ECO's route, and the main
+       flow loses about 0.1 ns of hold from estimate to routed wires.
+     - minor
+     - Hold is read on the extracted wires at the ECO's finish (+0.094 ns)
+       and by sign-off in every mode at the fast corner; a further hold
+       round after the route was not needed.
+     - Sign-off's slack on fpe_top-eco1, flat timing of the ECO'd top
+   * - 37
+     - "G·N for a group of G targets and a list of N nodes" is wrong for a
+       list of more than 256 nodes, which replays with 256.
+     - minor
+     - The interface description gives G·min(N, 256).
+     - ``doc/interface.rst``
+   * - 38
+     - At the full rate the count wraps every 8.05 s, so a host that reads
+       less often mistakes the rate.
+     - minor
+     - The interface description states the period and that the host takes
+       differences modulo 2^32.
+     - ``doc/interface.rst``
+   * - 39
+     - No bench run reaches the wrap, and the plan named no test for it or
+       for resets across the round with a nonzero count.
+     - minor
+     - The counter's unit bench deposits counts near 2^32 and checks six
+       wraps at the node's edge; the counter runs reset either domain alone
+       in mid-traffic with a nonzero count and check the first access after
+       each reset ends. A sweep of the reset over every cycle of the round
+       was not written.
+     - ``make bench-eco1-counter``, ``make bench-eco1`` (count_core_reset,
+       count_fab_reset), the ECO configuration's extra bench
+   * - 40
+     - The plan gave the ECO no targets of its own and did not say how the
+       crossing bounds reach the snapshot's new bits.
+     - minor
+     - The goals stand in the ECO's configuration (cells moved 0, added at
+       most 633, removed at most 89); the constraints name the snapshot and
+       copy by pattern, which covers bits 14 to 45.
+     - Sign-off's goals, crossings and exceptions checks on fpe_top-eco1

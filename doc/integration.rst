@@ -11,6 +11,28 @@ clock and reset, and scan on the long outer edge. Every figure below names the
 run that gave it. Sign-off runs are those recorded in ``runs/`` at the commit
 given in the hand-off's manifest.
 
+Release 1.2
+===========
+
+Release 1.2 adds INTERACTIONS at 0x14, read-only, the interactions issued
+modulo 2^32 (interface description, Registers and Status copies). For chip
+integration:
+
+* Ports, pin shapes, pin order and the outline are those of release 1.1;
+  sign-off's frozen table checked them against release 1.1's routed top
+  (whole run of fpe_top-eco1). The LEF abstract's pins are unchanged, and the
+  pin table below still matches it.
+* Software may read 0x14; it reads 0 after either reset and must read at
+  least every 8.05 s at the full rate, taking differences modulo 2^32. 0x18
+  and 0x1C still read 0.
+* Power on the sustained workload at the typical corner is 245.2 mW in place
+  of 244.3 mW (whole run of fpe_top-eco1).
+* The top's chains 16, 17 and 18 hold 1,287, 1,280 and 102 flops in place of
+  1,247, 1,248 and 70; the hand-off's scan description gives them.
+* Release 1.2's views are in ``build/handoff_1_2``: the ECO'd top's GDS, LEF,
+  netlist, DEF, parasitics, timing views and SDC by mode, with release 1.1's
+  tile views. Its manifest holds the top to the fpe_top-eco1 report.
+
 Placement and outline
 =====================
 

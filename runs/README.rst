@@ -373,6 +373,24 @@ and fixes.
      - 0
      - tile 605,364 um2, top 252,731 um2
      - release_1_1
+   * - top, release 1.2 ECO on release 1.1's routed top
+     - ECO route, whole run of fpe_top-eco1
+     - +0.521 (finish +0.467)
+     - 0
+     - +0.090
+     - 
+     - 0
+     - 262,467 um2
+     - fpe_top_eco1, fpe_top_eco1_signoff.txt
+   * - both levels, release 1.2 from a clean clone of db32033
+     - make signoff, three whole sign-offs, both hand-offs
+     - tile +0.468, top 1.1 +0.638, ECO +0.521
+     - 0
+     - tile +0.105, top 1.1 +0.097, ECO +0.090
+     - 
+     - 0
+     - ECO top 262,467 um2
+     - release_1_2
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.
