@@ -48,6 +48,8 @@ top_abstract_inputs := flow/top/abstract.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_
 $(eval $(call content_stamp,top-floorplan,$(top_floorplan_inputs),$(TOP_PNR_VERSION)))
 $(TOP_DIR)/1_floorplan.odb: $(STAMPS)/top-floorplan.md5
 	$(call top_stage,1_floorplan)
+# The floorplan stage also writes the sizes that later stages source
+$(TOP_DIR)/floorplan_sizes.tcl: $(TOP_DIR)/1_floorplan.odb
 
 $(eval $(call content_stamp,top-macro-pins,$(top_macro_pins_inputs),$(TOP_PNR_VERSION)))
 $(TOP_DIR)/2_macro_pins.odb: $(STAMPS)/top-macro-pins.md5
