@@ -46,6 +46,9 @@ include scripts/checks.mk
 # Release 1.2: the ECO on release 1.1's routed top
 include eco/eco1.mk
 
+# Release 1.3: the 150 MHz grade
+include flow/grade150.mk
+
 TILE_FLOW_DEF     ?= $(BUILD)/fpe_tile/6_detail_place.def
 TILE_FLOW_NETLIST ?= $(BUILD)/fpe_tile/6_detail_place.v
 TILE_EARLY        ?= $(TILE_FLOW_DEF)

@@ -5,8 +5,13 @@ if {![info exists sdc_mode]} {
 }
 set shift [expr {$sdc_mode eq "shift"}]
 
+# Grade: the 133 MHz period unless the 150 MHz grade's file has set its own
+if {![info exists core_period]} {
+    set core_period 7.5
+}
+
 # ck_core
-create_clock -name ck_core -period [expr {$shift ? 40.0 : 7.5}] [get_ports ck_core]
+create_clock -name ck_core -period [expr {$shift ? 40.0 : $core_period}] [get_ports ck_core]
 set_clock_uncertainty -setup 0.225 [get_clocks ck_core]
 set_clock_uncertainty -hold 0.05 [get_clocks ck_core]
 
@@ -108,47 +113,47 @@ set_input_delay {*}$fab_edge -min 0.0 -add_delay $scan_controls
 # Asynchronous resets
 # rst_core_n may change at any time. It reaches only the core's reset synchronizer in func, and every
 # ck_core reset pin in the test modes, so its delay is bounded and its hold left out.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # Hold of rst_core_n is not timed, as the port is asynchronous
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_fab_n is a ck_fab input, but it also resets the core: through the core's reset synchronizer in func,
 # and every ck_core reset pin in the test modes. Those paths cross into ck_core and are bounded.
-set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_fab_n] -to [get_clocks ck_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_fab_n] -to [get_clocks ck_core]
 # The crossing of rst_fab_n into ck_core has no hold relation
 set_false_path -hold -from [get_ports rst_fab_n] -to [get_clocks ck_core]
 # The core's reset enters ck_fab only at the first stages of its indicator synchronizer
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_cdc/u_core_reset/stage_q*}] -to [get_pins {u_cdc/u_core_indicator/stage_q*/RESET_B}]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_cdc/u_core_reset/stage_q*}] -to [get_pins {u_cdc/u_core_indicator/stage_q*/RESET_B}]
 # The indicator synchronizer's reset is asynchronous to ck_fab
 set_false_path -hold -from [get_cells {u_cdc/u_core_reset/stage_q*}] -to [get_pins {u_cdc/u_core_indicator/stage_q*/RESET_B}]
 
 # ck_fab to ck_core
 # The CTRL and SCALE request toggle enters ck_core only at its synchronizer's first stage
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_cdc/config_request_q*}] -to [get_pins {u_cdc/u_config_request_sync/stage_q[0]*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_cdc/config_request_q*}] -to [get_pins {u_cdc/u_config_request_sync/stage_q[0]*/D}]
 # The request toggle's synchronizer has no hold relation to ck_fab
 set_false_path -hold -from [get_cells {u_cdc/config_request_q*}] -to [get_pins {u_cdc/u_config_request_sync/stage_q[0]*/D}]
 # The status acknowledge toggle enters ck_core only at its synchronizer's first stage
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_cdc/status_reference_q*}] -to [get_pins {u_cdc/u_status_ack_sync/stage_q[0]*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_cdc/status_reference_q*}] -to [get_pins {u_cdc/u_status_ack_sync/stage_q[0]*/D}]
 # The status acknowledge toggle's synchronizer has no hold relation to ck_fab
 set_false_path -hold -from [get_cells {u_cdc/status_reference_q*}] -to [get_pins {u_cdc/u_status_ack_sync/stage_q[0]*/D}]
 # The snapshot is held from its request until the acknowledge returns, so the core samples it stable
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_cdc/config_snapshot_q*}] -to [get_pins {u_cdc/core_enable_q*/D u_cdc/core_scale_q*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_cdc/config_snapshot_q*}] -to [get_pins {u_cdc/core_enable_q*/D u_cdc/core_scale_q*/D}]
 # The snapshot's capture in ck_core has no hold relation to ck_fab
 set_false_path -hold -from [get_cells {u_cdc/config_snapshot_q*}] -to [get_pins {u_cdc/core_enable_q*/D u_cdc/core_scale_q*/D}]
 
 # ck_core to ck_fab
 # The CTRL and SCALE acknowledge toggle enters ck_fab only at its synchronizer's first stage
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_cdc/config_reference_q*}] -to [get_pins {u_cdc/u_config_ack_sync/stage_q[0]*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_cdc/config_reference_q*}] -to [get_pins {u_cdc/u_config_ack_sync/stage_q[0]*/D}]
 # The acknowledge toggle's synchronizer has no hold relation to ck_core
 set_false_path -hold -from [get_cells {u_cdc/config_reference_q*}] -to [get_pins {u_cdc/u_config_ack_sync/stage_q[0]*/D}]
 # The status request toggle enters ck_fab only at its synchronizer's first stage
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_cdc/status_request_q*}] -to [get_pins {u_cdc/u_status_request_sync/stage_q[0]*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_cdc/status_request_q*}] -to [get_pins {u_cdc/u_status_request_sync/stage_q[0]*/D}]
 # The status request toggle's synchronizer has no hold relation to ck_core
 set_false_path -hold -from [get_cells {u_cdc/status_request_q*}] -to [get_pins {u_cdc/u_status_request_sync/stage_q[0]*/D}]
 # The status snapshot is held from its request until the acknowledge returns, so ck_fab samples it stable
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_cdc/status_snapshot_q*}] -to [get_pins {u_cdc/status_copy_q*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_cdc/status_snapshot_q*}] -to [get_pins {u_cdc/status_copy_q*/D}]
 # The status snapshot's capture in ck_fab has no hold relation to ck_core
 set_false_path -hold -from [get_cells {u_cdc/status_snapshot_q*}] -to [get_pins {u_cdc/status_copy_q*/D}]
 # The overflow toggles enter ck_fab only at their synchronizers' first stages
-set_max_delay 7.5 -ignore_clock_latency -from [get_cells {u_cdc/overflow_toggle_q*}] -to [get_pins {u_cdc/g_overflow*u_sync/stage_q[0]*/D}]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_cdc/overflow_toggle_q*}] -to [get_pins {u_cdc/g_overflow*u_sync/stage_q[0]*/D}]
 # The overflow toggles' synchronizers have no hold relation to ck_core
 set_false_path -hold -from [get_cells {u_cdc/overflow_toggle_q*}] -to [get_pins {u_cdc/g_overflow*u_sync/stage_q[0]*/D}]

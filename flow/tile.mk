@@ -89,9 +89,10 @@ tile_corner_slow := slow_1p08V_125C
 tile_corner_typ := typ_1p20V_25C
 tile_corner_fast := fast_1p32V_m40C
 
-$(TILE_VIEW_SDC): $(TILE_FLOW_SDC)
+$(TILE_VIEW_SDC): $(TILE_FLOW_SDC) constraints/fpe_tile.sdc
 	@mkdir -p $(@D)
-	grep -v '^[[:space:]]*set_driving_cell' $< >$@
+	{ $(if $(filter-out constraints/fpe_tile.sdc,$(TILE_FLOW_SDC)),grep -h '^set ' $(TILE_FLOW_SDC);) \
+	  grep -v '^[[:space:]]*set_driving_cell' constraints/fpe_tile.sdc; } >$@
 	@! grep -q set_driving_cell $@
 
 define tile_view

@@ -134,9 +134,10 @@ top_sram_slow := slow_1p08V_125C
 top_sram_typ := typ_1p20V_25C
 top_sram_fast := fast_1p32V_m55C
 
-$(TOP_VIEW_SDC): constraints/fpe_top.sdc
+$(TOP_VIEW_SDC): $(TOP_FLOW_SDC) constraints/fpe_top.sdc
 	@mkdir -p $(@D)
-	{ echo "set sdc_mode func"; grep -v '^[[:space:]]*set_driving_cell' $<; } >$@
+	{ echo "set sdc_mode func"; grep -h '^set core_period' $(TOP_FLOW_SDC); \
+	  grep -v '^[[:space:]]*set_driving_cell' constraints/fpe_top.sdc; } >$@
 	@! grep -q set_driving_cell $@
 
 define top_view

@@ -1,0 +1,66 @@
+# Release 1.3: the 150 MHz grade, beside the 133 MHz releases
+#
+# The grade builds release 1.2's RTL at a ck_core period of 6.666 ns in folders
+# of its own. Its layout runs the same stage scripts as release 1.1, through a
+# second make with the grade's folders, netlists, constraints and stamps.
+
+G150_STAMPS   := $(BUILD)/stamps_150
+G150_TILE_DIR := $(BUILD)/fpe_tile_150
+G150_TOP_DIR  := $(BUILD)/fpe_top_150
+G150_TILE_NET := $(G150_TILE_DIR)/synth/fpe_tile.v
+G150_TOP_NET  := $(G150_TOP_DIR)/synth/fpe_top.v
+G150_TILE_SDC := constraints/fpe_tile_150.sdc
+G150_TOP_SDC  := constraints/fpe_top_150.sdc
+
+# Synthesis at the grade's period; the tile's RTL is release 1.1's, which the ECO left as it was
+$(eval $(call content_stamp,g150-synth-tile,$(TILE_RTL) $(G150_TILE_SDC) constraints/fpe_tile.sdc $(SDC_HELPER) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(G150_TILE_NET): $(STAMPS)/g150-synth-tile.md5
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,fpe_tile,$(G150_TILE_SDC),$(@D),,$(TILE_RTL),rst_n) || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(@D)/synth.log
+
+$(eval $(call content_stamp,g150-synth-top,$(ECO1_SRC)/applied $(ECO1_RTL) $(G150_TOP_SDC) constraints/fpe_top.sdc $(SDC_HELPER) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(G150_TOP_NET): $(STAMPS)/g150-synth-top.md5
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,fpe_top,$(G150_TOP_SDC),$(@D),fpe_tile,$(ECO1_RTL),rst_core_n rst_fab_n) || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(@D)/synth.log
+
+# Equivalence of both netlists with their RTL
+$(eval $(call content_stamp,g150-equiv-tile,$(G150_TILE_NET) $(TILE_RTL) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION)))
+$(STAMPS)/g150-equiv-tile.pass: $(STAMPS)/g150-equiv-tile.md5
+	$(call prove_equal,fpe_tile,$(G150_TILE_NET),$(G150_TILE_DIR)/synth/stages,$(G150_TILE_DIR)/equiv,,$(TILE_RTL))
+	touch $@
+
+$(eval $(call content_stamp,g150-equiv-top,$(G150_TOP_NET) $(ECO1_RTL) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION)))
+$(STAMPS)/g150-equiv-top.pass: $(STAMPS)/g150-equiv-top.md5
+	$(call prove_equal,fpe_top,$(G150_TOP_NET),$(G150_TOP_DIR)/synth/stages,$(G150_TOP_DIR)/equiv,fpe_tile,$(ECO1_RTL))
+	touch $@
+
+# Layout by the release 1.1 stage scripts in the grade's folders
+G150_TILE_MAKE = $(MAKE) --no-print-directory STAMPS=$(G150_STAMPS) TILE_DIR=$(G150_TILE_DIR) \
+	TILE_NETLIST=$(G150_TILE_NET) TILE_FLOW_SDC=$(G150_TILE_SDC)
+G150_TOP_MAKE = $(MAKE) --no-print-directory STAMPS=$(G150_STAMPS) TOP_DIR=$(G150_TOP_DIR) \
+	TOP_NETLIST=$(G150_TOP_NET) TOP_FLOW_SDC=$(G150_TOP_SDC) TILE_LEF=$(G150_TILE_DIR)/fpe_tile.lef \
+	TILE_LIB=$(G150_TILE_DIR)/fpe_tile_slow.lib TILE_FAST_LIB=$(G150_TILE_DIR)/fpe_tile_fast.lib \
+	TILE_GDS=$(G150_TILE_DIR)/fpe_tile.gds
+
+.PHONY: g150-synth g150-equiv g150-tile-place g150-tile g150-top-place g150-top-route g150-top g150-all
+g150-synth: $(G150_TILE_NET) $(G150_TOP_NET)
+g150-equiv: $(STAMPS)/g150-equiv-tile.pass $(STAMPS)/g150-equiv-top.pass
+
+g150-tile-place: $(G150_TILE_NET)
+	$(G150_TILE_MAKE) tile-place
+
+g150-tile: $(G150_TILE_NET)
+	$(G150_TILE_MAKE) tile-route tile-views tile-picture
+
+g150-top-place: $(G150_TOP_NET) g150-tile
+	$(G150_TOP_MAKE) top-place
+
+g150-top-route: $(G150_TOP_NET) g150-tile
+	$(G150_TOP_MAKE) top-route
+
+g150-top: $(G150_TOP_NET) g150-tile
+	$(G150_TOP_MAKE) top-final top-abstract top-views top-picture
+
+g150-all: g150-synth g150-equiv g150-top
