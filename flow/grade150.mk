@@ -12,6 +12,9 @@ G150_TOP_NET  := $(G150_TOP_DIR)/synth/fpe_top.v
 G150_TILE_SDC := constraints/fpe_tile_150.sdc
 G150_TOP_SDC  := constraints/fpe_top_150.sdc
 
+# The second make builds layouts only, and takes the netlists as they stand
+ifndef G150_LAYOUT
+
 # Synthesis at the grade's period; the tile's RTL is release 1.1's, which the ECO left as it was
 $(eval $(call content_stamp,g150-synth-tile,$(TILE_RTL) $(G150_TILE_SDC) constraints/fpe_tile.sdc $(SDC_HELPER) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
 $(G150_TILE_NET): $(STAMPS)/g150-synth-tile.md5
@@ -36,10 +39,13 @@ $(STAMPS)/g150-equiv-top.pass: $(STAMPS)/g150-equiv-top.md5
 	$(call prove_equal,fpe_top,$(G150_TOP_NET),$(G150_TOP_DIR)/synth/stages,$(G150_TOP_DIR)/equiv,fpe_tile,$(ECO1_RTL))
 	touch $@
 
+endif
+
 # Layout by the release 1.1 stage scripts in the grade's folders
-G150_TILE_MAKE = $(MAKE) --no-print-directory STAMPS=$(G150_STAMPS) TILE_DIR=$(G150_TILE_DIR) \
+G150_TILE_MAKE = $(MAKE) --no-print-directory G150_LAYOUT=1 STAMPS=$(G150_STAMPS) TILE_DIR=$(G150_TILE_DIR) \
 	TILE_NETLIST=$(G150_TILE_NET) TILE_FLOW_SDC=$(G150_TILE_SDC)
-G150_TOP_MAKE = $(MAKE) --no-print-directory STAMPS=$(G150_STAMPS) TOP_DIR=$(G150_TOP_DIR) \
+G150_TOP_MAKE = $(MAKE) --no-print-directory G150_LAYOUT=1 STAMPS=$(G150_STAMPS) TOP_DIR=$(G150_TOP_DIR) \
+	TOP_GRADE_SETTINGS=flow/top/grade150.tcl \
 	TOP_NETLIST=$(G150_TOP_NET) TOP_FLOW_SDC=$(G150_TOP_SDC) TILE_LEF=$(G150_TILE_DIR)/fpe_tile.lef \
 	TILE_LIB=$(G150_TILE_DIR)/fpe_tile_slow.lib TILE_FAST_LIB=$(G150_TILE_DIR)/fpe_tile_fast.lib \
 	TILE_GDS=$(G150_TILE_DIR)/fpe_tile.gds

@@ -10,8 +10,10 @@ TILE_GDS ?= build/fpe_tile/fpe_tile.gds
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_PNR_VERSION := $(call tool_version,$(firstword $(PNR)))
 
+TOP_GRADE_SETTINGS ?=
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) \
-	TOP_SDC="$(TOP_FLOW_SDC)" TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) LAYOUT_HOOK_DIR=$(LAYOUT_HOOK_DIR)
+	TOP_SDC="$(TOP_FLOW_SDC)" TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) LAYOUT_HOOK_DIR=$(LAYOUT_HOOK_DIR) \
+	TOP_GRADE_SETTINGS=$(TOP_GRADE_SETTINGS)
 
 # From the clock tree on, the stages time the slow and fast corners together.
 TOP_CORNERS_ENV = TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS)
@@ -26,7 +28,7 @@ top_stage = @mkdir -p $(TOP_DIR)/logs; \
 	fi; \
 	echo "fpe_top $(1): $$(( $$(date +%s) - start )) s"
 
-top_views := flow/top/common.tcl $(TILE_LIB)
+top_views := flow/top/common.tcl $(TILE_LIB) $(TOP_GRADE_SETTINGS)
 top_floorplan_inputs := flow/top/1_floorplan.tcl $(LAYOUT_HOOKS) flow/outline.tcl flow/scan_swap.tcl $(top_views) $(TILE_LEF) $(TOP_NETLIST)
 top_macro_pins_inputs := flow/top/2_macro_pins.tcl $(LAYOUT_HOOKS) flow/outline.tcl $(top_views) $(TOP_DIR)/1_floorplan.odb
 top_scan_swap_inputs := flow/top/3_scan_swap.tcl $(LAYOUT_HOOKS) flow/scan_swap.tcl $(top_views) $(TOP_DIR)/2_macro_pins.odb

@@ -64,7 +64,11 @@ foreach name {FLAT_CELL_LIB FLAT_SRAM_LIB FLAT_TILE_NETLIST FLAT_TILE_SPEF FLAT_
     fail "missing $::env($name)"
   }
 }
-set top_sdc constraints/fpe_top_$mode.sdc
+set sdc_prefix constraints/fpe_top
+if {[info exists ::env(FLAT_SDC_PREFIX)]} {
+  set sdc_prefix $::env(FLAT_SDC_PREFIX)
+}
+set top_sdc ${sdc_prefix}_$mode.sdc
 if {![file readable $top_sdc]} {
   fail "missing $top_sdc"
 }

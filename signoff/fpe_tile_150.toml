@@ -24,19 +24,29 @@ sdc = ["constraints/fpe_tile_150_capture.sdc"]
 [[timing.port]]
 name = ["nd_*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 3.4]
+input_ns = [0.0, 2.9]
 
 [[timing.port]]
-name = ["tl_*", "rs_*", "rst_n"]
+name = ["tl_*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 3.9]
-output_ns = [0.0, 3.9]
+input_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = ["rs_*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 3.95]
+output_ns = [0.0, 3.95]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "capture"]
+input_ns = [0.0, 3.2]
 
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 4.9]
-output_ns = [0.0, 4.9]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["*"]
@@ -46,8 +56,8 @@ output_ns = [0.0, 9.75]
 
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 3.4]
-output_ns = [0.0, 3.9]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 3.95]
 driver = "sg13g2_buf_4"
 load_ff = 20
 

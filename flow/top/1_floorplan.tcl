@@ -120,7 +120,7 @@ set vertical_tracks_per_um 3.0
 set read_wires 208
 set corridor_wires 420
 set rise_lane 60.0
-set corridor_density 0.70
+set corridor_density [setting corridor_density 0.70]
 set corner_least [expr {$column_height + $strip_corner - $strip}]
 set corridor_cell_width [expr {$corridor_cells / $corridor_density / $corner_least}]
 set corridor_min [expr {2 * $sram_halo + $rise_lane + $corridor_cell_width}]

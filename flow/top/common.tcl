@@ -24,6 +24,21 @@ if {[info exists ::env(TILE_FAST_LIB)]} {
   read_liberty $::env(TILE_LIB)
 }
 
+# Settings of a speed grade, which a stage takes in place of its own
+namespace eval ::grade {
+  variable setting
+  array set setting {}
+  if {[info exists ::env(TOP_GRADE_SETTINGS)] && $::env(TOP_GRADE_SETTINGS) ne ""} {
+    source $::env(TOP_GRADE_SETTINGS)
+  }
+}
+proc setting {name value} {
+  if {[info exists ::grade::setting($name)]} {
+    return $::grade::setting($name)
+  }
+  return $value
+}
+
 # Instances of one master, sorted by name
 proc instances_of {master_name} {
   set found {}
