@@ -70,3 +70,24 @@ g150-top: $(G150_TOP_NET) g150-tile
 	$(G150_TOP_MAKE) top-final top-abstract top-views top-picture
 
 g150-all: g150-synth g150-equiv g150-top
+
+# The tile port budgets, split from the flat paths of release 1.2's routed
+# layout timed at 6.666 ns (doc/plan.rst, 150 MHz grade)
+G150_SPLIT_DIR := $(BUILD)/checks/partition_split
+.PHONY: g150-split g150-split-bad
+g150-split:
+	@mkdir -p $(G150_SPLIT_DIR)
+	SPLIT_CELL_LIB=$(call flat_cell_lib,slow) SPLIT_SRAM_LIB=$(call flat_sram_lib,slow) \
+	  SPLIT_TILE_NETLIST=$(TILE_DIR)/fpe_tile.v SPLIT_TILE_SPEF=$(TILE_DIR)/fpe_tile_slow.spef \
+	  SPLIT_TOP_NETLIST=$(ECO_DIR)/fpe_top.v SPLIT_TOP_SPEF=$(ECO_DIR)/fpe_top_slow.spef \
+	  SPLIT_SDC=constraints/fpe_top_150_func.sdc \
+	  timeout 600 $(PNR) -exit scripts/partition_split.tcl >$(G150_SPLIT_DIR)/split.log 2>&1 \
+	  || { tail -n 5 $(G150_SPLIT_DIR)/split.log; exit 1; }
+	python3 scripts/partition_split.py $(G150_SPLIT_DIR)/split.log --period 6.666 | tee $(G150_SPLIT_DIR)/split.txt
+
+# The split must stop on a log cut short and on a path that never crosses a tile's edge
+g150-split-bad: g150-split
+	head -n 20 $(G150_SPLIT_DIR)/split.log | grep -v 'SPLIT DONE' >$(G150_SPLIT_DIR)/bad_cut.log
+	! python3 scripts/partition_split.py $(G150_SPLIT_DIR)/bad_cut.log --period 6.666
+	sed '0,/^SPLIT PATH/s/^SPLIT PATH \(.*\)$$/SPLIT PATH \1 extra/' $(G150_SPLIT_DIR)/split.log >$(G150_SPLIT_DIR)/bad_line.log
+	! python3 scripts/partition_split.py $(G150_SPLIT_DIR)/bad_line.log --period 6.666
