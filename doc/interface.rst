@@ -6,7 +6,8 @@ The engine (``fpe_top``) has three streams on ck_core, an AHB-Lite slave on
 ck_fab, and scan. Every stream uses valid and ready: a beat moves on a rising
 edge of ck_core where both are high, and a source holds its beat until it
 moves. Formats and arithmetic are in the plan; this page gives what is seen at
-the ports and registers.
+the ports and registers. It holds for both speed grades, which differ only in
+the ck_core period (Speed grades).
 
 Ports
 =====
@@ -21,7 +22,7 @@ Ports
    * - ck_core
      - in
      -
-     - 133.3 MHz core clock
+     - core clock, 7.5 ns (133.3 MHz) or 6.666 ns (150 MHz) by grade
    * - rst_core_n
      - in
      - async
@@ -92,6 +93,80 @@ Ports
      - in, out
      -
      - chains: 4t+c for tile t chain c, 16 and 17 top ck_core, 18 top ck_fab
+
+Speed grades
+============
+
+The engine is built in two speed grades from the same RTL. Both have the same
+ports, pins and function, cycle for cycle, and ck_fab at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - levels
+     - ck_core period
+     - ck_fab period
+   * - 133 MHz
+     - ``fpe_tile``, ``fpe_top`` (releases 1.0 to 1.2)
+     - 7.5 ns
+     - 10 ns
+   * - 150 MHz
+     - ``fpe_tile_150``, ``fpe_top_150``
+     - 6.666 ns
+     - 10 ns
+
+Every figure on this page that depends on the ck_core period is therefore
+given in cycles, with T_core and T_fab for the two periods, and derived where
+it is stated. The table below gives each one's value at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - in cycles
+     - at 7.5 ns
+     - at 6.666 ns
+   * - throughput on the sustained workload
+     - NUM_TILES (4) interactions a ck_core cycle
+     - 533.3 million interactions a second
+     - 600.1 million interactions a second
+   * - minimum length of rst_core_n and of rst_fab_n
+     - 16 ck_core and 16 ck_fab cycles, whichever is longer
+     - 160 ns
+     - 160 ns
+   * - STATUS.CORE_RESET reads 0 in every read ending later than this after
+       the last release
+     - 6·T_fab, which covers 3·T_core + 3·T_fab
+     - 60 ns
+     - 60 ns
+   * - status copies: every read ending at or before this after a change
+       shows the old value
+     - T_core + 4·T_fab
+     - 47.5 ns
+     - 46.666 ns
+   * - status copies: every read ending at or after this after a change
+       shows the new value
+     - 5·T_core + 10·T_fab
+     - 137.5 ns
+     - 133.33 ns
+   * - INTERACTIONS wraps at the full rate after
+     - 2^30 ck_core cycles
+     - 8.05 s
+     - 7.16 s
+   * - longest interval between two reads of INTERACTIONS that the host
+       differences
+     - (2^30 - 5)·T_core - 6·T_fab
+     - 8.05 s
+     - 7.16 s
+
+The throughput is one interaction per tile and ck_core cycle (the plan,
+Throughput), so it scales with the clock: 4 / 7.5 ns and 4 / 6.666 ns.
+
+Each reset must be held for 16 cycles of each clock with both clocks running
+(the plan, Resets). The three-flop synchronizers between the clocks have no
+reset and flush while it is held. ck_fab is the slower clock at both grades,
+so its 16 cycles (160 ns) set the length at either grade.
 
 Streams
 =======
@@ -213,8 +288,10 @@ STATUS.CORE_RESET rises as soon as either reset is asserted and falls after
 the later one is released: every read whose data phase ends more than six
 ck_fab cycles after the release reads 0. The core's reset synchronizer takes
 two ck_core edges and the indication two ck_fab edges, and the bound allows
-each of them one more edge to resolve. In scan mode both synchronizers are
-bypassed, so CORE_RESET follows the reset ports at once.
+each of them one more edge to resolve. That is at most 3·T_core + 3·T_fab,
+and since T_core is shorter than T_fab at both grades, six ck_fab cycles cover
+it. In scan mode both synchronizers are bypassed, so CORE_RESET follows the
+reset ports at once.
 
 Status copies
 -------------
@@ -233,16 +310,32 @@ For a change that the core makes at a ck_core edge E, the registers lag as
 follows.
 
 * A read whose data phase ends at or before the fourth ck_fab edge after
-  E + 7.5 ns still shows the old value. The first snapshot that holds the
+  E + T_core still shows the old value. The first snapshot that holds the
   change is taken at the next ck_core edge at the earliest, and its copy is
-  loaded at that fourth edge at the earliest.
-* Every read whose data phase ends 137.5 ns (five ck_core and ten ck_fab
-  cycles) or more after E shows the new value. The snapshot that holds the
-  change is taken less than one round after E, and its copy is loaded less
-  than five ck_fab cycles after the snapshot.
+  loaded at that fourth edge at the earliest. A read ends on a ck_fab edge,
+  so the first read that can show the change ends at the fifth ck_fab edge
+  after E + T_core, more than T_core + 4·T_fab after E.
+* Every read whose data phase ends 5·T_core + 10·T_fab or more after E shows
+  the new value. The snapshot that holds the change is taken less than one
+  round (five cycles of each clock) after E, and its copy is loaded less than
+  five ck_fab cycles after the snapshot.
 
-A change therefore first shows between 47.5 ns and 137.5 ns after E. The core
-changes this state at these edges:
+A change therefore first shows in a read ending between T_core + 4·T_fab and
+5·T_core + 10·T_fab after E (Speed grades gives both at each grade). A read
+that ends 47.0 ns after a change may show it at 6.666 ns, but never at 7.5 ns.
+The bench checks both bounds at either period (Testbench, Release 1.2).
+
+The lower bound is reached when the snapshot that holds the change is taken
+at E + T_core just before a ck_fab edge. When the acknowledge resolves in its
+nominal cycle, the snapshot falls on the fourth ck_core edge after the ck_fab
+edge that returned it, 3·T_core to 4·T_core later. At 7.5 ns that is 22.5 to
+30 ns, which can end just before a ck_fab edge. At 6.666 ns it is 20 to
+26.664 ns, at least 3.336 ns before the next ck_fab edge, so the first read
+with the change ends 50.0 ns or more after E. Only an acknowledge that takes
+its extra edge brings it down to the bound. The upper bound needs every
+synchronizer to take its extra edge.
+
+The core changes this state at these edges:
 
 * BUSY rises at the edge at which an idle core accepts a beat on either
   stream, and falls at the edge at which the last result beat moves.
@@ -257,9 +350,16 @@ changes this state at these edges:
   stream of work is the sum over its passes of nodes times targets; for a
   group of G targets and a list of N nodes that is G·min(N, 256), since a
   longer list replays with its first 256 nodes. At the full rate of
-  NUM_TILES interactions a cycle the count wraps every 2^32 / (4 · 133.3 MHz)
-  = 8.05 s, so the host takes differences modulo 2^32 and reads at least that
-  often.
+  NUM_TILES interactions a cycle the count wraps every 2^32 / 4 = 2^30
+  ck_core cycles. The host takes differences modulo 2^32, which are right
+  while fewer than 2^32 interactions lie between the two counts. Each read
+  returns the count as it stood at one instant between the two lag bounds
+  before its data phase ends, so two counts can lie up to the bounds'
+  difference, 4·T_core + 6·T_fab, further apart than their reads. Reads whose
+  data phases end at most (2^30 - 5)·T_core - 6·T_fab apart therefore hold at
+  most 2^30 - 1 ck_core edges between their counts, and at most 2^32 - 4
+  interactions. The host reads at least that often, 5·T_core + 6·T_fab less
+  than the wrap (8.05 s at 7.5 ns and 7.16 s at 6.666 ns).
 
 The snapshot grew from 14 to 46 bits in release 1.2. It is taken, held and
 copied as before, by the same toggles and at the same edges, so the round and
@@ -336,10 +436,10 @@ Where requests meet
      - It completes normally and returns 0: the core is still seen in reset,
        or has come out of it with the count at 0 and no node broadcast yet.
    * - INTERACTIONS read while a pass runs (release 1.2)
-     - It returns the count at one ck_core edge between 137.5 ns and 47.5 ns
-       before the read's data phase ends (Status copies), so it can lie
-       inside a pass, between two nodes' steps, and two reads in a row may
-       return the same count.
+     - It returns the count as it stood at one instant between
+       5·T_core + 10·T_fab and T_core + 4·T_fab before the read's data phase
+       ends (Status copies), so it can lie inside a pass, between two nodes'
+       steps, and two reads in a row may return the same count.
    * - INTERACTIONS at the wrap (release 1.2)
      - A step that passes 2^32 - 1 leaves the count modulo 2^32 (for example
        2^32 - 2 plus 4 reads 2). Nothing else is raised.

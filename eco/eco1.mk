@@ -55,12 +55,13 @@ include flow/eco1.mk
 eco1-all: eco1-equiv eco1-layout eco1-views eco1-picture
 
 # CI: the patches applied, the ECO configuration's lock, design and bench, the
-# counter's runs and unit bench, and the faulty copies that each must reject
+# counter's runs and unit bench at the periods of both grades, and the faulty
+# copies of the RTL and of the lag bound that each must reject
 check-eco1: $(STAMPS)/check-eco1.pass
-$(eval $(call content_stamp,check-eco1,$(ECO1_SETUP) $(ECO1_SRC)/applied $(ECO1_RTL) $(BENCH_SRC) signoff/fpe_top_eco1.frozen.toml,$(SIGNOFF_VERSION)))
+$(eval $(call content_stamp,check-eco1,$(ECO1_SETUP) $(ECO1_SRC)/applied $(ECO1_RTL) $(BENCH_SRC) signoff/fpe_top_eco1.frozen.toml tools/bench.mk,$(SIGNOFF_VERSION)))
 $(STAMPS)/check-eco1.pass: $(STAMPS)/check-eco1.md5
 	$(SIGNOFF) run signoff/fpe_top_eco1.toml --only lock,design,bench --out $(BUILD)/signoff_ci/eco1
-	$(MAKE) --no-print-directory -f tools/bench.mk bench-eco1 bench-eco1-bad bench-eco1-counter bench-eco1-counter-bad
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-eco1-grades
 	touch $@
 
 # Project checks on the ECO'd top: scan shift through every chain with the new

@@ -1,11 +1,10 @@
 --- a/tb/fpe_broadcast_counter_tb.sv
 +++ b/tb/fpe_broadcast_counter_tb.sv
-@@ -0,0 +1,324 @@
+@@ -0,0 +1,333 @@
 +// Unit bench of the broadcast's interaction counter, its steps and its wrap
 +module fpe_broadcast_counter_tb;
 +
 +  localparam int NUM_TILES = 4;
-+  localparam real PERIOD_NS = 7.5;
 +
 +  logic ck_core = 1'b0;
 +  logic rst_n = 1'b0;
@@ -55,7 +54,17 @@
 +    .interactions   (interactions)
 +  );
 +
-+  always #(PERIOD_NS / 2.0) ck_core = ~ck_core;
++  real period_ns;
++
++  initial begin
++    if (!$value$plusargs("period_ns=%f", period_ns)) begin
++      period_ns = 7.5;
++    end
++    forever begin
++      #(period_ns / 2.0);
++      ck_core = ~ck_core;
++    end
++  end
 +
 +  // Reporting
 +  int error_count = 0;
@@ -310,8 +319,8 @@
 +      fail($sformatf("after the reset: %h, expected 0000001F", interactions));
 +    end
 +
-+    $display("BENCH counter: %0d checks, %0d wraps, steps of 1 to 4 seen %0d %0d %0d %0d times", checks_done,
-+             wraps_seen, steps_seen[1], steps_seen[2], steps_seen[3], steps_seen[4]);
++    $display("BENCH counter at %0.3f ns: %0d checks, %0d wraps, steps of 1 to 4 seen %0d %0d %0d %0d times",
++             period_ns, checks_done, wraps_seen, steps_seen[1], steps_seen[2], steps_seen[3], steps_seen[4]);
 +    if (wraps_seen < 6) begin
 +      fail($sformatf("only %0d wraps seen", wraps_seen));
 +    end
@@ -327,11 +336,12 @@
 +endmodule
 --- a/tb/fpe_counter_runs.svh
 +++ b/tb/fpe_counter_runs.svh
-@@ -0,0 +1,532 @@
+@@ -0,0 +1,589 @@
 +// Release 1.2: runs of the interaction counter, included into a copy of fpe_tb
 +
 +  localparam logic [4:0] REG_INTERACTIONS = 5'h14;
 +  localparam real RESULT_EDGES = 28.0;
++  localparam real FAB_PERIOD_NS = FAB_PERIOD_PS / 1000.0;
 +
 +  // Interactions of the work sent since the last reset, modulo 2^32
 +  logic [31:0] count_expected = '0;
@@ -355,6 +365,18 @@
 +    reset_assert(core, fab);
 +    count_expected = '0;
 +  endtask
++
++  // Lag bounds of the status copies at the period of the run. Every read
++  // ending later than the first bound after a change may show it, and every
++  // read ending at or after the second must: a round of at most five ck_core
++  // and five ck_fab cycles to the snapshot, and five ck_fab cycles to the copy.
++  function automatic real lag_lower_ns();
++    return period_ns + 4.0 * FAB_PERIOD_NS;
++  endfunction
++
++  function automatic real lag_upper_ns();
++    return 5.0 * period_ns + 10.0 * FAB_PERIOD_NS;
++  endfunction
 +
 +  // Reads of one register back to back, from the next ck_fab cycle on
 +  task automatic read_burst(logic [4:0] address, int reads);
@@ -716,7 +738,7 @@
 +    expect_count({what, ": list stored, no group"});
 +
 +    // Reads in every ck_fab cycle, the group after a random delay
-+    repeat (int'((real'(total) * period_ns + 700.0 + delay_ns) / 10.0)) begin
++    repeat (int'((real'(total) * period_ns + 700.0 + delay_ns) / FAB_PERIOD_NS)) begin
 +      requests.push_back(ahb_word(1'b0, REG_INTERACTIONS, 32'd0));
 +    end
 +    @(posedge ck_fab);
@@ -760,7 +782,7 @@
 +
 +      // Node number shown broadcast no sooner than first_edge_min + (shown - 1) cycles
 +      if (shown > 0) begin
-+        limit_ns = fab_edge_after(first_edge_min + real'(shown) * period_ns) + 3.0 * FAB_PERIOD_PS / 1000.0;
++        limit_ns = fab_edge_after(first_edge_min + real'(shown) * period_ns) + 3.0 * FAB_PERIOD_NS;
 +        if (reply_ns < limit_ns + 0.01) begin
 +          fail($sformatf("%s: read at %0.1f ns shows node %0d, not before %0.1f ns", what, reply_ns, shown,
 +                         limit_ns));
@@ -777,13 +799,13 @@
 +        next_node = shown % nodes;
 +        next_edge_max = lag_result_ns[3 * NUM_TILES * next_pass] - RESULT_EDGES * period_ns
 +                        - real'(nodes - 1 - next_node) * period_ns;
-+        if (reply_ns >= next_edge_max + 137.5) begin
++        if (reply_ns >= next_edge_max + lag_upper_ns()) begin
 +          fail($sformatf("%s: read at %0.1f ns shows %0d nodes, node %0d was broadcast by %0.1f ns", what,
 +                         reply_ns, shown, shown + 1, next_edge_max));
 +          return;
 +        end
-+        if (next_edge_max + 137.5 - reply_ns < lag_margin_upper) begin
-+          lag_margin_upper = next_edge_max + 137.5 - reply_ns;
++        if (next_edge_max + lag_upper_ns() - reply_ns < lag_margin_upper) begin
++          lag_margin_upper = next_edge_max + lag_upper_ns() - reply_ns;
 +        end
 +      end else begin
 +        final_seen = 1'b1;
@@ -793,7 +815,7 @@
 +      fail($sformatf("%s: the reads ended before the final count", what));
 +    end
 +    if (ahb_reply_times[ahb_replies.size() - 1] < lag_result_ns[3 * NUM_TILES * (passes - 1)]
-+        - RESULT_EDGES * period_ns + 137.5) begin
++        - RESULT_EDGES * period_ns + lag_upper_ns()) begin
 +      fail($sformatf("%s: the reads ended before the upper bound", what));
 +    end
 +    expect_count(what);
@@ -819,6 +841,42 @@
 +    $display("FIGURE count_lag_upper_margin_ns %0.1f", lag_margin_upper);
 +    settle_and_check("count lag");
 +    expect_count("count lag end");
++  endtask
++
++  // ------------------------------------------------------------------
++  // The lower lag bound reached at the period of the run
++  //
++  // BUSY and LIST_LEN change at edges that the ports give exactly, and they
++  // travel in the snapshot with INTERACTIONS. Over many changes at random
++  // phases, the earliest first read that shows a change must end within
++  // LAG_FLOOR_WINDOW_NS after the lower bound. The two grades' bounds are
++  // 0.834 ns apart, so a bound taken from the other grade fails either the
++  // bound itself or this window.
++  //
++  // Run it with +sync_jitter. When every synchronizer resolves on time, a
++  // snapshot is taken on the fourth ck_core edge after a ck_fab edge, which
++  // at 6.666 ns keeps every first read at least 3.3 ns above the bound.
++
++  localparam int LAG_FLOOR_TRIALS = 200;
++  localparam real LAG_FLOOR_WINDOW_NS = 0.5;
++
++  task automatic run_count_lag_floor();
++    real above_ns;
++    start_engine(8'd30);
++    status_lag_limits[0] = 1.0e9;
++    status_lag_limits[1] = 0.0;
++    for (int trial = 0; trial < LAG_FLOOR_TRIALS; trial++) begin
++      status_lag_trial(trial);
++    end
++    above_ns = status_lag_limits[0] - lag_lower_ns();
++    $display("FIGURE count_lag_floor_lower_bound_ns %0.3f", lag_lower_ns());
++    $display("FIGURE count_lag_floor_first_new_ns %0.3f to %0.3f", status_lag_limits[0], status_lag_limits[1]);
++    checks_done++;
++    if (above_ns <= 0.0 || above_ns >= LAG_FLOOR_WINDOW_NS) begin
++      fail($sformatf("lag floor: earliest first read with a change at %0.3f ns, %0.3f ns above the bound of %0.3f ns",
++                     status_lag_limits[0], above_ns, lag_lower_ns()));
++    end
++    settle_and_check("count lag floor");
 +  endtask
 +
 +  initial begin
@@ -860,6 +918,14 @@
 +      run_finished = 1'b1;
 +    end
 +  end
++
++  initial begin
++    wait (run_go);
++    if (test_name == "count_lag_floor") begin
++      run_count_lag_floor();
++      run_finished = 1'b1;
++    end
++  end
 --- a/tb/fpe_tb.sv
 +++ b/tb/fpe_tb.sv
 @@ -2660,6 +2660,9 @@
@@ -878,7 +944,7 @@
      if (!(test_name inside {"workload", "random", "backpressure", "scale", "overflow", "core_reset", "fab_reset",
 -                            "extremes", "short", "regs", "reset_cross"})) begin
 +                            "extremes", "short", "regs", "reset_cross", "count_workload", "count_random",
-+                            "count_core_reset", "count_fab_reset", "count_lag"})) begin
++                            "count_core_reset", "count_fab_reset", "count_lag", "count_lag_floor"})) begin
        fail($sformatf("no run named %s", test_name));
        run_finished = 1'b1;
      end

@@ -359,3 +359,61 @@ xcheck-eco1:
 	@rm -rf $(XCHECK_ECO1_DIR) && mkdir -p $(XCHECK_ECO1_DIR)
 	@printf '%s\n' $(XCHECK_ECO1_NETLISTS) $(SIM_KIT_MODELS) $(XCHECK_ECO1_BENCH) >$(XCHECK_ECO1_DIR)/files.f
 	@$(call sim_pass,xcheck-eco1,$(call sim_check,$(XCHECK_ECO1_DIR)/files.f,fpe_xcheck_tb),$(XCHECK_ECO1_DIR)/sim.log,XCHECK)
+
+# Release 1.3: the 150 MHz grade keeps release 1.2's outline and pins, so its
+# top abstract must match release 1.2's in macro name, size and every pin's
+# direction, use, layers and shapes. Obstructions may differ.
+LEF_COMPARE_DIR       := $(CHECKS_DIR)/lef_compare
+LEF_COMPARE_REFERENCE ?= build/fpe_top_eco1/fpe_top.lef
+LEF_COMPARE_GRADE     ?= build/fpe_top_150/fpe_top.lef
+lef_compare := python3 scripts/compare_lef_pins.py
+
+.PHONY: lef-compare-150 lef-compare-bad
+
+lef-compare-150:
+	@$(call require_files,lef-compare-150,$(LEF_COMPARE_REFERENCE) $(LEF_COMPARE_GRADE))
+	@mkdir -p $(LEF_COMPARE_DIR)
+	@status=0; $(lef_compare) $(LEF_COMPARE_REFERENCE) $(LEF_COMPARE_GRADE) >$(LEF_COMPARE_DIR)/fpe_top_150.txt 2>&1 \
+	  || status=$$?; \
+	tail -n 40 $(LEF_COMPARE_DIR)/fpe_top_150.txt; \
+	if [ $$status -ne 0 ]; then echo "lef-compare-150: FAIL (exit code $$status)"; exit 1; fi; \
+	echo "lef-compare-150: PASS"
+
+# Copies of the reference that the comparison must reject: one rectangle of
+# node_valid moved by 0.48 um, res_last removed (exit code 1 with the pin
+# named), and an empty, a cut and an unparsable copy (exit code 2). The
+# reference against itself must pass first.
+LEF_BAD_DIR := $(CHECKS_DIR)/lef_compare_bad
+lef_bad_moved := node_valid
+lef_bad_missing := res_last
+
+# $(call lef_rejects,NAME,COPY,EXIT CODE,LINE)
+lef_rejects = status=0; $(lef_compare) $(LEF_COMPARE_REFERENCE) $(2) >$(LEF_BAD_DIR)/$(1).txt 2>&1 || status=$$?; \
+	if [ $$status -ne $(3) ] || ! grep -q '$(4)' $(LEF_BAD_DIR)/$(1).txt; then \
+	  cat $(LEF_BAD_DIR)/$(1).txt; echo "lef-compare-bad $(1): FAIL, not rejected as it must be (exit code $$status)"; exit 1; \
+	fi; \
+	grep -m 2 '$(4)' $(LEF_BAD_DIR)/$(1).txt; echo "lef-compare-bad $(1): rejected with exit code $$status"
+
+lef-compare-bad:
+	@$(call require_files,lef-compare-bad,$(LEF_COMPARE_REFERENCE))
+	@rm -rf $(LEF_BAD_DIR) && mkdir -p $(LEF_BAD_DIR)
+	@$(lef_compare) $(LEF_COMPARE_REFERENCE) $(LEF_COMPARE_REFERENCE) || { echo "lef-compare-bad: FAIL, the reference does not match itself"; exit 1; }
+
+	@awk -v pin=$(lef_bad_moved) '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	  inside && $$1 == "RECT" && !moved { $$2 += 0.48; $$4 += 0.48; moved = 1 } { print }' \
+	  $(LEF_COMPARE_REFERENCE) >$(LEF_BAD_DIR)/moved.lef
+	@! cmp -s $(LEF_COMPARE_REFERENCE) $(LEF_BAD_DIR)/moved.lef || { echo "lef-compare-bad: no pin $(lef_bad_moved) to move"; exit 1; }
+	@$(call lef_rejects,moved,$(LEF_BAD_DIR)/moved.lef,1,^pin $(lef_bad_moved): .* only in the compared file)
+
+	@awk -v pin=$(lef_bad_missing) '$$1 == "PIN" && $$2 == pin { skip = 1 } !skip { print } \
+	  skip && $$1 == "END" && $$2 == pin { skip = 0 }' $(LEF_COMPARE_REFERENCE) >$(LEF_BAD_DIR)/missing.lef
+	@! cmp -s $(LEF_COMPARE_REFERENCE) $(LEF_BAD_DIR)/missing.lef || { echo "lef-compare-bad: no pin $(lef_bad_missing) to remove"; exit 1; }
+	@$(call lef_rejects,missing,$(LEF_BAD_DIR)/missing.lef,1,^pin $(lef_bad_missing): only in the reference)
+
+	@: >$(LEF_BAD_DIR)/empty.lef
+	@$(call lef_rejects,empty,$(LEF_BAD_DIR)/empty.lef,2,FAIL, .*empty)
+	@awk '$$1 == "PIN" { pins++ } pins < 100' $(LEF_COMPARE_REFERENCE) >$(LEF_BAD_DIR)/cut.lef
+	@$(call lef_rejects,cut,$(LEF_BAD_DIR)/cut.lef,2,FAIL, .*ends inside)
+	@sed '0,/^ *USE SIGNAL ;/s//    USE SIGNAL ;\n    SPARE 1 ;/' $(LEF_COMPARE_REFERENCE) >$(LEF_BAD_DIR)/unparsed.lef
+	@$(call lef_rejects,unparsed,$(LEF_BAD_DIR)/unparsed.lef,2,FAIL, .*unparsed statement SPARE)
+	@echo "lef-compare-bad: PASS, every faulty copy rejected"

@@ -134,20 +134,23 @@ bench-tile:
 
 # Release 1.2: the interaction counter, on the patched sources of eco/ (make eco1-src). The
 # counter's runs are a copy of the bench with the runs of tb/fpe_counter_runs.svh, built as
-# sign-off builds its extra bench.
+# sign-off builds its extra bench. PERIOD_NS=6.666 runs them at the 150 MHz grade, with logs
+# of their own.
 ECO1_SRC         := build/eco1/src
-ECO1_BENCH_DIR   := $(BENCH_DIR)/eco1
+ECO1_BENCH_DIR   := $(BENCH_DIR)/eco1$(if $(filter-out 7.5,$(PERIOD_NS)),_$(PERIOD_NS))
 ECO1_RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpe_top_eco1.json"))["files"]))')
 ECO1_KIT_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 ECO1_BENCH_FILES := $(ECO1_SRC)/model/fpe_model_pkg.sv $(ECO1_SRC)/tb/fpe_tb_pkg.sv $(ECO1_SRC)/tb/fpe_tb.sv
 ECO1_BENCH_RUNS  := count_workload "count_random +seed=3" count_core_reset count_fab_reset count_lag \
-	"count_lag +seed=2 +sync_jitter=2" "count_core_reset +seed=3 +sync_jitter=3"
+	"count_lag +seed=2 +sync_jitter=2" "count_core_reset +seed=3 +sync_jitter=3" \
+	"count_lag_floor +seed=1 +sync_jitter=1"
 
-# $(call eco1_build,DIR,RTL FILES)
+# $(call eco1_build,DIR,RTL FILES[,BENCH FOLDER])
 eco1_build = mkdir -p $(1) && $(SIM) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL \
-	+define+FPE_SYNC_JITTER -j $(THREADS) --top-module fpe_tb -I$(ECO1_SRC)/tb $(BENCH_CELLS) $(2) $(ECO1_KIT_SRAM) \
-	$(ECO1_BENCH_FILES) -Mdir $(1)/obj > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+	+define+FPE_SYNC_JITTER -j $(THREADS) --top-module fpe_tb -I$(or $(3),$(ECO1_SRC)/tb) $(BENCH_CELLS) $(2) \
+	$(ECO1_KIT_SRAM) $(if $(3),$(subst $(ECO1_SRC)/tb/,$(3)/,$(ECO1_BENCH_FILES)),$(ECO1_BENCH_FILES)) \
+	-Mdir $(1)/obj > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
 
 bench-eco1:
 	$(MAKE) --no-print-directory eco1-src
@@ -224,7 +227,7 @@ bench-eco1-counter:
 	@mkdir -p $(ECO1_COUNTER_DIR)
 	for seed in $(ECO1_COUNTER_SEEDS); do \
 		$(ECO1_COUNTER_SIM) $(ECO1_SRC)/rtl/fpe_broadcast.sv $(ECO1_SRC)/tb/fpe_broadcast_counter_tb.sv +seed=$$seed \
-			> $(ECO1_COUNTER_DIR)/$$seed.log 2>&1; \
+			+period_ns=$(PERIOD_NS) > $(ECO1_COUNTER_DIR)/$$seed.log 2>&1; \
 		status=$$?; tail -n 2 $(ECO1_COUNTER_DIR)/$$seed.log; \
 		test $$status -eq 0 && tail -n 1 $(ECO1_COUNTER_DIR)/$$seed.log | grep -qx 'BENCH PASS' || exit 1; \
 	done
@@ -247,10 +250,44 @@ bench-eco1-counter-bad:
 		sed "$$expression" $(ECO1_SRC)/rtl/fpe_broadcast.sv > $(ECO1_COUNTER_DIR)/bad/$$fault.sv; \
 		! cmp -s $(ECO1_SRC)/rtl/fpe_broadcast.sv $(ECO1_COUNTER_DIR)/bad/$$fault.sv || { echo "fault $$fault not made"; exit 1; }; \
 		$(ECO1_COUNTER_SIM) $(ECO1_COUNTER_DIR)/bad/$$fault.sv $(ECO1_SRC)/tb/fpe_broadcast_counter_tb.sv +seed=1 \
-			> $(ECO1_COUNTER_DIR)/bad/$$fault.log 2>&1; \
+			+period_ns=$(PERIOD_NS) > $(ECO1_COUNTER_DIR)/bad/$$fault.log 2>&1; \
 		status=$$?; echo "fault $$fault: `grep -m 1 'BENCH FAIL' $(ECO1_COUNTER_DIR)/bad/$$fault.log`"; \
 		test $$status -ne 0 && tail -n 1 $(ECO1_COUNTER_DIR)/bad/$$fault.log | grep -q '^BENCH FAIL' \
 			|| { echo "fault $$fault not caught"; exit 1; }; \
 	done
 
-.PHONY: bench-eco1 bench-eco1-bad bench-eco1-counter bench-eco1-counter-bad
+# Copies of the bench whose lower lag bound belongs to the other grade, each run at the period
+# that it does not fit: the 7.5 ns bound at 6.666 ns must fail the bound itself, the 6.666 ns
+# bound at 7.5 ns the floor's window.
+ECO1_BOUND_DIR    := $(BENCH_DIR)/eco1_bound
+ECO1_BOUND_FAULTS := 7.5-6.666 6.666-7.5
+
+bench-eco1-bound-bad:
+	$(MAKE) --no-print-directory eco1-src
+	for fault in $(ECO1_BOUND_FAULTS); do \
+		bound=$${fault%-*}; period=$${fault#*-}; folder=$(ECO1_BOUND_DIR)/$$fault; \
+		rm -rf $$folder && mkdir -p $$folder && cp -r $(ECO1_SRC)/tb $$folder/tb; \
+		sed -i "s/fab_edge_after(change_ns + period_ns)/fab_edge_after(change_ns + $$bound)/" $$folder/tb/fpe_tb.sv; \
+		sed -i "s/return period_ns + 4.0 \* FAB_PERIOD_NS;/return $$bound + 4.0 * FAB_PERIOD_NS;/" \
+			$$folder/tb/fpe_counter_runs.svh; \
+		! cmp -s $(ECO1_SRC)/tb/fpe_tb.sv $$folder/tb/fpe_tb.sv && ! cmp -s $(ECO1_SRC)/tb/fpe_counter_runs.svh \
+			$$folder/tb/fpe_counter_runs.svh || { echo "bound $$bound not written"; exit 1; }; \
+		$(call eco1_build,$$folder,$(ECO1_RTL_FILES),$$folder/tb); \
+		$$folder/obj/Vfpe_tb +test=count_lag_floor +seed=1 +sync_jitter=1 +period_ns=$$period | grep -v '^- ' \
+			> $$folder/run.log 2>&1; \
+		echo "bound of $$bound ns at $$period ns: `grep -m 1 'BENCH FAIL' $$folder/run.log`"; \
+		grep -q "^BENCH FAIL" $$folder/run.log && ! tail -n 1 $$folder/run.log | grep -q "BENCH PASS" \
+			|| { echo "bound of $$bound ns not rejected at $$period ns"; exit 1; }; \
+	done
+
+# Both grades: 133 MHz (7.5 ns) and 150 MHz (6.666 ns)
+ECO1_GRADES := 7.5 6.666
+
+bench-eco1-grades:
+	for period in $(ECO1_GRADES); do \
+		$(MAKE) --no-print-directory -f tools/bench.mk PERIOD_NS=$$period bench-eco1 bench-eco1-bad bench-eco1-counter \
+			bench-eco1-counter-bad || exit 1; \
+	done
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-eco1-bound-bad
+
+.PHONY: bench-eco1 bench-eco1-bad bench-eco1-counter bench-eco1-counter-bad bench-eco1-bound-bad bench-eco1-grades
