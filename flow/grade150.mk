@@ -91,3 +91,68 @@ g150-split-bad: g150-split
 	! python3 scripts/partition_split.py $(G150_SPLIT_DIR)/bad_cut.log --period 6.666
 	sed '0,/^SPLIT PATH/s/^SPLIT PATH \(.*\)$$/SPLIT PATH \1 extra/' $(G150_SPLIT_DIR)/split.log >$(G150_SPLIT_DIR)/bad_line.log
 	! python3 scripts/partition_split.py $(G150_SPLIT_DIR)/bad_line.log --period 6.666
+
+# Sign-off configuration, design and bench of both grade levels, and their
+# constraints against the limits on the placed layouts (CI)
+G150_SETUP := signoff/fpe_tile_150.toml signoff/fpe_tile_150.limits.toml signoff/fpe_top_150.toml \
+	signoff/fpe_top_150.limits.toml designs/fpe_tile_150.json designs/fpe_top_150.json $(wildcard signoff/pending tb/pending)
+G150_SDC := $(wildcard constraints/fpe_tile_150*.sdc constraints/fpe_top_150*.sdc) constraints/fpe_tile.sdc constraints/fpe_top.sdc \
+	$(TOP_SDC)
+
+.PHONY: check-150 early-150 checks-150 signoff-150 handoff-150 signoff-release
+$(eval $(call content_stamp,check-150,$(G150_SETUP) $(ECO1_SRC)/applied $(ECO1_RTL) $(TILE_RTL) $(BENCH_SRC),$(SIGNOFF_VERSION)))
+$(STAMPS)/check-150.pass: $(STAMPS)/check-150.md5
+	$(SIGNOFF) run signoff/fpe_tile_150.toml --only lock,design,bench --out $(BUILD)/signoff_ci/tile_150
+	$(SIGNOFF) run signoff/fpe_top_150.toml --only lock,design,bench --out $(BUILD)/signoff_ci/top_150
+	touch $@
+check-150: $(STAMPS)/check-150.pass
+
+$(eval $(call content_stamp,early-150,$(G150_TILE_DIR)/6_detail_place.def $(G150_TOP_DIR)/7_detail_place.def \
+  $(G150_SETUP) $(G150_SDC) $(G150_TILE_DIR)/fpe_tile.lef $(G150_TILE_DIR)/fpe_tile_slow.lib,$(SIGNOFF_VERSION)))
+$(STAMPS)/early-150.pass: $(STAMPS)/early-150.md5
+	$(SIGNOFF) run signoff/fpe_tile_150.toml --early $(G150_TILE_DIR)/6_detail_place.def --out $(BUILD)/signoff_ci/tile_150_early
+	$(SIGNOFF) run signoff/fpe_top_150.toml --early $(G150_TOP_DIR)/7_detail_place.def --out $(BUILD)/signoff_ci/top_150_early
+	touch $@
+early-150: g150-top-place
+	$(MAKE) --no-print-directory $(STAMPS)/early-150.pass
+
+# Own checks on the grade's layouts: the floorplan checks with utilization,
+# scan shift through every chain of the routed netlists, unknown outputs after
+# reset, flat timing at 6.666 ns in every mode at both corners, and the top's
+# abstract against release 1.2's
+G150_CHECKS := $(BUILD)/checks_150
+checks-150: g150-top
+	$(G150_TILE_MAKE) tile-check TILE_CHECK_KEY=floorplan_check-fpe_tile_150
+	$(G150_TOP_MAKE) top-check
+	$(MAKE) --no-print-directory scan-tile-routed CHECKS_DIR=$(G150_CHECKS) SCAN_TILE_ROUTED_NETLIST=$(G150_TILE_DIR)/fpe_tile.v \
+	  SCAN_TILE_REPORT=$(G150_TILE_DIR)/scan_chains.txt
+	$(MAKE) --no-print-directory scan-top SCAN_TOP_STAGE=routed CHECKS_DIR=$(G150_CHECKS) \
+	  SCAN_TOP_NETLIST=$(G150_TOP_DIR)/fpe_top.v SCAN_TOP_REPORT=$(G150_TOP_DIR)/scan_chains.txt \
+	  SCAN_TOP_TILE_NETLIST=$(G150_TILE_DIR)/fpe_tile.v SCAN_TILE_REPORT=$(G150_TILE_DIR)/scan_chains.txt \
+	  SCAN_TILE_LEF=$(G150_TILE_DIR)/fpe_tile.lef
+	$(MAKE) --no-print-directory xcheck-eco1 CHECKS_DIR=$(G150_CHECKS) \
+	  XCHECK_ECO1_NETLISTS="$(G150_TOP_DIR)/fpe_top.v $(G150_TILE_DIR)/fpe_tile.v"
+	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(G150_CHECKS) FLAT_SDC_PREFIX=constraints/fpe_top_150 \
+	  FLAT_TOP_NETLIST=$(G150_TOP_DIR)/fpe_top.v FLAT_TOP_SPEF=$(G150_TOP_DIR)/fpe_top_CORNER.spef \
+	  FLAT_TILE_NETLIST=$(G150_TILE_DIR)/fpe_tile.v FLAT_TILE_SPEF=$(G150_TILE_DIR)/fpe_tile_CORNER.spef
+
+# Whole sign-off of the grade, tile first
+signoff-150: g150-all
+	$(SIGNOFF) run signoff/fpe_tile_150.toml
+	$(SIGNOFF) run signoff/fpe_top_150.toml
+
+# The grade's hand-off: the views of both grade levels, each held to its own
+# sign-off report
+handoff-150:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(BUILD)/handoff_150 HANDOFF_WORK=$(BUILD)/handoff_150_work \
+	  STAMPS=$(G150_STAMPS) TILE_DIR=$(G150_TILE_DIR) TOP_DIR=$(G150_TOP_DIR) HANDOFF_GRADE=_150 \
+	  TILE_LIB=$(G150_TILE_DIR)/fpe_tile_slow.lib TILE_LEF=$(G150_TILE_DIR)/fpe_tile.lef \
+	  HANDOFF_VARIANTS="fpe_tile=fpe_tile_150:$(G150_TILE_DIR) fpe_top=fpe_top_150:$(G150_TOP_DIR)"
+
+# Release bars of the grade's levels and of release 1.2's configurations, one
+# whole run at a time; nothing may be open
+signoff-release:
+	$(SIGNOFF) run signoff/fpe_tile_150.toml --release
+	$(SIGNOFF) run signoff/fpe_top_150.toml --release
+	$(SIGNOFF) run signoff/fpe_tile.toml --release
+	$(SIGNOFF) run signoff/fpe_top_eco1.toml --release

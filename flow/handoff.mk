@@ -16,6 +16,9 @@ HANDOFF_UNSIGNED ?= 0
 # (release 1.2's top: fpe_top=fpe_top-eco1:build/fpe_top_eco1)
 HANDOFF_VARIANTS ?=
 
+# A grade's constraints and designs stand under names with a suffix (_150)
+HANDOFF_GRADE ?=
+
 # Views of each level, from its routed layout
 handoff_from_fpe_tile := $(TILE_DIR)
 handoff_from_fpe_top := $(TOP_DIR)
@@ -46,16 +49,16 @@ handoff_session = HANDOFF_DB=$(handoff_db_$(1)) HANDOFF_SPEF=$(handoff_from_$(1)
 # back without the helper and held to the source's slack at every endpoint
 define handoff_sdc
 $(eval $(call content_stamp,handoff-sdc-$(1)-$(2),scripts/handoff_sdc.tcl scripts/handoff_sdc_compare.py \
-  constraints/$(1)_$(2).sdc constraints/$(1).sdc $(SDC_HELPER) $(handoff_db_$(1)) \
+  constraints/$(1)$(HANDOFF_GRADE)_$(2).sdc constraints/$(1)$(HANDOFF_GRADE).sdc constraints/$(1).sdc $(SDC_HELPER) $(handoff_db_$(1)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(handoff_from_$(1))/$(1)_$(corner).spef $(handoff_libs_$(1)_$(corner))),$(TOP_PNR_VERSION)))
 $(HANDOFF_WORK)/$(1)/$(1)_$(2).sdc: $(STAMPS)/handoff-sdc-$(1)-$(2).md5
 	rm -rf $(HANDOFF_WORK)/$(1)/$(2) $$@ && mkdir -p $(HANDOFF_WORK)/$(1)/$(2)
-	$(call handoff_session,$(1),write,$(HANDOFF_WORK)/$(1)/$(2)/write.log,HANDOFF_SDC_SOURCE=constraints/$(1)_$(2).sdc \
+	$(call handoff_session,$(1),write,$(HANDOFF_WORK)/$(1)/$(2)/write.log,HANDOFF_SDC_SOURCE=constraints/$(1)$(HANDOFF_GRADE)_$(2).sdc \
 	  HANDOFF_SDC_OUTPUT=$(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(2).sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)/$(2)/source)
 	$(call handoff_session,$(1),read,$(HANDOFF_WORK)/$(1)/$(2)/read.log,\
 	  HANDOFF_SDC_WRITTEN=$(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(2).sdc HANDOFF_SLACKS=$(HANDOFF_WORK)/$(1)/$(2)/written)
 	python3 scripts/handoff_sdc_compare.py --name "$(1) $(2)" --sdc $(HANDOFF_WORK)/$(1)/$(2)/$(1)_$(2).sdc \
-	  --source constraints/$(1)_$(2).sdc --source-slacks $(HANDOFF_WORK)/$(1)/$(2)/source \
+	  --source constraints/$(1)$(HANDOFF_GRADE)_$(2).sdc --source-slacks $(HANDOFF_WORK)/$(1)/$(2)/source \
 	  --written-slacks $(HANDOFF_WORK)/$(1)/$(2)/written >$(HANDOFF_WORK)/$(1)/$(2)/compare.txt \
 	  || { cat $(HANDOFF_WORK)/$(1)/$(2)/compare.txt; exit 1; }
 	cat $(HANDOFF_WORK)/$(1)/$(2)/compare.txt
@@ -70,11 +73,11 @@ handoff_scan_fpe_tile :=
 handoff_scan_fpe_top := --tile-record $(TILE_DIR)/scan_chains.txt --tile-netlist $(TILE_DIR)/fpe_tile.v
 
 define handoff_scan
-$(HANDOFF_WORK)/$(1)/$(1)_scan.txt: scripts/scan_description.py scripts/scan_trace.py designs/$(1).json \
+$(HANDOFF_WORK)/$(1)/$(1)_scan.txt: scripts/scan_description.py scripts/scan_trace.py designs/$(1)$(HANDOFF_GRADE).json \
   $(handoff_from_$(1))/scan_chains.txt $(handoff_from_$(1))/$(1).v $(TILE_DIR)/scan_chains.txt $(TILE_DIR)/fpe_tile.v \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(1)_$(mode).sdc)
 	python3 scripts/scan_description.py --level $(1) --record $(handoff_from_$(1))/scan_chains.txt \
-	  --netlist $(handoff_from_$(1))/$(1).v --chains $(handoff_chains_$(1)) $(handoff_scan_$(1)) --design designs/$(1).json \
+	  --netlist $(handoff_from_$(1))/$(1).v --chains $(handoff_chains_$(1)) $(handoff_scan_$(1)) --design designs/$(1)$(HANDOFF_GRADE).json \
 	  $(foreach mode,$(HANDOFF_MODES),--sdc $(mode)=$(HANDOFF_WORK)/$(1)/$(1)_$(mode).sdc) --output $$@ \
 	  >$(HANDOFF_WORK)/$(1)/scan.txt || { cat $(HANDOFF_WORK)/$(1)/scan.txt; exit 1; }
 	cat $(HANDOFF_WORK)/$(1)/scan.txt

@@ -116,6 +116,7 @@ $(TILE_DIR)/fpe_tile_placed.png $(TILE_DIR)/fpe_tile_routed.png:
 	  klayout -zz -r flow/tile/picture.py >$(TILE_DIR)/logs/$(basename $(@F)).log 2>&1 \
 	  || { tail -n 20 $(TILE_DIR)/logs/$(basename $(@F)).log; exit 1; }
 
+TILE_CHECK_KEY ?= floorplan_check-fpe_tile
 tile_check = python3 scripts/check_tile_floorplan.py --platform $(PLATFORM_DIR) --flow flow/tile \
 	--floorplan-def $(TILE_DIR)/2_scan_swap.def
 
@@ -131,7 +132,7 @@ tile-picture: $(TILE_DIR)/fpe_tile_placed.png $(TILE_DIR)/fpe_tile_routed.png
 tile-check: $(TILE_DIR)/2_scan_swap.def $(TILE_DIR)/6_detail_place.def
 	$(tile_check) --placed-def $(TILE_DIR)/6_detail_place.def >$(TILE_DIR)/floorplan_check.txt; \
 	  status=$$?; cat $(TILE_DIR)/floorplan_check.txt; \
-	  python3 scripts/listed_misses.py --key floorplan_check-fpe_tile --report $(TILE_DIR)/floorplan_check.txt \
+	  python3 scripts/listed_misses.py --key $(TILE_CHECK_KEY) --report $(TILE_DIR)/floorplan_check.txt \
 	    --status $$status
 
 # The check must fail on a placed tile with one node pin moved to the north
@@ -141,9 +142,9 @@ tile-check-bad: $(TILE_DIR)/2_scan_swap.def $(TILE_DIR)/6_detail_place.def
 	  $(TILE_DIR)/6_detail_place.def >$(TILE_DIR)/bad_pin_side.def
 	$(tile_check) --placed-def $(TILE_DIR)/bad_pin_side.def >$(TILE_DIR)/bad_pin_side.txt; test $$? = 1
 	grep '^FAIL pin side' $(TILE_DIR)/bad_pin_side.txt
-	! python3 scripts/listed_misses.py --key floorplan_check-fpe_tile --report $(TILE_DIR)/bad_pin_side.txt --status 1
+	! python3 scripts/listed_misses.py --key $(TILE_CHECK_KEY) --report $(TILE_DIR)/bad_pin_side.txt --status 1
 	head -n -1 $(TILE_DIR)/bad_pin_side.txt >$(TILE_DIR)/bad_cut_report.txt
-	! python3 scripts/listed_misses.py --key floorplan_check-fpe_tile --report $(TILE_DIR)/bad_cut_report.txt --status 1
+	! python3 scripts/listed_misses.py --key $(TILE_CHECK_KEY) --report $(TILE_DIR)/bad_cut_report.txt --status 1
 	awk '/^set tile_width_sites/ {$$3 += 100} {print}' flow/outline.tcl >$(TILE_DIR)/bad_outline.tcl
 	$(tile_check) --placed-def $(TILE_DIR)/6_detail_place.def --outline $(TILE_DIR)/bad_outline.tcl \
 	  >$(TILE_DIR)/bad_outline.txt; test $$? = 1
