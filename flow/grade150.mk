@@ -39,13 +39,19 @@ $(STAMPS)/g150-equiv-top.pass: $(STAMPS)/g150-equiv-top.md5
 	$(call prove_equal,fpe_top,$(G150_TOP_NET),$(G150_TOP_DIR)/synth/stages,$(G150_TOP_DIR)/equiv,fpe_tile,$(ECO1_RTL))
 	touch $@
 
+# The top's edge pins stand where release 1.2's abstract has them. The second
+# make reads a copy, for which it has no rule.
+$(G150_TOP_DIR)/pin_reference.lef: $(ECO_DIR)/fpe_top.lef
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
 endif
 
 # Layout by the release 1.1 stage scripts in the grade's folders
 G150_TILE_MAKE = $(MAKE) --no-print-directory G150_LAYOUT=1 STAMPS=$(G150_STAMPS) TILE_DIR=$(G150_TILE_DIR) \
 	TILE_NETLIST=$(G150_TILE_NET) TILE_FLOW_SDC=$(G150_TILE_SDC)
 G150_TOP_MAKE = $(MAKE) --no-print-directory G150_LAYOUT=1 STAMPS=$(G150_STAMPS) TOP_DIR=$(G150_TOP_DIR) \
-	TOP_GRADE_SETTINGS=flow/top/grade150.tcl \
+	TOP_GRADE_SETTINGS=flow/top/grade150.tcl TOP_PIN_REFERENCE=$(G150_TOP_DIR)/pin_reference.lef \
 	TOP_NETLIST=$(G150_TOP_NET) TOP_FLOW_SDC=$(G150_TOP_SDC) TILE_LEF=$(G150_TILE_DIR)/fpe_tile.lef \
 	TILE_LIB=$(G150_TILE_DIR)/fpe_tile_slow.lib TILE_FAST_LIB=$(G150_TILE_DIR)/fpe_tile_fast.lib \
 	TILE_GDS=$(G150_TILE_DIR)/fpe_tile.gds
@@ -60,13 +66,13 @@ g150-tile-place: $(G150_TILE_NET)
 g150-tile: $(G150_TILE_NET)
 	$(G150_TILE_MAKE) tile-route tile-views tile-picture
 
-g150-top-place: $(G150_TOP_NET) g150-tile
+g150-top-place: $(G150_TOP_NET) g150-tile $(G150_TOP_DIR)/pin_reference.lef
 	$(G150_TOP_MAKE) top-place
 
-g150-top-route: $(G150_TOP_NET) g150-tile
+g150-top-route: $(G150_TOP_NET) g150-tile $(G150_TOP_DIR)/pin_reference.lef
 	$(G150_TOP_MAKE) top-route
 
-g150-top: $(G150_TOP_NET) g150-tile
+g150-top: $(G150_TOP_NET) g150-tile $(G150_TOP_DIR)/pin_reference.lef
 	$(G150_TOP_MAKE) top-final top-abstract top-views top-picture
 
 g150-all: g150-synth g150-equiv g150-top
@@ -123,7 +129,7 @@ early-150: g150-top-place
 G150_CHECKS := $(BUILD)/checks_150
 checks-150: g150-top
 	$(G150_TILE_MAKE) tile-check TILE_CHECK_KEY=floorplan_check-fpe_tile_150
-	$(G150_TOP_MAKE) top-check
+	$(G150_TOP_MAKE) top-check TOP_CHECK_KEY=floorplan_check-fpe_top_150
 	$(MAKE) --no-print-directory scan-tile-routed CHECKS_DIR=$(G150_CHECKS) SCAN_TILE_ROUTED_NETLIST=$(G150_TILE_DIR)/fpe_tile.v \
 	  SCAN_TILE_REPORT=$(G150_TILE_DIR)/scan_chains.txt
 	$(MAKE) --no-print-directory scan-top SCAN_TOP_STAGE=routed CHECKS_DIR=$(G150_CHECKS) \

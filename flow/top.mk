@@ -11,9 +11,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TOP_PNR_VERSION := $(call tool_version,$(firstword $(PNR)))
 
 TOP_GRADE_SETTINGS ?=
+# A grade's edge pins may come from another release's abstract
+TOP_PIN_REFERENCE ?=
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) \
 	TOP_SDC="$(TOP_FLOW_SDC)" TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) LAYOUT_HOOK_DIR=$(LAYOUT_HOOK_DIR) \
-	TOP_GRADE_SETTINGS=$(TOP_GRADE_SETTINGS)
+	TOP_GRADE_SETTINGS=$(TOP_GRADE_SETTINGS) TOP_PIN_REFERENCE=$(TOP_PIN_REFERENCE)
 
 # From the clock tree on, the stages time the slow and fast corners together.
 TOP_CORNERS_ENV = TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS)
@@ -30,7 +32,7 @@ top_stage = @mkdir -p $(TOP_DIR)/logs; \
 
 top_views := flow/top/common.tcl $(TILE_LIB) $(TOP_GRADE_SETTINGS)
 top_floorplan_inputs := flow/top/1_floorplan.tcl $(LAYOUT_HOOKS) flow/outline.tcl flow/scan_swap.tcl $(top_views) $(TILE_LEF) $(TOP_NETLIST)
-top_macro_pins_inputs := flow/top/2_macro_pins.tcl $(LAYOUT_HOOKS) flow/outline.tcl $(top_views) $(TOP_DIR)/1_floorplan.odb
+top_macro_pins_inputs := flow/top/2_macro_pins.tcl $(LAYOUT_HOOKS) flow/outline.tcl $(top_views) $(TOP_DIR)/1_floorplan.odb $(TOP_PIN_REFERENCE)
 top_scan_swap_inputs := flow/top/3_scan_swap.tcl $(LAYOUT_HOOKS) flow/scan_swap.tcl $(top_views) $(TOP_DIR)/2_macro_pins.odb
 top_power_grid_inputs := flow/top/4_power_grid.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_DIR)/3_scan_swap.odb
 top_global_place_inputs := flow/top/5_global_place.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_DIR)/4_power_grid.odb $(TOP_FLOW_SDC)
@@ -182,8 +184,13 @@ top-final: $(TOP_DIR)/fpe_top.def $(TOP_DIR)/fpe_top.v $(TOP_DIR)/fpe_top.gds $(
 top-abstract: $(TOP_DIR)/fpe_top.lef
 top-views: $(TOP_DIR)/fpe_top.lef $(foreach corner,$(TOP_CORNERS),$(TOP_DIR)/fpe_top_$(corner).lib)
 top-picture: $(TOP_DIR)/fpe_top_placed.png $(TOP_DIR)/fpe_top_routed.png
+# A failed item passes only while it stands in signoff/pending as a listed
+# miss, and a listed item that passes fails the target.
+TOP_CHECK_KEY ?= floorplan_check-fpe_top
 top-check: $(TOP_DIR)/7_detail_place.def $(TOP_DIR)/fpe_top.lef
-	$(top_check) --def $(TOP_DIR)/7_detail_place.def
+	$(top_check) --def $(TOP_DIR)/7_detail_place.def >$(TOP_DIR)/floorplan_check.txt; \
+	  status=$$?; cat $(TOP_DIR)/floorplan_check.txt; \
+	  python3 scripts/listed_misses.py --key $(TOP_CHECK_KEY) --report $(TOP_DIR)/floorplan_check.txt --status $$status
 
 # The check must fail on a placed top whose tiles are flipped.
 top-check-bad: $(TOP_DIR)/7_detail_place.def $(TOP_DIR)/fpe_top.lef

@@ -12,6 +12,19 @@ fpe_tile,setup_slack_ns,0.468416
 fpe_tile,synth_cells,33468
 fpe_tile,timed_endpoints,30807
 fpe_tile,wire_length_um,1.52655e+06
+fpe_tile_150,bench_workload_span_cycles,3072
+fpe_tile_150,cell_area_um2,609566
+fpe_tile_150,core_area_um2,1.11096e+06
+fpe_tile_150,die_area_um2,1.12254e+06
+fpe_tile_150,excepted_endpoints,0
+fpe_tile_150,exceptions,6
+fpe_tile_150,hold_slack_ns,0.089571
+fpe_tile_150,period_ns,6.666
+fpe_tile_150,power_mw,54.9579
+fpe_tile_150,setup_slack_ns,0.189031
+fpe_tile_150,synth_cells,33996
+fpe_tile_150,timed_endpoints,30807
+fpe_tile_150,wire_length_um,1.53951e+06
 fpe_top,bench_backpressure_held_cycles,600
 fpe_top,bench_cycles,4278
 fpe_top,bench_interactions_per_tile_cycle,1

@@ -311,10 +311,13 @@ def matches(name, patterns):
 class Report:
     def __init__(self):
         self.failures = 0
+        self.passes = 0
 
     def result(self, name, passed, text):
         print(f"{'PASS' if passed else 'FAIL'} {name}: {text}")
-        if not passed:
+        if passed:
+            self.passes += 1
+        else:
             self.failures += 1
 
 
@@ -727,7 +730,7 @@ def main():
     except (CheckError, ValueError, IndexError, KeyError) as error:
         print(f"FAIL input: {type(error).__name__}: {error}")
         return 1
-    print(f"{'FAIL' if report.failures else 'PASS'} top floorplan: {report.failures} checks failed")
+    print(f"{report.passes} passed, {report.failures} failed")
     return 1 if report.failures else 0
 
 

@@ -164,19 +164,57 @@ foreach bterm [$block getBTerms] {
     error "pins: port [$bterm getName] belongs to no interface"
   }
 }
-set pin_count [llength [concat {*}$groups]]
-set edge_margin 20.0
-set span_low $edge_margin
-set span_high [expr {$corner_height + $strip - $edge_margin}]
-set span [expr {$span_high - $span_low}]
-foreach group $groups {
-  set span_next [expr {$span_low + $span * [llength $group] / $pin_count}]
-  set_io_pin_constraint -pin_names $group -region [format "right:%.2f-%.2f" $span_low $span_next]
-  set span_low $span_next
+# A grade that keeps another release's pins takes each one's layer and shape
+# from that release's abstract, so that chip integration sees the same pins.
+set pin_reference ""
+if {[info exists ::env(TOP_PIN_REFERENCE)]} {
+  set pin_reference $::env(TOP_PIN_REFERENCE)
 }
-place_pins -ver_layers {Metal2 Metal4} -hor_layers Metal3 -min_distance 2 -min_distance_in_tracks \
-  -exclude left:* -exclude top:* -exclude bottom:* \
-  -exclude [format "right:0-%.2f" $edge_margin] \
-  -exclude [format "right:%.2f-%.2f" $span_high $die_height]
+if {$pin_reference ne ""} {
+  set edge_ports [concat {*}$groups]
+  set shapes [dict create]
+  set channel [open $pin_reference]
+  set name ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*PIN (\S+)\s*$} $line -> name]} {
+      set layer ""
+    } elseif {$name ne "" && [regexp {^\s*LAYER (\S+) ;\s*$} $line -> layer]} {
+    } elseif {$name ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      dict lappend shapes $name [list $layer $x0 $y0 $x1 $y1]
+    } elseif {[regexp {^\s*END (\S+)\s*$} $line -> ended] && $ended eq $name} {
+      set name ""
+    }
+  }
+  close $channel
+  set placed_count 0
+  foreach name $edge_ports {
+    if {![dict exists $shapes $name] || [llength [dict get $shapes $name]] != 1} {
+      error "pins: $name is not one rectangle in $pin_reference"
+    }
+    lassign [lindex [dict get $shapes $name] 0] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed_count
+  }
+  if {$placed_count != [llength [concat {*}$groups]]} {
+    error "pins: $placed_count of [llength [concat {*}$groups]] edge pins found in $pin_reference"
+  }
+  puts "pins: $placed_count edge pins as in $pin_reference"
+} else {
+  set pin_count [llength [concat {*}$groups]]
+  set edge_margin 20.0
+  set span_low $edge_margin
+  set span_high [expr {$corner_height + $strip - $edge_margin}]
+  set span [expr {$span_high - $span_low}]
+  foreach group $groups {
+    set span_next [expr {$span_low + $span * [llength $group] / $pin_count}]
+    set_io_pin_constraint -pin_names $group -region [format "right:%.2f-%.2f" $span_low $span_next]
+    set span_low $span_next
+  }
+  place_pins -ver_layers {Metal2 Metal4} -hor_layers Metal3 -min_distance 2 -min_distance_in_tracks \
+    -exclude left:* -exclude top:* -exclude bottom:* \
+    -exclude [format "right:0-%.2f" $edge_margin] \
+    -exclude [format "right:%.2f-%.2f" $span_high $die_height]
+}
 
 write_db $::env(TOP_DIR)/2_macro_pins.odb

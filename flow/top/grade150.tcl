@@ -2,3 +2,4 @@
 
 # The grade's corridor holds more cells in the same frozen width
 set setting(corridor_density) 0.73
+
