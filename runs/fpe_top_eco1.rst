@@ -227,7 +227,11 @@ What failed or was not checked
 
 * The default mutant draw puts no mutant in the counter; a second draw
   (seed 2) caught the one counter mutant it drew, and left seven survivors in
-  release 1.1's logic, 25 of 30 (``tb/README.rst``, Release 1.2).
+  release 1.1's logic, 25 of 30 (``tb/README.rst``, Release 1.2). A run added
+  later to the extra bench, tile_specials, catches four of them, and the same
+  draw then gave 29 of 30. The other three are equivalent at the ports and
+  stay survivors in sign-off's count. By the locked bench alone, which binds
+  at a release, the draw still gives 25 of 30.
 * A read whose data phase ends at the core reset indication's first edge may
   return a mix of the old count and zeros; this is stated in the interface
   description and rests on reasoning.

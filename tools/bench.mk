@@ -144,7 +144,7 @@ ECO1_KIT_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG
 ECO1_BENCH_FILES := $(ECO1_SRC)/model/fpe_model_pkg.sv $(ECO1_SRC)/tb/fpe_tb_pkg.sv $(ECO1_SRC)/tb/fpe_tb.sv
 ECO1_BENCH_RUNS  := count_workload "count_random +seed=3" count_core_reset count_fab_reset count_lag \
 	"count_lag +seed=2 +sync_jitter=2" "count_core_reset +seed=3 +sync_jitter=3" \
-	"count_lag_floor +seed=1 +sync_jitter=1"
+	"count_lag_floor +seed=1 +sync_jitter=1" tile_specials
 
 # $(call eco1_build,DIR,RTL FILES[,BENCH FOLDER])
 eco1_build = mkdir -p $(1) && $(SIM) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL \
@@ -166,8 +166,11 @@ bench-eco1:
 # the count stepping by 1 a node, the step taken from the live pass index instead of the node's
 # own, the counter kept over a reset, the copy kept while the core is in reset, the copy loaded
 # from the live count, the count field of the snapshot refreshed every second round only, and the
-# copy's count bits 31:12 loaded one snapshot late
-ECO1_FAULTS := step index reset copy_reset live late split
+# copy's count bits 31:12 loaded one snapshot late. The last four are the seed-2 draw's survivors in
+# every tile at once: the inverse square root's NaN flag lost after stage 9, a leading one at bit 4
+# of an add shifted by 15 places, an exponent of 0xDF taken as infinite on an add's second operand,
+# and 0xFB taken for the NaN exponent on a multiply's first operand.
+ECO1_FAULTS := step index reset copy_reset live late split nan_flag shift inf_compare nan_compare
 
 ECO1_FAULT_step_FILE := fpe_broadcast
 ECO1_FAULT_step_SED  := s/32'(select_last_tile_q) + 32'd1/32'd1/
@@ -196,6 +199,22 @@ ECO1_FAULT_late_RUNS := count_lag
 ECO1_FAULT_split_FILE := fpe_cdc
 ECO1_FAULT_split_SED  := s/status_copy_q <= status_snapshot_q;/status_copy_q <= {status_copy_q[45:26], status_snapshot_q[25:0]};/
 ECO1_FAULT_split_RUNS := count_lag
+
+ECO1_FAULT_nan_flag_FILE := fpe_rsqrt
+ECO1_FAULT_nan_flag_SED  := s/result_nan_10 <= result_nan_9;/result_nan_10 <= 1'b0;/
+ECO1_FAULT_nan_flag_RUNS := tile_specials
+
+ECO1_FAULT_shift_FILE := fpe_bf16_add_round
+ECO1_FAULT_shift_SED  := s/leading_zeros = 4'(11 - i);/leading_zeros = i == 4 ? 4'd15 : 4'(11 - i);/
+ECO1_FAULT_shift_RUNS := tile_specials
+
+ECO1_FAULT_inf_compare_FILE := fpe_bf16_add_align
+ECO1_FAULT_inf_compare_SED  := s/inf_b = operand_b\[14:7\] == 8'hFF/inf_b = operand_b[14:7] == 8'hDF/
+ECO1_FAULT_inf_compare_RUNS := tile_specials
+
+ECO1_FAULT_nan_compare_FILE := fpe_bf16_mul
+ECO1_FAULT_nan_compare_SED  := s/nan_a = operand_a\[14:7\] == 8'hFF/nan_a = operand_a[14:7] == 8'hFB/
+ECO1_FAULT_nan_compare_RUNS := tile_specials
 
 ECO1_BAD_DIR := $(ECO1_BENCH_DIR)/bad
 
