@@ -928,23 +928,25 @@
 +  end
 --- a/tb/fpe_tb.sv
 +++ b/tb/fpe_tb.sv
-@@ -2660,6 +2660,9 @@
+@@ -2660,6 +2660,10 @@
    logic run_go = 1'b0;
    logic run_finished = 1'b0;
  
-+  // Release 1.2
++  // Runs of the extra bench alone
 +`include "fpe_counter_runs.svh"
++`include "fpe_tile_special_runs.svh"
 +
    initial begin
      wait (run_go);
      if (test_name == "workload") begin
-@@ -2751,7 +2754,8 @@
+@@ -2751,7 +2755,9 @@
    initial begin
      wait (run_go);
      if (!(test_name inside {"workload", "random", "backpressure", "scale", "overflow", "core_reset", "fab_reset",
 -                            "extremes", "short", "regs", "reset_cross"})) begin
 +                            "extremes", "short", "regs", "reset_cross", "count_workload", "count_random",
-+                            "count_core_reset", "count_fab_reset", "count_lag", "count_lag_floor"})) begin
++                            "count_core_reset", "count_fab_reset", "count_lag", "count_lag_floor",
++                            "tile_specials"})) begin
        fail($sformatf("no run named %s", test_name));
        run_finished = 1'b1;
      end
