@@ -79,3 +79,30 @@ fpe_top-eco1,setup_slack_ns,0.521196
 fpe_top-eco1,synth_cells,6020
 fpe_top-eco1,timed_endpoints,21992
 fpe_top-eco1,wire_length_um,2.24698e+06
+fpe_top_150,bench_backpressure_held_cycles,600
+fpe_top_150,bench_cycles,4294
+fpe_top_150,bench_interactions_per_tile_cycle,1
+fpe_top_150,bench_interactions_per_tile_cycle_backpressure,0.8884
+fpe_top_150,bench_list_ovf_race_clear_delay,1
+fpe_top_150,bench_list_ovf_race_event_slot,690
+fpe_top_150,bench_ovf_race_clear_delay,1
+fpe_top_150,bench_ovf_race_event_slot,29
+fpe_top_150,bench_reset_cross_iterations,276
+fpe_top_150,bench_settings_transfer_ns,90
+fpe_top_150,bench_staged_records,3
+fpe_top_150,bench_status_lag_max_ns,107.6
+fpe_top_150,bench_status_lag_min_ns,52.8
+fpe_top_150,bench_workload_span_cycles,3072
+fpe_top_150,cell_area_um2,263679
+fpe_top_150,core_area_um2,3.80303e+06
+fpe_top_150,die_area_um2,8.43359e+06
+fpe_top_150,excepted_endpoints,392
+fpe_top_150,exceptions,28
+fpe_top_150,hold_slack_ns,0.098312
+fpe_top_150,max_delays_ns,6.666
+fpe_top_150,period_ns,6.666
+fpe_top_150,power_mw,273.044
+fpe_top_150,setup_slack_ns,0.102925
+fpe_top_150,synth_cells,6022
+fpe_top_150,timed_endpoints,21992
+fpe_top_150,wire_length_um,2.22764e+06

@@ -1,4 +1,4 @@
-# fpe_top hold repair on the extracted wires of the routed top
+# fpe_top hold repair, and the grade's setup repair, on the extracted wires of the routed top
 
 source flow/top/common.tcl
 read_db $::env(TOP_DIR)/11_detail_route.odb
@@ -67,6 +67,17 @@ set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
+
+# setup repair on the extracted wires
+# At 6.666 ns the routed wires of a few long control nets (the replay state
+# into the result unloader's select, inv_1 cells on 1 mm and more) cost more
+# than the tree stage's margin, so the grade sizes and buffers them here.
+set route_setup_margin [setting route_setup_margin ""]
+if {$route_setup_margin ne ""} {
+  repair_timing -setup -setup_margin $route_setup_margin
+  report_worst_slack -max
+}
+
 set hold_repair_margin 0.1
 source $::env(LAYOUT_HOOK_DIR)/hold_repair.tcl
 
