@@ -424,3 +424,110 @@ chain can end on a synchronizer stage).
        most 633, removed at most 89); the constraints name the snapshot and
        copy by pattern, which covers bits 14 to 45.
      - Sign-off's goals, crossings and exceptions checks on fpe_top-eco1
+
+Review of the 150 MHz grade
+===========================
+
+The grade changes the plan's clocking and budgets, so the revised plan with
+its section on the grade went through a review of its own, against the
+requirements and the plan alone, with the kit's Liberty views for the
+figures and no layout result. The cases worked without a fault were the
+repeaters (a buf_8 every 0.44 to 0.47 ns/mm on Metal3 and 0.30 on Metal4 at
+the slow corner), the broadcast's hop to the far tile (1.57 ns for 1.2 mm,
+2.0 ns even for 1.86 mm), the accumulate loop (a parallel-prefix add with its
+select and overflow in about 3.2 ns derated), the counter's carry (about
+2.7 ns for a 32-bit add of 1 to 4), hold at the fast corner, which no period
+changes, and the figures of the plan's section: the half period of 3,333 ps,
+600 million interactions a second, the wrap of 7.157 s, and the read's
+5.22, 5.48 and 0.32 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 41
+     - The 3.75 ns output ports leave only 0.10 ns at 6.666 ns if the top's
+       port registers sit at about 2.0 ns of clock latency, since
+       1.05 x (2.0 + 0.47) + 3.75 = 6.34 ns.
+     - major
+     - No change: the constraints count every port delay from the mean
+       clock arrival at the registers, so a register's latency enters only
+       as its skew from that mean, which sign-off's port checks bound.
+     - Sign-off's constrained, clocks and slack checks on fpe_top_150
+   * - 42
+     - The plan leaves the split of the tile's port budgets unset, and
+       "split from the flat paths" is circular, since flat paths need a
+       tile laid out with the split. With the top's 133 MHz shares the tile
+       keeps 2.44 ns at the node inputs, 1.94 ns at targets, results and
+       reset, and 0.94 ns at scan, and its result outputs miss by 0.11 ns.
+     - major
+     - The split is taken from release 1.2's routed layout timed flat at
+       6.666 ns, which needs no grade tile, and is given in the plan (150 MHz
+       grade, Partition budgets). The top's shares fell to 2.9, 4.25, 3.95,
+       3.2 and 5.0 ns.
+     - ``make g150-split``; sign-off of fpe_tile_150 with the split; flat
+       timing of the grade (``make checks-150``)
+   * - 43
+     - The read's 0.64 ns covers only about 40 um of wire to a flop at the
+       pins, and "share the SRAMs' last clock buffers" cannot be built: a
+       macro and its 64 flops are 65 sinks against a fanout limit of 8.
+     - minor
+     - The plan keeps the capture flops fenced within 100 um of the DOUT
+       pins on the balanced tree and gives the wire's cost by length; the
+       read's slack is recorded at the grade's layout.
+     - Sign-off's slack on fpe_top_150 (worst read +0.21 ns in the partial
+       run)
+   * - 44
+     - 49.34 x 1.125 x 1.03 = 57.18 mW, so the tile's goal of 57.0 mW is
+       only 2.7% above release 1.2's energy per interaction.
+     - minor
+     - The goal stays at 57.0 mW, as given, and the plan says that it is
+       slightly tighter than 3%.
+     - Sign-off's power goal on fpe_tile_150
+   * - 45
+     - Static drop scales with the current on an unchanged grid, by 1.125
+       and up to 1.16 with the 3% allowance, so the shares of 1.0% and 2.0%
+       hold only if release 1.2 stood at or below 0.86% and 1.73%.
+     - minor
+     - Release 1.2 read 0.70% at the top; the grade's drop is read at its
+       own power.
+     - Sign-off's ir check on both grade levels
+   * - 46
+     - The plan's own estimate, 33,468 synthesized cells plus 15%, gives
+       38,488 cells a tile, above the locked 38,000 before any repair for
+       6.666 ns.
+     - minor
+     - The sign-off limit counts the placed netlist, not the estimate; the
+       grade's count is recorded.
+     - Sign-off's size check on fpe_tile_150
+   * - 47
+     - The tile stands at 51.37% of its frozen core, and cells added for the
+       faster clock move it further from 50%.
+     - minor
+     - Listed in signoff/pending with the grade's figure (51.84%) and its
+       cause; the outline does not change.
+     - ``make checks-150`` (the floorplan check with its listed miss)
+   * - 48
+     - The status lag bounds stand in ns at 7.5 ns. A lower bound written
+       that way is too late at 6.666 ns, so a correct design fails a bench
+       that holds it. The clocks' ratio is 1.50015, so a short bench sees
+       about two sampling phases.
+     - minor
+     - The interface gives the bounds in cycles with each grade's value;
+       the counter runs take them from the period, and a lag floor run with
+       synchronizer jitter shows a change 46.8 ns after it at 6.666 ns.
+     - ``make -f tools/bench.mk bench-eco1-grades`` with the copies that
+       hold the other grade's bound
+   * - 49
+     - 24 ck_core cycles are 159.98 ns at 6.666 ns, so a minimum reset
+       written in ck_core cycles alone may hold only 15 ck_fab edges.
+     - minor
+     - The interface states the minimum as 16 cycles of each clock, 160 ns
+       at both grades, set by ck_fab.
+     - ``doc/interface.rst``; the locked bench's reset lengths were not
+       read against it

@@ -907,3 +907,196 @@ cells and the top's own logic is half of its 12,000. The tile's arithmetic
 (29 BF16 multipliers and 17 adds) and its 4,696 flops, 54% of its area with
 scan, account for the difference. No function was cut or added to move the
 count.
+
+150 MHz grade
+=============
+
+Release 1.3 adds a second speed grade for boards with faster SDRAM. It is
+release 1.2's RTL with ck_core at 6.666 ns (150.0 MHz) at the slow corner, the
+same 225 ps of setup uncertainty, 5% OCV and hold at the fast corner, and
+ck_fab at 10 ns. The tiles, the outline and the top's pins are release 1.2's,
+so chip integration changes only its timing views. Throughput per tile and
+cycle is unchanged, which gives 600 million interactions a second. The
+levels are ``fpe_tile_150`` and ``fpe_top_150``, with their own constraints,
+designs and sign-off configurations beside the 133 MHz ones, which keep
+building and signing off as before. The period is 6.666 ns and not 6.667 ns
+because the benches align the clocks on whole picoseconds of a half period.
+
+Every ck_core path has 6.441 ns after the uncertainty. With about 0.45 ns of
+clock-to-Q, 0.32 to 0.40 ns of scan flop setup and 5% on every delay, a stage
+keeps about 5.4 ns of logic and wire at the slow corner, 0.8 ns less than at
+7.5 ns.
+
+The list buffer's read
+----------------------
+
+The read sets the grade's ceiling. The SRAM's clock-to-DOUT is 5.22 ns in the
+kit's Liberty at 0.1 ns of clock slew and 10 fF, 5.48 ns with the late
+derate. The capture register is a scan flop with 0.32 to 0.40 ns of setup,
+the more the slower its D input, so 6.441 - 5.48 - 0.32 leaves 0.64 ns for
+the wire, a buffer, the skew between the SRAM's clock pin and the capture
+flop, and the derate on both clock paths. Nearly all of the wire's cost comes
+from DOUT's weak drive (about 2.2 ns/pF) and the slower slew it gives the
+flop, not from the wire's resistance: 50 um of Metal2 costs about 0.04 ns,
+100 um 0.07 ns and 200 um 0.13 ns. At 6.0 ns nothing would be left, so 150 MHz
+is the fastest grade without a change to the read.
+
+The plan of release 1.1 already holds what the read needs. Each pair's 128
+capture flops stand in the channel between its two macros, in a fence within
+100 um of the DOUT pins, and the bank select waits for the next stage. The
+SRAMs and the capture flops hang on the same balanced tree. One macro and its
+64 flops cannot share a last buffer under the fanout limit of 8, so the
+grade keeps the tree's balance rather than a shared leaf. On the grade's
+routed top the worst read, bank 1's macro 3 into ``capture1_q[200]``, has
+its SRAM clocked at 2.57 ns, DOUT at 8.04 ns, a buf_1 of 0.30 ns on 46 fF and
+0.40 ns of setup, and meets with +0.21 ns (partial sign-off run of
+fpe_top_150, the record ``grade_150``).
+
+Partition budgets
+-----------------
+
+The tile's port delays are the top's share of the period at each port. At
+7.5 ns the top took 4.0 ns at the node inputs, 4.5 ns at the target, result
+and reset ports and 5.5 ns at scan. The grade splits the 6.441 ns again from
+flat paths: release 1.2's routed top and tile, timed together at 6.666 ns
+(``make g150-split``). For the worst path through each port group, the top's
+use is the time from the mean clock arrival at the registers (3.16 ns) to
+the point where the path crosses the tile's edge, for an input, and the
+rest of the path's time is the tile's; for an output it is the other way
+round. Each side is given its use plus half of what is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top's use
+     - tile's use
+     - left over
+     - top's share at 6.666 ns
+     - tile's share
+   * - nd_*
+     - 2.34 ns
+     - 2.94 ns
+     - 1.16 ns
+     - 2.9 ns
+     - 3.54 ns
+   * - tl_*
+     - 3.79 ns
+     - 1.69 ns
+     - 0.96 ns
+     - 4.25 ns
+     - 2.19 ns
+   * - rs_ready
+     - 2.22 ns
+     - 2.07 ns
+     - 2.15 ns
+     - 3.95 ns (with rs_*)
+     - 2.49 ns
+   * - rst_n
+     - 1.85 ns
+     - 1.92 ns
+     - 2.67 ns
+     - 3.2 ns
+     - 3.24 ns
+   * - rs_* out
+     - 4.44 ns
+     - 3.01 ns
+     - -1.00 ns
+     - 3.95 ns
+     - 2.49 ns
+   * - scan_in
+     - 5.08 ns
+     - 1.47 ns
+     - -0.11 ns
+     - 5.0 ns
+     - 1.44 ns
+   * - scan_out
+     - 5.15 ns
+     - 1.62 ns
+     - -0.33 ns
+     - 5.0 ns
+     - 1.44 ns
+
+The two uses of a row come from different paths, so a negative remainder
+says that both sides must improve on release 1.2's layout, not that a path
+fails: the worst flat result path at 6.666 ns had +0.28 ns and the worst scan
+path -0.17 ns. The scan shares keep the top's port budget of 3.75 ns, which
+is the tester's, and give the rest of the top's wiring 1.25 ns. Minimum
+delays stay at zero and every port takes 9.75 ns in shift, as at 7.5 ns.
+
+Paths at risk
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - 7.5 ns, release 1.2
+     - 6.666 ns as release 1.2 placed it
+     - grade, partial sign-off runs
+   * - the list buffer's read into the capture flops
+     - +0.76 ns at the first floorplan
+     - -0.08 ns
+     - +0.21 ns
+   * - the tile's input path, target position to displacement
+     - the tile's worst path
+     -
+     - +0.33 ns
+   * - the broadcast into the far tile (tile 3)
+     -
+     - +1.19 ns flat
+     - +0.75 ns
+   * - the interaction counter's carry
+     - +0.52 ns
+     - -0.37 ns flat
+     - +0.36 ns
+   * - the accumulate loop
+     -
+     - not read
+     - +0.63 ns
+   * - the combine's scaled terms into its sum (the tile's worst flat path
+       at 6.666 ns on release 1.2's layout)
+     -
+     - -0.22 ns flat
+     - +0.49 ns
+   * - scan ports into the far tiles
+     -
+     - -0.11 ns flat
+     - +0.10 ns
+
+The counter's carry is met by synthesis at the grade's period: release 1.2
+placed the 7.5 ns netlist as an ECO, and the grade synthesizes and places the
+whole top again. The accumulate loop keeps no timing exception at either
+grade.
+
+Floorplan, clock tree and repair
+--------------------------------
+
+The outline, the tile row, the SRAM column and the fences are release 1.1's.
+The grade's top has 198,726 um2 of cells with scan flops at synthesis against
+190,380 um2, and its corridor's cells need 208.0 um at release 1.1's density
+of 0.70, more than the frozen 204.32 um. The grade places the corridor's
+fences at 0.73, which needs 202.9 um and global-routes without overflow in
+the corridor. The top's edge pins are taken, layer and shape, from release
+1.2's abstract, since a first layout that placed them anew differed in 240
+shapes.
+
+The tile's own settings serve at 6.666 ns unchanged: its placed slack was
++0.58 ns before the tree, and its tree, repair margins and power recovery
+leave +0.20 ns after the route. The top's tree and its setup margin of 0.2 ns
+at the tree are kept too, but at 6.666 ns the routed wires of a few long
+control nets cost more than that margin: the list buffer's replay state into
+the result unloader's select ran through inv_1 cells of 1.25 and 0.79 ns on
+wires of over 1 mm, and read -0.24 ns on the extracted wires. The grade
+therefore repairs setup once more on the extracted wires, to 0.1 ns, in the
+stage that repairs hold after the route, and routes the touched nets again.
+
+Power
+-----
+
+The grade's power goals hold the energy of an interaction to at most 3%
+above release 1.2's at the typical corner on the sustained workload run at
+6.666 ns: the tile at most 57.0 mW (49.34 mW x 1.125 x 1.027) and the engine at
+most 284 mW (245.2 mW x 1.125 x 1.03). They stand in the grade's sign-off
+configurations. The tile's goal is 2.7% above the scaled figure, slightly
+tighter than 3%, as given for the release.

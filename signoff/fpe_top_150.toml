@@ -74,8 +74,10 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] tells a transfer; no register bit lies above bit 8, so the upper write data bits are ignored"
 
-# Release 1.2's own runs on a patched copy of the bench: the interaction counter, the
-# lag floor run that tells the grades' lower bounds apart, and the special operands at every tile
+# Release 1.2's own runs on a patched copy of the bench: the interaction counter and the
+# special operands at every tile. The lag floor run, which tells the grades' lower bounds
+# apart, needs the synchronizers' late resolution, which sign-off's netlists and mutant
+# builds leave out, so it runs in the project's own bench at both periods (tools/bench.mk).
 [[extra_bench]]
 top = "fpe_tb"
 files = ["build/eco1/src/model/fpe_model_pkg.sv", "build/eco1/src/tb/fpe_tb_pkg.sv", "build/eco1/src/tb/fpe_tb.sv"]
@@ -84,7 +86,7 @@ defines = ["FPE_SYNC_JITTER"]
 timescale = "1ns/1ps"
 plusargs = ["+test=count_workload", "+test=count_random +seed=3", "+test=count_core_reset", "+test=count_fab_reset",
             "+test=count_lag", "+test=count_lag +seed=2 +sync_jitter=2", "+test=count_core_reset +seed=3 +sync_jitter=3",
-            "+test=count_lag_floor +seed=1 +sync_jitter=1", "+test=tile_specials"]
+            "+test=tile_specials"]
 
 # Power of the grade: the energy of an interaction at most 3% above release
 # 1.2's, at the typical corner on the sustained workload run at 6.666 ns
