@@ -11,6 +11,65 @@ clock and reset, and scan on the long outer edge. Every figure below names the
 run that gave it. Sign-off runs are those recorded in ``runs/`` at the commit
 given in the hand-off's manifest.
 
+Release 1.3
+===========
+
+Release 1.3 adds the 150 MHz grade: release 1.2's function, cycle for cycle,
+with ck_core at 6.666 ns. The 133 MHz views of release 1.2 stay as they are.
+For chip integration the grade changes only timing views:
+
+* The outline, pin names, layers and pin shapes are release 1.2's. The
+  grade's top LEF was compared with release 1.2's pin by pin (327 pins and
+  658 shapes alike, ``make lef-compare-150``), so the pin table below holds
+  for both grades.
+* ck_core runs at 6.666 ns; ck_fab stays at 10 ns. The port budgets are
+  unchanged: ingest 3.0 ns, targets and results 3.75 ns, AHB-Lite 4.5 ns of
+  ck_fab, scan 3.75 ns in func and capture and 8 ns in shift.
+* The top's clock insertion differs, so the chip's trees must balance to the
+  grade's views. Clock tree paths in the timing views that ``make g150-top``
+  writes, low to high end of their tables (release 1.2's from its ECO's views):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock, corner
+       - grade
+       - release 1.2
+     * - ck_core, slow
+       - 2.54 to 2.81 ns
+       - 3.32 to 3.58 ns
+     * - ck_core, typical
+       - 1.63 to 1.79 ns
+       - 2.09 to 2.24 ns
+     * - ck_core, fast
+       - 1.11 to 1.20 ns
+       - 1.40 to 1.50 ns
+     * - ck_fab, slow
+       - 1.08 to 1.10 ns
+       - 0.75 to 0.89 ns
+     * - ck_fab, typical
+       - 0.73 to 0.74 ns
+       - 0.49 to 0.58 ns
+     * - ck_fab, fast
+       - 0.51 to 0.52 ns
+       - 0.35 to 0.41 ns
+
+* Power on the sustained workload at the typical corner is 273.0 mW (tile
+  54.96 mW), against 245.2 mW at 133 MHz; the energy of an interaction is
+  1% lower.
+* Software reads INTERACTIONS at least every 7.16 s at the full rate in place
+  of 8.05 s, and the status copies' lag is 1 ck_core and 4 ck_fab cycles at
+  the least and 5 ck_core and 10 ck_fab cycles at the most (interface
+  description, Speed grades). Reset lengths are unchanged (160 ns).
+* The top's chains 16, 17 and 18 hold 1,283, 1,284 and 102 flops and the tile
+  chains 1,179 or 1,180 (floorplan checks of ``make checks-150``); the
+  grade's scan description gives the order.
+* The grade's views are in ``build/handoff_150`` (``make handoff-150``): the
+  top's GDS, LEF, netlist with scan, DEF, parasitics, timing views and SDC by
+  mode, and the grade tile's GDS, LEF, netlist, parasitics and timing views
+  by corner. Its manifest holds each level to its fpe_tile_150 or
+  fpe_top_150 report.
+
 Release 1.2
 ===========
 

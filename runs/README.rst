@@ -391,6 +391,60 @@ and fixes.
      - 0
      - ECO top 262,467 um2
      - release_1_2
+   * - tile, 150 MHz grade, shares guessed (3.4, 3.9, 4.9 ns)
+     - finish
+     - +0.30
+     - 0
+     - +0.09
+     -
+     -
+     -
+     - grade_150
+   * - tile, 150 MHz grade, shares split from flat paths
+     - whole run of fpe_tile_150
+     - +0.189 (finish +0.20)
+     - 0
+     - +0.090
+     -
+     - 0
+     - 609,566 um2
+     - grade_150, fpe_tile_150_signoff.txt
+   * - top, 150 MHz grade, layout 1
+     - floorplan, stopped: corridor needs 208.01 of 204.32 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_150
+   * - top, 150 MHz grade, layout 2 (corridor at 0.73)
+     - finish, partial sign-off
+     - +0.079 (finish +0.25)
+     - 0
+     - +0.109
+     -
+     - 0
+     - 257,340 um2; abstract 240 pin shapes off release 1.2's
+     - grade_150
+   * - top, 150 MHz grade, layout 3 (release 1.2's pins)
+     - hold stage after the route
+     - -0.239 on the extracted wires
+     -
+     - +0.100
+     - 10 tracks
+     - 0
+     -
+     - grade_150
+   * - top, 150 MHz grade, layout 4 (setup repaired after the route)
+     - whole run of fpe_top_150
+     - +0.103
+     - 0
+     - +0.098
+     - 10 tracks on 10 edges, cleared by detailed routing
+     - 0
+     - 263,680 um2
+     - grade_150, fpe_top_150_signoff.txt
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.
