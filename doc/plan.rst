@@ -1076,10 +1076,11 @@ The outline, the tile row, the SRAM column and the fences are release 1.1's.
 The grade's top has 198,726 um2 of cells with scan flops at synthesis against
 190,380 um2, and its corridor's cells need 208.0 um at release 1.1's density
 of 0.70, more than the frozen 204.32 um. The grade places the corridor's
-fences at 0.73, which needs 202.9 um and global-routes without overflow in
-the corridor. The top's edge pins are taken, layer and shape, from release
-1.2's abstract, since a first layout that placed them anew differed in 240
-shapes.
+fences at 0.73, which needs 202.9 um. Its last global route leaves 10 tracks
+of overflow, most beside the node port at the inner corner and two in the
+corridor, which detailed routing clears. The top's edge pins are taken,
+layer and shape, from release 1.2's abstract, since a first layout that
+placed them anew differed in 240 shapes.
 
 The tile's own settings serve at 6.666 ns unchanged: its placed slack was
 +0.58 ns before the tree, and its tree, repair margins and power recovery
