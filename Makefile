@@ -174,7 +174,10 @@ signoff-grade: signoff-eco1
 # The hand-offs are gathered only from layouts that have just signed off:
 # release 1.1's both levels, release 1.2's ECO'd top with release 1.1's tile,
 # and the 150 MHz grade's levels
-signoff: signoff-grade checks checks-routed flat-timing checks-eco1 checks-150 lef-compare-150
+# The checks read the layouts as the flows left them, so they start only
+# after every level is built and signed off, also under make -j.
+signoff: signoff-grade
+	$(MAKE) --no-print-directory checks checks-routed flat-timing checks-eco1 checks-150 lef-compare-150
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory handoff-150
