@@ -182,8 +182,9 @@ signoff: signoff-grade
 	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory handoff-150
 
-# Scan shift of the routed netlists of both levels
-checks-routed: signoff-top
+# Scan shift of the routed netlists of both levels; make signoff runs it
+# once every level is signed off
+checks-routed:
 	$(MAKE) --no-print-directory scan-tile scan-top SCAN_TILE_NETLIST=build/fpe_tile/fpe_tile.v SCAN_TOP_STAGE=routed
 
 FORCE:
