@@ -149,11 +149,12 @@ signoff-150: g150-all
 
 # The grade's hand-off: the views of both grade levels, each held to its own
 # sign-off report
+# The second make takes every setting of both grade layouts, so that it
+# finds their stages up to date.
 handoff-150:
-	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(BUILD)/handoff_150 HANDOFF_WORK=$(BUILD)/handoff_150_work \
-	  STAMPS=$(G150_STAMPS) TILE_DIR=$(G150_TILE_DIR) TOP_DIR=$(G150_TOP_DIR) HANDOFF_GRADE=_150 \
-	  TILE_LIB=$(G150_TILE_DIR)/fpe_tile_slow.lib TILE_LEF=$(G150_TILE_DIR)/fpe_tile.lef \
-	  HANDOFF_VARIANTS="fpe_tile=fpe_tile_150:$(G150_TILE_DIR) fpe_top=fpe_top_150:$(G150_TOP_DIR)"
+	$(G150_TOP_MAKE) TILE_DIR=$(G150_TILE_DIR) TILE_NETLIST=$(G150_TILE_NET) TILE_FLOW_SDC=$(G150_TILE_SDC) \
+	  HANDOFF_DIR=$(BUILD)/handoff_150 HANDOFF_WORK=$(BUILD)/handoff_150_work HANDOFF_GRADE=_150 \
+	  HANDOFF_VARIANTS="fpe_tile=fpe_tile_150:$(G150_TILE_DIR) fpe_top=fpe_top_150:$(G150_TOP_DIR)" handoff
 
 # Release bars of the grade's levels and of release 1.2's configurations, one
 # whole run at a time; nothing may be open
