@@ -445,6 +445,17 @@ and fixes.
      - 0
      - 263,680 um2
      - grade_150, fpe_top_150_signoff.txt
+   * - all levels, release 1.3 from a clean clone of 15585b2
+     - make signoff (five whole sign-offs), hand-offs, signoff --release at
+       four configurations
+     - tile +0.468, top 1.1 +0.638, ECO +0.521, grade tile +0.189, grade top
+       +0.103
+     - 0
+     - +0.105, +0.097, +0.090, +0.090, +0.098
+     -
+     - 0
+     - grade top 263,680 um2
+     - release_1_3
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.
