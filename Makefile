@@ -49,6 +49,9 @@ include eco/eco1.mk
 # Release 1.3: the 150 MHz grade
 include flow/grade150.mk
 
+# Release 1.4: the second 133 MHz base, with spare cells
+include flow/base2.mk
+
 TILE_FLOW_DEF     ?= $(BUILD)/fpe_tile/6_detail_place.def
 TILE_FLOW_NETLIST ?= $(BUILD)/fpe_tile/6_detail_place.v
 TILE_EARLY        ?= $(TILE_FLOW_DEF)

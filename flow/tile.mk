@@ -6,8 +6,15 @@ TILE_FLOW_SDC ?= constraints/fpe_tile.sdc
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 TILE_PNR_VERSION := $(call tool_version,$(firstword $(PNR)))
 
+# A later base adds spare cells after the detailed placement, and may set
+# some stages' values in a settings file
+TILE_SPARES ?=
+TILE_SETTINGS ?=
+TILE_PLACED := $(if $(TILE_SPARES),6s_spares,6_detail_place)
+
 TILE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(TILE_DIR) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_FLOW_SDC) \
-	LAYOUT_HOOK_DIR=$(LAYOUT_HOOK_DIR)
+	LAYOUT_HOOK_DIR=$(LAYOUT_HOOK_DIR) TILE_PLACED_DB=$(TILE_DIR)/$(TILE_PLACED).odb TILE_SPARES=$(TILE_SPARES) \
+	TILE_SETTINGS=$(TILE_SETTINGS)
 
 # Each stage reads the database of the one before and reruns only when the
 # content stamp of its inputs changes. $(1) is the stage's script name.
@@ -24,7 +31,8 @@ tile_power_grid_inputs := flow/tile/3_power_grid.tcl $(LAYOUT_HOOKS) $(TILE_DIR)
 tile_global_place_inputs := flow/tile/4_global_place.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/3_power_grid.odb $(TILE_FLOW_SDC)
 tile_scan_stitch_inputs := flow/tile/5_scan_stitch.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl $(TILE_DIR)/4_global_place.odb
 tile_detail_place_inputs := flow/tile/6_detail_place.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/5_scan_stitch.odb $(TILE_FLOW_SDC)
-tile_cts_inputs := flow/tile/7_cts.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/6_detail_place.odb $(TILE_FLOW_SDC) $(SDC_HELPER)
+tile_spares_inputs := flow/tile/6s_spares.tcl flow/spares.tcl $(TILE_SPARES) $(TILE_DIR)/6_detail_place.odb
+tile_cts_inputs := flow/tile/7_cts.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/$(TILE_PLACED).odb $(TILE_FLOW_SDC) $(SDC_HELPER) $(TILE_SETTINGS)
 tile_power_recovery_inputs := flow/tile/7b_power_recovery.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/7_cts.odb $(TILE_FLOW_SDC) $(SDC_HELPER)
 tile_global_route_inputs := flow/tile/8_global_route.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/7b_power_recovery.odb $(TILE_FLOW_SDC)
 tile_detail_route_inputs := flow/tile/9_detail_route.tcl $(LAYOUT_HOOKS) $(TILE_DIR)/8_global_route.odb $(TILE_FLOW_SDC)
@@ -54,6 +62,10 @@ $(eval $(call content_stamp,tile-detail-place,$(tile_detail_place_inputs),$(TILE
 $(TILE_DIR)/6_detail_place.odb: $(STAMPS)/tile-detail-place.md5
 	$(call tile_stage,6_detail_place)
 
+$(eval $(call content_stamp,tile-spares,$(tile_spares_inputs),$(TILE_PNR_VERSION)))
+$(TILE_DIR)/6s_spares.odb: $(STAMPS)/tile-spares.md5
+	$(call tile_stage,6s_spares)
+
 $(eval $(call content_stamp,tile-cts,$(tile_cts_inputs),$(TILE_PNR_VERSION)))
 $(TILE_DIR)/7_cts.odb: $(STAMPS)/tile-cts.md5
 	$(call tile_stage,7_cts)
@@ -76,6 +88,7 @@ $(TILE_DIR)/10_finish.odb: $(STAMPS)/tile-finish.md5
 
 $(TILE_DIR)/2_scan_swap.def: $(TILE_DIR)/2_scan_swap.odb
 $(TILE_DIR)/6_detail_place.def $(TILE_DIR)/6_detail_place.v: $(TILE_DIR)/6_detail_place.odb
+$(TILE_DIR)/6s_spares.def: $(TILE_DIR)/6s_spares.odb
 $(TILE_DIR)/fpe_tile.def $(TILE_DIR)/fpe_tile.v $(TILE_DIR)/fpe_tile.gds $(TILE_DIR)/fpe_tile.lef: $(TILE_DIR)/10_finish.odb
 $(foreach corner,slow typ fast,$(TILE_DIR)/fpe_tile_$(corner).spef): $(TILE_DIR)/10_finish.odb
 
@@ -129,8 +142,8 @@ tile-views: $(TILE_DIR)/fpe_tile.lef $(TILE_DIR)/fpe_tile.def $(TILE_DIR)/fpe_ti
 tile-picture: $(TILE_DIR)/fpe_tile_placed.png $(TILE_DIR)/fpe_tile_routed.png
 # A failed item passes only while it stands in signoff/pending as a listed
 # miss, and a listed item that passes fails the target.
-tile-check: $(TILE_DIR)/2_scan_swap.def $(TILE_DIR)/6_detail_place.def
-	$(tile_check) --placed-def $(TILE_DIR)/6_detail_place.def >$(TILE_DIR)/floorplan_check.txt; \
+tile-check: $(TILE_DIR)/2_scan_swap.def $(TILE_DIR)/$(TILE_PLACED).def
+	$(tile_check) --placed-def $(TILE_DIR)/$(TILE_PLACED).def >$(TILE_DIR)/floorplan_check.txt; \
 	  status=$$?; cat $(TILE_DIR)/floorplan_check.txt; \
 	  python3 scripts/listed_misses.py --key $(TILE_CHECK_KEY) --report $(TILE_DIR)/floorplan_check.txt \
 	    --status $$status

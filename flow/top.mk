@@ -13,9 +13,13 @@ TOP_PNR_VERSION := $(call tool_version,$(firstword $(PNR)))
 TOP_GRADE_SETTINGS ?=
 # A grade's edge pins may come from another release's abstract
 TOP_PIN_REFERENCE ?=
+# A later base adds spare cells after the detailed placement
+TOP_SPARES ?=
+TOP_PLACED := $(if $(TOP_SPARES),7s_spares,7_detail_place)
 TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) \
 	TOP_SDC="$(TOP_FLOW_SDC)" TILE_LEF=$(TILE_LEF) TILE_LIB=$(TILE_LIB) LAYOUT_HOOK_DIR=$(LAYOUT_HOOK_DIR) \
-	TOP_GRADE_SETTINGS=$(TOP_GRADE_SETTINGS) TOP_PIN_REFERENCE=$(TOP_PIN_REFERENCE)
+	TOP_GRADE_SETTINGS=$(TOP_GRADE_SETTINGS) TOP_PIN_REFERENCE=$(TOP_PIN_REFERENCE) \
+	TOP_PLACED_DB=$(TOP_DIR)/$(TOP_PLACED).odb TOP_SPARES=$(TOP_SPARES)
 
 # From the clock tree on, the stages time the slow and fast corners together.
 TOP_CORNERS_ENV = TILE_FAST_LIB=$(TILE_FAST_LIB) TILE_GDS=$(TILE_GDS)
@@ -38,7 +42,8 @@ top_power_grid_inputs := flow/top/4_power_grid.tcl $(LAYOUT_HOOKS) $(top_views) 
 top_global_place_inputs := flow/top/5_global_place.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_DIR)/4_power_grid.odb $(TOP_FLOW_SDC)
 top_scan_stitch_inputs := flow/top/6_scan_stitch.tcl $(LAYOUT_HOOKS) flow/scan_stitch.tcl $(top_views) $(TOP_DIR)/5_global_place.odb
 top_detail_place_inputs := flow/top/7_detail_place.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_DIR)/6_scan_stitch.odb $(TOP_FLOW_SDC)
-top_global_route_inputs := flow/top/8_global_route.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_DIR)/7_detail_place.odb $(TOP_FLOW_SDC)
+top_spares_inputs := flow/top/7s_spares.tcl flow/spares.tcl $(TOP_SPARES) $(top_views) $(TOP_DIR)/7_detail_place.odb
+top_global_route_inputs := flow/top/8_global_route.tcl $(LAYOUT_HOOKS) $(top_views) $(TOP_DIR)/$(TOP_PLACED).odb $(TOP_FLOW_SDC)
 top_corner_views := $(top_views) $(TILE_FAST_LIB)
 top_cts_inputs := flow/top/9_cts.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/8_global_route.odb $(TOP_FLOW_SDC) $(SDC_HELPER)
 top_route_inputs := flow/top/10_global_route.tcl $(LAYOUT_HOOKS) $(top_corner_views) $(TOP_DIR)/9_cts.odb $(TOP_FLOW_SDC)
@@ -78,6 +83,11 @@ $(TOP_DIR)/6_scan_stitch.odb: $(STAMPS)/top-scan-stitch.md5
 $(eval $(call content_stamp,top-detail-place,$(top_detail_place_inputs),$(TOP_PNR_VERSION)))
 $(TOP_DIR)/7_detail_place.odb: $(STAMPS)/top-detail-place.md5
 	$(call top_stage,7_detail_place)
+
+$(eval $(call content_stamp,top-spares,$(top_spares_inputs),$(TOP_PNR_VERSION)))
+$(TOP_DIR)/7s_spares.odb: $(STAMPS)/top-spares.md5
+	$(call top_stage,7s_spares)
+$(TOP_DIR)/7s_spares.def: $(TOP_DIR)/7s_spares.odb
 
 $(eval $(call content_stamp,top-global-route,$(top_global_route_inputs),$(TOP_PNR_VERSION)))
 $(TOP_DIR)/8_global_route.odb: $(STAMPS)/top-global-route.md5
@@ -187,8 +197,8 @@ top-picture: $(TOP_DIR)/fpe_top_placed.png $(TOP_DIR)/fpe_top_routed.png
 # A failed item passes only while it stands in signoff/pending as a listed
 # miss, and a listed item that passes fails the target.
 TOP_CHECK_KEY ?= floorplan_check-fpe_top
-top-check: $(TOP_DIR)/7_detail_place.def $(TOP_DIR)/fpe_top.lef
-	$(top_check) --def $(TOP_DIR)/7_detail_place.def >$(TOP_DIR)/floorplan_check.txt; \
+top-check: $(TOP_DIR)/$(TOP_PLACED).def $(TOP_DIR)/fpe_top.lef
+	$(top_check) --def $(TOP_DIR)/$(TOP_PLACED).def >$(TOP_DIR)/floorplan_check.txt; \
 	  status=$$?; cat $(TOP_DIR)/floorplan_check.txt; \
 	  python3 scripts/listed_misses.py --key $(TOP_CHECK_KEY) --report $(TOP_DIR)/floorplan_check.txt --status $$status
 

@@ -8,6 +8,7 @@ from pathlib import Path
 
 TARGET_UTILIZATION = 50.0
 UTILIZATION_TOLERANCE = 0.5
+SPARE_PREFIX = "spare_"
 PIN_LAYERS = {"Metal2", "Metal4"}
 SUPPLY_PIN_LAYERS = {"Metal4"}
 LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Via1", "Via2", "Via3"}
@@ -56,10 +57,11 @@ def read_lef(paths):
             elif properties:
                 properties = words != ["END", "PROPERTYDEFINITIONS"]
             elif words[0] == "MACRO":
-                macro = {"size": None, "pins": {}}
+                macro = {"size": None, "class": None, "pins": {}}
                 macros[words[1]] = macro
                 pin = None
-            elif words[0] == "VIA" and len(words) >= 2 and macro is None:
+            # the kit's technology LEF spells the keyword Via
+            elif words[0] in ("VIA", "Via") and len(words) >= 2 and macro is None:
                 via = vias.setdefault(words[1], set())
             elif words[0] == "LAYER" and macro is None and via is None and len(words) == 2:
                 layer = words[1]
@@ -81,6 +83,8 @@ def read_lef(paths):
                     if len(words) < 4 or words[2] != "BY":
                         raise InputError(f"{path}:{number}: unparsed SIZE")
                     macro["size"] = (float(words[1]), float(words[3]))
+                elif words[0] == "CLASS" and pin is None:
+                    macro["class"] = " ".join(word for word in words[1:] if word != ";")
                 elif words[0] == "PIN":
                     pin = words[1]
                     macro["pins"][pin] = None
@@ -172,8 +176,16 @@ def parse_route(words, index, layers, via_names):
                 index += 3
                 continue
             break
-        if word in ("RECT", "VIRTUAL"):
+        if word == "RECT":
+            if words[index + 1:index + 7:5] != ["(", ")"]:
+                raise InputError(f"expected a box at '{' '.join(words[index:index + 7])}'")
+            index += 7
+            continue
+        if word in ("VIRTUAL", "TAPER"):
             index += 1
+            continue
+        if word == "TAPERRULE":
+            index += 2
             continue
         if word == "(":
             _, index = take_point(words, index)
@@ -340,6 +352,20 @@ def setting(text, path, pattern, what):
     return match
 
 
+def is_spare(name):
+    return name.replace("\\", "").startswith(SPARE_PREFIX)
+
+
+def core_area_of(design, sites):
+    core_area = 0.0
+    for row in design["rows"]:
+        if row["site"] not in sites:
+            raise InputError(f"site {row['site']} is not in the LEF")
+        width, height = sites[row["site"]]
+        core_area += row["columns"] * row["rows"] * width * height
+    return core_area
+
+
 class Report:
     def __init__(self):
         self.passed = 0
@@ -420,23 +446,52 @@ def main():
         sync_registers = sync_text.split()
         in_port, out_port = stitch[2], stitch[3]
 
-        # utilization at the floorplan, scan flops in
-        core_area = 0.0
-        for row in floorplan["rows"]:
-            if row["site"] not in sites:
-                raise InputError(f"site {row['site']} is not in the LEF")
-            width, height = sites[row["site"]]
-            core_area += row["columns"] * row["rows"] * width * height
+        # utilization at the floorplan, scan flops in, judged on the function's cells
+        core_area = core_area_of(floorplan, sites)
         cell_area = 0.0
+        spare_area = 0.0
+        spares = 0
         for name, component in floorplan["components"].items():
             if component["master"] not in macros:
                 raise InputError(f"cell {component['master']} of {name} is not in the LEF")
             width, height = macros[component["master"]]["size"]
-            cell_area += width * height
+            if is_spare(name):
+                spare_area += width * height
+                spares += 1
+            else:
+                cell_area += width * height
         utilization = 100 * cell_area / core_area
         report.check(abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
                      f"{cell_area:.0f} um2 of cells over {core_area:.0f} um2 of core at the floorplan: "
-                     f"{utilization:.2f}%, target {TARGET_UTILIZATION:.1f}% +-{UTILIZATION_TOLERANCE}")
+                     f"{utilization:.2f}%, target {TARGET_UTILIZATION:.1f}% +-{UTILIZATION_TOLERANCE}"
+                     + (", spare cells left out" if spares else ""))
+        if spares:
+            print(f"note: spare cells at the floorplan: {spares} with their ties, {spare_area:.0f} um2, not judged")
+            print(f"note: utilization at the floorplan with the spare cells: "
+                  f"{100 * (cell_area + spare_area) / core_area:.2f}%, not judged")
+
+        # spare cells after placement, reported apart; fill and decap cells are left out
+        if any(is_spare(name) for name in placed["components"]):
+            placed_core = core_area_of(placed, sites)
+            cell_area = 0.0
+            spare_area = 0.0
+            spares = 0
+            for name, component in placed["components"].items():
+                macro = macros.get(component["master"])
+                if macro is None:
+                    raise InputError(f"cell {component['master']} of {name} is not in the LEF")
+                if macro["class"] == "CORE SPACER":
+                    continue
+                width, height = macro["size"]
+                if is_spare(name):
+                    spare_area += width * height
+                    spares += 1
+                else:
+                    cell_area += width * height
+            print(f"note: spare cells after placement: {spares} with their ties, {spare_area:.0f} um2, not judged")
+            print(f"note: utilization after placement: {100 * cell_area / placed_core:.2f}% of the function's "
+                  f"cells ({cell_area:.0f} um2), {100 * (cell_area + spare_area) / placed_core:.2f}% with the "
+                  f"spare cells, over {placed_core:.0f} um2 of core, not judged")
 
         # width against the shared outline, at the floorplan and after placement
         for stage, design in (("floorplan", floorplan), ("placed", placed)):
@@ -660,8 +715,14 @@ def main():
         sync_flops = [name for name in scan_flops
                       if any(register in name.replace("\\", "") for register in sync_registers)]
         print(f"note: {len(sync_flops)} flops are synchronizer first stages ({sync_text})")
-        report.check(chained == scan_flops, "full scan",
-                     f"{len(chained)} of {len(scan_flops)} scan flops on chains")
+        # spare flops stand outside the chains until a change joins them
+        spare_flops = {name for name in scan_flops if is_spare(name)}
+        if spare_flops:
+            print(f"note: {len(spare_flops)} spare scan flops left out of the full scan count")
+        report.check(not (chained & spare_flops), "spares off chains",
+                     f"{len(chained & spare_flops)} spare flops on chains")
+        report.check(chained == scan_flops - spare_flops, "full scan",
+                     f"{len(chained)} of {len(scan_flops - spare_flops)} scan flops on chains")
         report.check(len(lengths) == CHAINS and max(lengths) - min(lengths) <= 1, "chain balance",
                      f"lengths {lengths}")
     except InputError as error:

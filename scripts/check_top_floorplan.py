@@ -22,6 +22,7 @@ NOTCH_PORTS = ["node_*", "ck_core", "rst_core_n"]
 OUTER_PORTS = ["tgt_*", "res_*", "ahb_*", "scan_*", "ck_fab", "rst_fab_n"]
 TILE_MASTER = "fpe_tile"
 SRAM_MASTER = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+SPARE_PREFIX = "spare_"
 
 
 class CheckError(Exception):
@@ -513,12 +514,19 @@ def check_keepouts(design, notch, channels, macros, units, report):
 def check_utilization(design, tiles, channels, macros, units, report):
     cell_area = 0.0
     sram_area = 0.0
-    for component in design["components"].values():
+    spare_area = 0.0
+    spares = 0
+    for name, component in design["components"].items():
         master = component["master"]
         width, height = macros[master]["size"]
         if master == SRAM_MASTER:
             sram_area += width * height
-        elif macros[master]["class"] != "BLOCK":
+        elif macros[master]["class"] == "BLOCK":
+            continue
+        elif name.replace("\\", "").startswith(SPARE_PREFIX):
+            spare_area += width * height
+            spares += 1
+        else:
             cell_area += width * height
     l_area = polygon_area(design["die"]) / units ** 2
     tile_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, _, b in tiles) / units ** 2
@@ -528,7 +536,15 @@ def check_utilization(design, tiles, channels, macros, units, report):
     report.result("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_WINDOW,
                   f"{utilization:.1f}% = (cells {cell_area:.0f} + SRAMs {sram_area:.0f} um2) / (L {l_area:.0f} "
                   f"- tiles {tile_area:.0f} - channels {channel_area:.0f} um2); the specification's "
-                  f"{UTILIZATION_TARGET:.0f}%, within {UTILIZATION_WINDOW:.0f} points")
+                  f"{UTILIZATION_TARGET:.0f}%, within {UTILIZATION_WINDOW:.0f} points" +
+                  ("; spare cells left out" if spares else ""))
+
+    # spare cells and their ties, reported apart and not judged
+    if spares:
+        print(f"note: spare cells: {spares} with their ties, {spare_area:.0f} um2, not judged")
+        print(f"note: utilization with the spare cells: {100 * (cell_area + spare_area + sram_area) / top_area:.1f}% "
+              f"= (cells {cell_area:.0f} + spares {spare_area:.0f} + SRAMs {sram_area:.0f} um2) / {top_area:.0f} um2, "
+              f"not judged")
 
 
 def clock_root(design, pin_of, drivers, macros, net):
@@ -655,7 +671,11 @@ def check_chains(design, macros, report):
     counts = {}
     for _, _, clock in chains:
         counts[clock] = counts.get(clock, 0) + 1
-    loose = len(scan_flops - chained)
+    # spare flops stand outside the chains until a change joins them
+    spare_flops = {name for name in scan_flops if name.replace("\\", "").startswith(SPARE_PREFIX)}
+    if spare_flops & chained:
+        problems.append(f"{len(spare_flops & chained)} spare flops on a chain")
+    loose = len(scan_flops - chained - spare_flops)
     if loose:
         problems.append(f"{loose} scan flops in no top chain")
     first_stages = sum(1 for name in scan_flops if SYNC_FIRST_STAGE in name.replace("\\", ""))

@@ -417,3 +417,49 @@ lef-compare-bad:
 	@sed '0,/^ *USE SIGNAL ;/s//    USE SIGNAL ;\n    SPARE 1 ;/' $(LEF_COMPARE_REFERENCE) >$(LEF_BAD_DIR)/unparsed.lef
 	@$(call lef_rejects,unparsed,$(LEF_BAD_DIR)/unparsed.lef,2,FAIL, .*unparsed statement SPARE)
 	@echo "lef-compare-bad: PASS, every faulty copy rejected"
+
+# Release 1.4: the list of spare cells and their ties in a level's placed or
+# routed DEF, checked for how they are tied off, for metal-only changes
+SPARE_DEF  ?= build/fpe_tile/fpe_tile.def
+SPARE_LIST ?= build/fpe_tile/fpe_tile_spares.tsv
+SPARE_LEF  ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+spare_list := python3 scripts/spare_list.py
+
+.PHONY: spare-list spare-list-bad
+
+spare-list:
+	@$(call require_files,spare-list,$(SPARE_DEF) $(SPARE_LEF))
+	@$(spare_list) --def $(SPARE_DEF) --lef $(SPARE_LEF) --output $(SPARE_LIST)
+
+# Cases that the list must reject: a spare output on a net, a tie with nine
+# loads and a spare input on no net (exit code 1 with the fault named), and a
+# copy of the good case with an unparsable component (exit code 2). The good
+# case must pass first and give exactly its expected list.
+SPARE_CASES   := tests/cases/spares
+SPARE_BAD_DIR := $(CHECKS_DIR)/spare_list_bad
+
+# $(call spare_rejects,CASE,DEF,EXIT CODE,LINE)
+spare_rejects = status=0; $(spare_list) --def $(2) --lef $(SPARE_LEF) --output $(SPARE_BAD_DIR)/$(1).tsv \
+	  >$(SPARE_BAD_DIR)/$(1).txt 2>&1 || status=$$?; \
+	if [ $$status -ne $(3) ] || ! grep -q '$(4)' $(SPARE_BAD_DIR)/$(1).txt || [ -e $(SPARE_BAD_DIR)/$(1).tsv ]; then \
+	  cat $(SPARE_BAD_DIR)/$(1).txt; echo "spare-list-bad $(1): FAIL, not rejected as it must be (exit code $$status)"; exit 1; \
+	fi; \
+	grep -m 2 '$(4)' $(SPARE_BAD_DIR)/$(1).txt; echo "spare-list-bad $(1): rejected with exit code $$status"
+
+spare-list-bad:
+	@$(call require_files,spare-list-bad,$(SPARE_LEF) $(addprefix $(SPARE_CASES)/,good.def good.tsv \
+	  output_on_net.def tie_nine_loads.def untied_input.def))
+	@rm -rf $(SPARE_BAD_DIR) && mkdir -p $(SPARE_BAD_DIR)
+	@$(spare_list) --def $(SPARE_CASES)/good.def --lef $(SPARE_LEF) --output $(SPARE_BAD_DIR)/good.tsv \
+	  >$(SPARE_BAD_DIR)/good.txt 2>&1 || { cat $(SPARE_BAD_DIR)/good.txt; echo "spare-list-bad: FAIL, the good case is rejected"; exit 1; }
+	@cmp $(SPARE_CASES)/good.tsv $(SPARE_BAD_DIR)/good.tsv \
+	  || { echo "spare-list-bad: FAIL, the good case's list is not $(SPARE_CASES)/good.tsv"; exit 1; }
+	@tail -n 1 $(SPARE_BAD_DIR)/good.txt
+
+	@$(call spare_rejects,output_on_net,$(SPARE_CASES)/output_on_net.def,1,^FAIL open output: spare_control_0_nand2_1_0 Y is on net)
+	@$(call spare_rejects,tie_nine_loads,$(SPARE_CASES)/tie_nine_loads.def,1,^FAIL tie fanout: net spare_control_0_tielow_0 .* 9 loads)
+	@$(call spare_rejects,untied_input,$(SPARE_CASES)/untied_input.def,1,^FAIL tied input: spare_control_0_nand2_1_1 B is on no net)
+	@sed 's/^\( *- spare_control_0_nand2_1_0 .*\) + PLACED /\1 + PLACE /' $(SPARE_CASES)/good.def >$(SPARE_BAD_DIR)/unparsed.def
+	@! cmp -s $(SPARE_CASES)/good.def $(SPARE_BAD_DIR)/unparsed.def || { echo "spare-list-bad: no component to spoil"; exit 1; }
+	@$(call spare_rejects,unparsed,$(SPARE_BAD_DIR)/unparsed.def,2,^FAIL input: .*cannot parse COMPONENTS line)
+	@echo "spare-list-bad: PASS, every faulty case rejected"

@@ -4,7 +4,7 @@ set platform $::env(PLATFORM_DIR)
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_db $::env(TILE_DIR)/6_detail_place.odb
+read_db $::env(TILE_PLACED_DB)
 read_sdc $::env(TILE_SDC)
 source $platform/setRC.tcl
 set extraction_rules $platform/rcx_patterns.rules
@@ -61,6 +61,27 @@ set clock_tree_options [list -sink_clustering_size 8 -distance_between_buffers 3
   -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}]
 set clock_tree_max_skew 0.12
 source $::env(LAYOUT_HOOK_DIR)/clock_tree.tcl
+
+# clock input cell
+# A later base names the tree's first cell in its settings. The top's tree
+# reads this cell's input capacitance and delay from the tile's views.
+if {$::env(TILE_SETTINGS) ne ""} {
+  source $::env(TILE_SETTINGS)
+}
+if {[info exists clock_input_cell]} {
+  set loads {}
+  foreach iterm [[[ord::get_db_block] findNet ck_core] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "clock input: ck_core has [llength $loads] loads"
+  }
+  set first [lindex $loads 0]
+  puts "clock input: [$first getName] from [[$first getMaster] getName] to $clock_input_cell"
+  $first swapMaster [[ord::get_db] findMaster $clock_input_cell]
+}
 
 # trunk
 # The cells from the pin up to the root carry the edge alone. Their nets and

@@ -217,4 +217,24 @@ if {$pin_reference ne ""} {
     -exclude [format "right:%.2f-%.2f" $span_high $die_height]
 }
 
+# strip edge over the notch
+# A later base closes the strip's lowest rows west of the node pins to cells.
+# Repair buffers on the tiles' long wires, placed on a straight line across
+# the notch, were legalized onto those rows, and the wires then ran along the
+# notch's edge into the node pins' corner.
+set edge_height [setting notch_edge_height 0.0]
+if {$edge_height > 0} {
+  set node_low inf
+  foreach bterm [$block getBTerms] {
+    if {[string match node_* [$bterm getName]]} {
+      set node_low [expr {min($node_low, [[[lindex [$bterm getBPins] 0] getBBox] xMin])}]
+    }
+  }
+  set edge [list 0 [expr {round($corner_height * $dbu)}] [expr {$node_low - round(20 * $dbu)}] \
+    [expr {round(($corner_height + $edge_height) * $dbu)}]]
+  odb::dbBlockage_create $block {*}$edge
+  puts [format "strip edge: no cells up to %.2f um, west of %.2f um" [expr {$corner_height + $edge_height}] \
+    [expr {double([lindex $edge 2]) / $dbu}]]
+}
+
 write_db $::env(TOP_DIR)/2_macro_pins.odb

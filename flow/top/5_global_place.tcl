@@ -175,7 +175,11 @@ repair_tie_fanout sg13g2_tielo/L_LO
 # fences hold their cells at the density for which the floorplan sized it.
 set corridor_x [expr {$die_width - $corridor / 2}]
 set corridor_width [expr {$corridor - 2 * $sram_halo}]
-set b1 [registers_matching {^u_broadcast/select_(data|valid|first|last)_q}]
+set b1 [registers_matching [setting b1_registers {^u_broadcast/select_(data|valid|first|last)_q}]]
+set b1_cones [setting b1_cones ""]
+if {$b1_cones ne ""} {
+  set b1 [concat $b1 [logic_between -from [lmap inst [registers_matching $b1_cones] {$inst findITerm D}]]]
+}
 fence b1 $b1 [density_box $b1 $corridor_x [expr {$column_top + $band / 2}] $corridor_width $corridor_density]
 
 # Channel p holds slice p's read logic and nothing else: bank 0's capture

@@ -1,7 +1,7 @@
 # fpe_top global route of the placed top: overflow and timing on routed estimates
 
 source flow/top/common.tcl
-read_db $::env(TOP_DIR)/7_detail_place.odb
+read_db $::env(TOP_PLACED_DB)
 read_top_constraints
 source $platform/setRC.tcl
 

@@ -1,0 +1,76 @@
+# Release 1.4: the second 133 MHz base, with spare cells
+#
+# Release 1.2's RTL laid out afresh at 7.5 ns in folders of its own, by
+# release 1.1's stage scripts through a second make, with spare cells at
+# both levels and the base's settings.
+
+B2_STAMPS   := $(BUILD)/stamps_base2
+B2_TILE_DIR := $(BUILD)/fpe_tile_base2
+B2_TOP_DIR  := $(BUILD)/fpe_top_base2
+B2_TILE_NET := $(B2_TILE_DIR)/synth/fpe_tile.v
+B2_TOP_NET  := $(B2_TOP_DIR)/synth/fpe_top.v
+
+ifndef B2_LAYOUT
+
+# Synthesis; the tile's RTL is release 1.1's, which release 1.2 left as it was
+$(eval $(call content_stamp,b2-synth-tile,$(TILE_RTL) constraints/fpe_tile.sdc $(SDC_HELPER) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(B2_TILE_NET): $(STAMPS)/b2-synth-tile.md5
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,fpe_tile,constraints/fpe_tile.sdc,$(@D),,$(TILE_RTL),rst_n) || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(@D)/synth.log
+
+$(eval $(call content_stamp,b2-synth-top,$(ECO1_SRC)/applied $(ECO1_RTL) constraints/fpe_top.sdc $(SDC_HELPER) tools/synth.tcl tools/tools.mk,$(SYNTH_VERSION)))
+$(B2_TOP_NET): $(STAMPS)/b2-synth-top.md5
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,fpe_top,constraints/fpe_top.sdc,$(@D),fpe_tile,$(ECO1_RTL),rst_core_n rst_fab_n) || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(@D)/synth.log
+
+# Equivalence of both netlists with their RTL
+$(eval $(call content_stamp,b2-equiv-tile,$(B2_TILE_NET) $(TILE_RTL) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION)))
+$(STAMPS)/b2-equiv-tile.pass: $(STAMPS)/b2-equiv-tile.md5
+	$(call prove_equal,fpe_tile,$(B2_TILE_NET),$(B2_TILE_DIR)/synth/stages,$(B2_TILE_DIR)/equiv,,$(TILE_RTL))
+	touch $@
+
+$(eval $(call content_stamp,b2-equiv-top,$(B2_TOP_NET) $(ECO1_RTL) $(EQUIV_JOB) tools/tools.mk,$(EQUIV_VERSION)))
+$(STAMPS)/b2-equiv-top.pass: $(STAMPS)/b2-equiv-top.md5
+	$(call prove_equal,fpe_top,$(B2_TOP_NET),$(B2_TOP_DIR)/synth/stages,$(B2_TOP_DIR)/equiv,fpe_tile,$(ECO1_RTL))
+	touch $@
+
+# The top's edge pins stand where release 1.2's abstract has them
+$(B2_TOP_DIR)/pin_reference.lef: $(ECO_DIR)/fpe_top.lef
+	@mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+
+endif
+
+# Layout in the base's folders
+B2_TILE_VARS = B2_LAYOUT=1 STAMPS=$(B2_STAMPS) TILE_DIR=$(B2_TILE_DIR) TILE_NETLIST=$(B2_TILE_NET) \
+	TILE_FLOW_SDC=constraints/fpe_tile.sdc TILE_SPARES=flow/tile/spares_plan.tcl TILE_SETTINGS=flow/tile/base2.tcl
+B2_TOP_VARS = B2_LAYOUT=1 STAMPS=$(B2_STAMPS) TOP_DIR=$(B2_TOP_DIR) TOP_NETLIST=$(B2_TOP_NET) \
+	TOP_FLOW_SDC=constraints/fpe_top.sdc TOP_GRADE_SETTINGS=flow/top/base2.tcl TOP_SPARES=flow/top/spares_plan.tcl \
+	TOP_PIN_REFERENCE=$(B2_TOP_DIR)/pin_reference.lef TILE_LEF=$(B2_TILE_DIR)/fpe_tile.lef \
+	TILE_LIB=$(B2_TILE_DIR)/fpe_tile_slow.lib TILE_FAST_LIB=$(B2_TILE_DIR)/fpe_tile_fast.lib \
+	TILE_GDS=$(B2_TILE_DIR)/fpe_tile.gds
+B2_TILE_MAKE = $(MAKE) --no-print-directory $(B2_TILE_VARS)
+B2_TOP_MAKE = $(MAKE) --no-print-directory $(B2_TOP_VARS)
+
+.PHONY: b2-synth b2-equiv b2-tile-place b2-tile b2-top-place b2-top-route b2-top b2-all
+b2-synth: $(B2_TILE_NET) $(B2_TOP_NET)
+b2-equiv: $(STAMPS)/b2-equiv-tile.pass $(STAMPS)/b2-equiv-top.pass
+
+b2-tile-place: $(B2_TILE_NET)
+	$(B2_TILE_MAKE) $(B2_TILE_DIR)/6s_spares.odb
+
+b2-tile: $(B2_TILE_NET)
+	$(B2_TILE_MAKE) tile-route tile-views tile-picture
+
+b2-top-place: $(B2_TOP_NET) b2-tile $(B2_TOP_DIR)/pin_reference.lef
+	$(B2_TOP_MAKE) $(B2_TOP_DIR)/7s_spares.odb
+
+b2-top-route: $(B2_TOP_NET) b2-tile $(B2_TOP_DIR)/pin_reference.lef
+	$(B2_TOP_MAKE) top-route
+
+b2-top: $(B2_TOP_NET) b2-tile $(B2_TOP_DIR)/pin_reference.lef
+	$(B2_TOP_MAKE) top-final top-abstract top-views top-picture
+
+b2-all: b2-synth b2-equiv b2-top

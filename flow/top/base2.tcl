@@ -1,0 +1,14 @@
+# fpe_top, second base: settings that replace the stages' own
+
+# Release 1.2's select stage index and interaction counter stand in B1's
+# fence with the select stage, and so does the counter's adder
+set setting(b1_registers) {^u_broadcast/(select_(data|valid|first|last|last_tile)_q|interactions_q)}
+set setting(b1_cones) {^u_broadcast/interactions_q}
+
+# Release 1.2's counter and wider snapshot add to the corridor's cells, and
+# the frozen corridor holds them at 73%, as at the 150 MHz grade
+set setting(corridor_density) 0.73
+
+# Repair buffers stay off the strip's lowest 36 um west of the node pins, so
+# that the tiles' long wires do not start on the notch's edge
+set setting(notch_edge_height) 36.0
