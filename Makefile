@@ -62,7 +62,7 @@ FLOW_ALL_TARGETS  ?= tile-route tile-views tile-picture top-final top-abstract t
 .PHONY: all ci signoff checks-routed synth-tile synth-top equiv-tile equiv-top equiv-tile-placed bench \
 	check-tile check-top early-tile early-top signoff-tile signoff-top signoff-grade delay-line-bench FORCE
 
-all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-tile early-top eco1-all g150-all
+all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-tile early-top eco1-all g150-all b2-all
 
 # Synthesis
 synth-tile: $(TILE_NET)
@@ -138,10 +138,11 @@ $(STAMPS)/early-top.pass: $(STAMPS)/early-top.md5
 
 # Constraints that match nothing, in the logs of the layout stages that CI runs
 STAGE_LOGS = $(wildcard $(BUILD)/fpe_tile/logs/[0-9]*_*.log $(BUILD)/fpe_tile/logs/views_*.log $(BUILD)/fpe_top/logs/[0-9]*_*.log \
-	$(BUILD)/fpe_tile_150/logs/[0-9]*_*.log $(BUILD)/fpe_tile_150/logs/views_*.log $(BUILD)/fpe_top_150/logs/[0-9]*_*.log)
+	$(BUILD)/fpe_tile_150/logs/[0-9]*_*.log $(BUILD)/fpe_tile_150/logs/views_*.log $(BUILD)/fpe_top_150/logs/[0-9]*_*.log \
+	$(BUILD)/fpe_tile_base2/logs/[0-9]*_*.log $(BUILD)/fpe_tile_base2/logs/views_*.log $(BUILD)/fpe_top_base2/logs/[0-9]*_*.log)
 
 .PHONY: stage-logs stage-logs-bad
-stage-logs: $(FLOW_CI_TARGETS) g150-top-place
+stage-logs: $(FLOW_CI_TARGETS) g150-top-place b2-top-place
 	bash tools/check_stage_logs.sh $(STAGE_LOGS)
 
 stage-logs-bad:
@@ -150,10 +151,11 @@ stage-logs-bad:
 # Continuous integration
 # Order: configuration, bench and mutants, synthesis, the tile's layout to its views and the top's to
 # global route with their floorplan checks, equivalence of the placed tile, the constraints of both
-# levels, and the own checks of unknown outputs and scan chains; then release 1.2's ECO checks and the
-# 150 MHz grade's configuration, design, bench, tile to its views, top to placement and constraints.
+# levels, and the own checks of unknown outputs and scan chains; then release 1.2's ECO checks, the
+# 150 MHz grade's configuration, design, bench, tile to its views, top to placement and constraints,
+# and the same for the second 133 MHz base, with the spare list's faulty cases.
 ci: check-tile check-top synth-tile synth-top $(FLOW_CI_TARGETS) stage-logs equiv-tile-placed early-tile early-top \
-	xcheck scan-tile scan-top delay-line-bench check-eco1 check-150 early-150
+	xcheck scan-tile scan-top delay-line-bench check-eco1 check-150 early-150 check-base2 early-base2 spare-list-bad
 
 # The delay line's unit bench, and its runs on two faulty copies of the line
 delay-line-bench:
@@ -170,20 +172,23 @@ signoff-top: signoff-tile
 signoff-eco1: signoff-top eco1-all eco1-except-check
 	$(SIGNOFF) run signoff/fpe_top_eco1.toml
 
-# The 150 MHz grade's levels sign off after release 1.2's ECO
+# The 150 MHz grade's levels sign off after release 1.2's ECO, and the
+# second base's after the grade's
 signoff-grade: signoff-eco1
 	$(MAKE) --no-print-directory signoff-150
+	$(MAKE) --no-print-directory signoff-base2
 
 # The hand-offs are gathered only from layouts that have just signed off:
 # release 1.1's both levels, release 1.2's ECO'd top with release 1.1's tile,
-# and the 150 MHz grade's levels
+# the 150 MHz grade's levels, and the second base's with their spare lists
 # The checks read the layouts as the flows left them, so they start only
 # after every level is built and signed off, also under make -j.
 signoff: signoff-grade
-	$(MAKE) --no-print-directory checks checks-routed flat-timing checks-eco1 checks-150 lef-compare-150
+	$(MAKE) --no-print-directory checks checks-routed flat-timing checks-eco1 checks-150 lef-compare-150 checks-base2
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory handoff-150
+	$(MAKE) --no-print-directory handoff-1.4
 
 # Scan shift of the routed netlists of both levels; make signoff runs it
 # once every level is signed off

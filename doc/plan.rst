@@ -1101,3 +1101,148 @@ above release 1.2's at the typical corner on the sustained workload run at
 most 284 mW (245.2 mW x 1.125 x 1.03). They stand in the grade's sign-off
 configurations. The tile's goal is 2.7% above the scaled figure, slightly
 tighter than 3%, as given for the release.
+
+Second 133 MHz base
+===================
+
+Release 1.4 lays release 1.2's function out afresh at 7.5 ns, with spare
+cells at both levels, so that later fixes can be made on the metal layers
+alone. Release 1.2 reached the layout as an all-layer ECO on release 1.1,
+and neither level had a cell that such a fix could use. The RTL is release
+1.2's as make prepares it (rtl/ with the ECO's RTL patch), synthesized with
+no change. The levels are ``fpe_tile_base2`` and ``fpe_top_base2``, with the
+133 MHz limits, power goals of 50.0 and 246 mW as for releases 1.1 and 1.2,
+and designs and build folders of their own. The top's outline and its pins'
+names, layers and shapes are release 1.2's, so chip integration exchanges
+only the GDS, and sign-off's frozen table holds them against release 1.2's
+routed top. Releases 1.1, 1.2 and 1.3 keep building as before; the stage
+scripts are shared, and what the base changes stands behind settings that
+only the base's files turn on (``flow/tile/base2.tcl``,
+``flow/top/base2.tcl``).
+
+The base also mends the layout weaknesses listed for releases 1.2 and 1.3.
+Release 1.2's registers now join the clock tree when it is built, instead of
+hanging on twin leaf drivers, and its select stage index and interaction
+counter stand in B1's fence with the select stage, together with the
+counter's adder. The corridor's cells then need 208.1 um at 70% density, so
+the corridor's fences hold them at 73%, as at the 150 MHz grade. The tile's
+first clock cell, which release 1.1's tree builder made an x4 and which grew
+the top's tree (run record ``fpe_top_clock_tree_power``), is set to an x8 as
+in release 1.0; the tile's pins do not move. Repair buffers on the tiles'
+long wires stayed on a straight line across the notch and were legalized
+onto the strip's lowest row, so the wires started on the notch's edge and ran
+into the node pins' corner. The strip's lowest 36 um west of the node pins
+are therefore closed to cells.
+
+Spare cells
+-----------
+
+Spare cells enter in the layout, after the detailed placement and before the
+clock tree, and not in synthesis. The RTL and the synthesized netlist stay
+release 1.2's, so sign-off's equivalence and register-level checks compare
+the same function as before. A spare's inputs are tied and its outputs are
+open, so it adds no register that an output can observe, no constant output
+port and no unread input, and nothing for those checks to pair. A scratch
+layout of release 1.1's tile with 16 clusters gave sign-off's equiv, rtl,
+structure, crossings, constrained, clocks, electrical, slack and routing
+checks without an allowance. Synthesis would remove cells with open outputs
+unless told to keep them, and a wrapper would give the netlist a second top.
+Placement also has to see where the logic that a cluster serves has landed.
+
+The mix follows the fixes that the design's history and structure make
+likely. Release 1.2's own change needed 104 registers and 318 gates, far
+beyond any spare pool, so spares are sized for small fixes: a register bit's
+reset value or enable, a status bit or its copy, a handshake qualifier, a
+counter's enable or wrap, a gate in the broadcast's valid and last control,
+and in the tile a stage flag, an accumulator select or overflow condition,
+or a rounding and special-operand case in the conversions.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - serves
+   * - sg13g2_sdfrbp_1
+     - 3
+     - a register bit, scan flop with reset
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 3 each
+     - a qualifier or a gate in a condition
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 2 each
+     - AND-OR and OR-AND terms
+   * - sg13g2_mux2_1
+     - 2
+     - a select or a hold
+   * - sg13g2_xor2_1
+     - 2
+     - a parity, compare or count bit
+   * - sg13g2_inv_2
+     - 4
+     - polarity, and the inverter pairs of a buffered change
+   * - sg13g2_buf_8 (top: and sg13g2_buf_16)
+     - 1 (2)
+     - a wire of several hundred um, along the corridor in the top
+   * - sg13g2_dlygate4sd3_1
+     - 2
+     - hold at the fast corner on a short new path
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 7 and 1
+     - the ties, at most 8 loads each
+
+The tile has 16 clusters: 6 for the pipeline's valid, first and last flags
+and stage gates, 3 for the accumulators' select and overflow, 4 for the
+conversions' rounding (the held sums and the terms) and 3 for the special
+operands (the inverse square root's results and seeds and the quadrupole
+input). That is 384 spares and 128 ties, 7,925 um2, about 1.0% of the
+routed tile's 37,600 cells (1.4% of its cell area). The top has 10 clusters:
+the AHB-Lite registers (1), the crossings and status copies (2), the target
+loader (2), the result unloader (2), the list buffer's control and the
+sequencer (1) and the broadcast's control (2). That is 250 spares and 80
+ties, 5,407 um2, about 1.9% of its 13,200 cells.
+
+A unit's registers are grouped by place (cut along the longer side of their
+box, then moved to the nearest group's median for ten rounds), and each group
+gets a cluster at the least filled 20 um bin within 100 um of its median
+point. The bin must have rows, lie outside every placement blockage and a
+macro's keep-out, so outside the channels between tiles and the SRAMs'
+halos, and lie inside the fence of the group's cells if most of them are
+fenced (B1, the list control, the unloader). Each spare stands within 60 um (top:
+80 um) of its cluster's point, and the spares are held in place (FIRM) from
+there on, so later legalization moves only the function's cells. The stage
+fails on a spare out of place, and its report gives each cluster's farthest
+spare and farthest served register.
+
+Every input is tied low, but RESET_B high, through tie cells of its own
+cluster, at most 8 loads a tie, the cells' fanout limit. A metal-only change
+cuts an input off its tie net and joins it to the new signal; a cut tie net
+keeps its other loads and needs no new cell. Outputs stay open. A spare
+flop's clock and scan enable are tied low and its reset high, so it holds a
+constant, takes no clock power and stands outside the tree and the chains.
+All spares carry the prefix ``spare_``, are marked do-not-touch so that
+repair neither sizes nor removes them, and ``scripts/spare_list.py`` writes
+their list (name, cell, place, cluster, unit served and nearest unit) into the
+hand-off and fails on an input that is not on its cluster's tie net, an
+output on a net or a tie over 8 loads.
+
+A change that uses a spare flop joins its CLK to the nearest leaf net of its
+clock's tree that drives fewer than 8 sinks, and its RESET_B to the unit's
+reset net, both in metal. One more sink adds about 3 fF of pin and up to 20
+fF of wire on a leaf: a few ps later at that leaf's other sinks, against up
+to 0.11 ns of skew over the top's registers, and within the tree's own
+spread. Hold at the fast corner then rests on the new D path, which is short
+inside a cluster, so the cluster's delay cells stand by for it. A clocked
+spare costs about the power of one of the unit's registers. The spares'
+leakage is 108 nW in a tile and 82 nW in the top at the typical corner,
+nothing beside 50 mW. A joined flop is outside the scan chains unless the
+change splices it into one, which takes two more connections; the project's
+scan check leaves spare flops out of its count and fails if one stands on a
+chain, so a change that splices one must say so.
+
+A spare stands at most 100 um from its group's median, and the farthest
+register that a cluster serves lies 70 to 680 um from it in the tile (most
+within 300 um). On Metal3 and Metal4 at the slow corner a 300 um wire from an
+x1 gate costs about 0.15 ns and 600 um about 0.45 ns, against more than 0.4
+ns of slack on the control paths that the clusters serve. A longer wire takes
+the cluster's x8 buffer.

@@ -74,3 +74,72 @@ b2-top: $(B2_TOP_NET) b2-tile $(B2_TOP_DIR)/pin_reference.lef
 	$(B2_TOP_MAKE) top-final top-abstract top-views top-picture
 
 b2-all: b2-synth b2-equiv b2-top
+
+# The spare lists of the routed levels, for the hand-off
+$(B2_TILE_DIR)/fpe_tile_spares.tsv: $(B2_TILE_DIR)/fpe_tile.def scripts/spare_list.py
+	$(MAKE) --no-print-directory spare-list SPARE_DEF=$< SPARE_LIST=$@
+$(B2_TOP_DIR)/fpe_top_spares.tsv: $(B2_TOP_DIR)/fpe_top.def scripts/spare_list.py
+	$(MAKE) --no-print-directory spare-list SPARE_DEF=$< SPARE_LIST=$@
+
+# Sign-off configuration, design and bench of both base levels, and their
+# constraints against the limits on the placed layouts (CI)
+B2_SETUP := signoff/fpe_tile_base2.toml signoff/fpe_top_base2.toml signoff/fpe_tile.limits.toml signoff/fpe_top.limits.toml \
+	designs/fpe_tile_base2.json designs/fpe_top_base2.json $(wildcard signoff/pending tb/pending)
+
+.PHONY: check-base2 early-base2 checks-base2 signoff-base2 handoff-1.4 signoff-release-1.4
+$(eval $(call content_stamp,check-base2,$(B2_SETUP) $(ECO1_SRC)/applied $(ECO1_RTL) $(TILE_RTL) $(BENCH_SRC),$(SIGNOFF_VERSION)))
+$(STAMPS)/check-base2.pass: $(STAMPS)/check-base2.md5
+	$(SIGNOFF) run signoff/fpe_tile_base2.toml --only lock,design,bench --out $(BUILD)/signoff_ci/tile_base2
+	$(SIGNOFF) run signoff/fpe_top_base2.toml --only lock,design,bench --out $(BUILD)/signoff_ci/top_base2
+	touch $@
+check-base2: $(STAMPS)/check-base2.pass
+
+$(eval $(call content_stamp,early-base2,$(B2_TILE_DIR)/6s_spares.def $(B2_TOP_DIR)/7s_spares.def \
+  $(B2_SETUP) $(TILE_SDC) $(TOP_SDC) $(B2_TILE_DIR)/fpe_tile.lef $(B2_TILE_DIR)/fpe_tile_slow.lib,$(SIGNOFF_VERSION)))
+$(STAMPS)/early-base2.pass: $(STAMPS)/early-base2.md5
+	$(SIGNOFF) run signoff/fpe_tile_base2.toml --early $(B2_TILE_DIR)/6s_spares.def --out $(BUILD)/signoff_ci/tile_base2_early
+	$(SIGNOFF) run signoff/fpe_top_base2.toml --early $(B2_TOP_DIR)/7s_spares.def --out $(BUILD)/signoff_ci/top_base2_early
+	touch $@
+early-base2: b2-top-place
+	$(MAKE) --no-print-directory $(STAMPS)/early-base2.pass
+
+# Own checks on the base's layouts: the floorplan checks with utilization of
+# the function's cells, scan shift through every chain of the routed
+# netlists, unknown outputs after reset, flat timing in every mode at both
+# corners, the top's abstract against release 1.2's, and the spare lists
+B2_CHECKS := $(BUILD)/checks_base2
+checks-base2: b2-top
+	$(B2_TILE_MAKE) tile-check TILE_CHECK_KEY=floorplan_check-fpe_tile_base2
+	$(B2_TOP_MAKE) top-check TOP_CHECK_KEY=floorplan_check-fpe_top_base2
+	$(MAKE) --no-print-directory scan-tile-routed CHECKS_DIR=$(B2_CHECKS) SCAN_TILE_ROUTED_NETLIST=$(B2_TILE_DIR)/fpe_tile.v \
+	  SCAN_TILE_REPORT=$(B2_TILE_DIR)/scan_chains.txt
+	$(MAKE) --no-print-directory scan-top SCAN_TOP_STAGE=routed CHECKS_DIR=$(B2_CHECKS) \
+	  SCAN_TOP_NETLIST=$(B2_TOP_DIR)/fpe_top.v SCAN_TOP_REPORT=$(B2_TOP_DIR)/scan_chains.txt \
+	  SCAN_TOP_TILE_NETLIST=$(B2_TILE_DIR)/fpe_tile.v SCAN_TILE_REPORT=$(B2_TILE_DIR)/scan_chains.txt \
+	  SCAN_TILE_LEF=$(B2_TILE_DIR)/fpe_tile.lef
+	$(MAKE) --no-print-directory xcheck-eco1 CHECKS_DIR=$(B2_CHECKS) \
+	  XCHECK_ECO1_NETLISTS="$(B2_TOP_DIR)/fpe_top.v $(B2_TILE_DIR)/fpe_tile.v"
+	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(B2_CHECKS) \
+	  FLAT_TOP_NETLIST=$(B2_TOP_DIR)/fpe_top.v FLAT_TOP_SPEF=$(B2_TOP_DIR)/fpe_top_CORNER.spef \
+	  FLAT_TILE_NETLIST=$(B2_TILE_DIR)/fpe_tile.v FLAT_TILE_SPEF=$(B2_TILE_DIR)/fpe_tile_CORNER.spef
+	$(MAKE) --no-print-directory lef-compare-150 LEF_COMPARE_DIR=$(B2_CHECKS)/lef_compare LEF_COMPARE_GRADE=$(B2_TOP_DIR)/fpe_top.lef
+	$(MAKE) --no-print-directory $(B2_TILE_DIR)/fpe_tile_spares.tsv $(B2_TOP_DIR)/fpe_top_spares.tsv
+
+# Whole sign-off of the base, tile first
+signoff-base2: b2-all
+	$(SIGNOFF) run signoff/fpe_tile_base2.toml
+	$(SIGNOFF) run signoff/fpe_top_base2.toml
+
+# The base's hand-off: the views of both base levels with their spare lists,
+# each held to its own sign-off report. The second make takes every setting
+# of both layouts, so that it finds their stages up to date.
+handoff-1.4: $(B2_TILE_DIR)/fpe_tile_spares.tsv $(B2_TOP_DIR)/fpe_top_spares.tsv
+	$(MAKE) --no-print-directory $(B2_TILE_VARS) $(B2_TOP_VARS) \
+	  HANDOFF_DIR=$(BUILD)/handoff_1_4 HANDOFF_WORK=$(BUILD)/handoff_1_4_work \
+	  HANDOFF_EXTRA_fpe_tile=$(B2_TILE_DIR)/fpe_tile_spares.tsv HANDOFF_EXTRA_fpe_top=$(B2_TOP_DIR)/fpe_top_spares.tsv \
+	  HANDOFF_VARIANTS="fpe_tile=fpe_tile_base2:$(B2_TILE_DIR) fpe_top=fpe_top_base2:$(B2_TOP_DIR)" handoff
+
+# Release bars of the base's levels, one whole run at a time; nothing may be open
+signoff-release-1.4:
+	$(SIGNOFF) run signoff/fpe_tile_base2.toml --release
+	$(SIGNOFF) run signoff/fpe_top_base2.toml --release

@@ -163,3 +163,4 @@ signoff-release:
 	$(SIGNOFF) run signoff/fpe_top_150.toml --release
 	$(SIGNOFF) run signoff/fpe_tile.toml --release
 	$(SIGNOFF) run signoff/fpe_top_eco1.toml --release
+	$(MAKE) --no-print-directory signoff-release-1.4

@@ -29,7 +29,7 @@ handoff_chains_fpe_top := 19
 handoff_views = $(addprefix $(handoff_from_$(1))/,$(1).gds $(1).lef $(1).v $(1).def \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef))
 handoff_made = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(1)_$(mode).sdc) $(HANDOFF_WORK)/$(1)/$(1)_scan.txt
-handoff_files = $(call handoff_views,$(1)) $(call handoff_made,$(1))
+handoff_files = $(call handoff_views,$(1)) $(call handoff_made,$(1)) $(HANDOFF_EXTRA_$(1))
 
 # Liberty of each corner, as the views were written
 $(foreach corner,$(HANDOFF_CORNERS),$(eval handoff_libs_fpe_tile_$(corner) := \

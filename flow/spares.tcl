@@ -132,6 +132,9 @@ proc ::spares::open_spot {x y reach bin grid fence} {
   set block [ord::get_db_block]
   set dbu [[$block getTech] getDbUnitsPerMicron]
   set step [expr {round($bin * $dbu)}]
+  # a cluster's block of six columns spreads about this far from its point
+  set spread_x [expr {round(40 * $dbu)}]
+  set spread_y [expr {round(12 * $dbu)}]
   set core [$block getCoreArea]
   set boxes {}
   foreach blockage [$block getBlockages] {
@@ -141,7 +144,13 @@ proc ::spares::open_spot {x y reach bin grid fence} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend boxes [list [expr {[$box xMin] - $step}] [expr {[$box yMin] - $step}] [expr {[$box xMax] + $step}] [expr {[$box yMax] + $step}]]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {[info exists ::spare_keepouts]} {
+    foreach keepout $::spare_keepouts {
+      lassign $keepout what x0 y0 x1 y1
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
     }
   }
   set regions {}
@@ -150,7 +159,7 @@ proc ::spares::open_spot {x y reach bin grid fence} {
       lappend regions [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set best [list $x $y]
+  set best {}
   set best_fill inf
   set cells [expr {int($reach / $bin)}]
   set i0 [expr {int($x / $step)}]
@@ -168,7 +177,7 @@ proc ::spares::open_spot {x y reach bin grid fence} {
       set clear 1
       foreach box $boxes {
         lassign $box x0 y0 x1 y1
-        if {$cx + $step > $x0 && $cx - $step < $x1 && $cy + $step > $y0 && $cy - $step < $y1} {
+        if {$cx + $spread_x > $x0 && $cx - $spread_x < $x1 && $cy + $spread_y > $y0 && $cy - $spread_y < $y1} {
           set clear 0
           break
         }
@@ -176,7 +185,7 @@ proc ::spares::open_spot {x y reach bin grid fence} {
       set inside ""
       foreach region $regions {
         lassign $region name x0 y0 x1 y1
-        if {$cx - $step >= $x0 && $cx + $step <= $x1 && $cy - $step >= $y0 && $cy + $step <= $y1} {
+        if {$cx - $step / 2 >= $x0 && $cx + $step / 2 <= $x1 && $cy - $step / 2 >= $y0 && $cy + $step / 2 <= $y1} {
           set inside $name
         }
       }
@@ -240,7 +249,21 @@ proc ::spares::insert {} {
       # the cluster's point: the least filled place near the group's median
       set x [median [lmap inst $group {lindex [centre $inst] 0}]]
       set y [median [lmap inst $group {lindex [centre $inst] 1}]]
-      lassign [open_spot $x $y $::spare_search_um $::spare_bin_um $grid $fence] x y
+      # no open bin within reach: look up to five times as far
+      set spot {}
+      foreach reach [lmap factor {1 2 3 4 5} {expr {$factor * $::spare_search_um}}] {
+        set spot [open_spot $x $y $reach $::spare_bin_um $grid $fence]
+        if {[llength $spot] > 0} {
+          break
+        }
+      }
+      if {[llength $spot] == 0} {
+        error "spares: no open place for cluster $name within [expr {5 * $::spare_search_um}] um"
+      }
+      puts [format "spares: cluster %s at %.1f %.1f um, %.0f um from its group's median" $name \
+        [expr {double([lindex $spot 0]) / $dbu}] [expr {double([lindex $spot 1]) / $dbu}] \
+        [expr {double(abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)) / $dbu}]]
+      lassign $spot x y
       set key "[expr {int($x / ($::spare_bin_um * $dbu))}] [expr {int($y / ($::spare_bin_um * $dbu))}]"
       dict set grid $key [expr {1e9}]
 
@@ -322,6 +345,12 @@ proc ::spares::check {clusters max_um report_file} {
       set halo [$inst getHalo]
       set h [expr {$halo eq "NULL" ? 0 : [$halo xMin]}]
       lappend keepouts [list "macro [$inst getName]" [expr {[$box xMin] - $h}] [expr {[$box yMin] - $h}] [expr {[$box xMax] + $h}] [expr {[$box yMax] + $h}]]
+    }
+  }
+  if {[info exists ::spare_keepouts]} {
+    foreach keepout $::spare_keepouts {
+      lassign $keepout what x0 y0 x1 y1
+      lappend keepouts [concat [list $what] [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
     }
   }
   set report [open $report_file w]

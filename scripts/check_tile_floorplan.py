@@ -715,12 +715,14 @@ def main():
         sync_flops = [name for name in scan_flops
                       if any(register in name.replace("\\", "") for register in sync_registers)]
         print(f"note: {len(sync_flops)} flops are synchronizer first stages ({sync_text})")
-        # spare flops stand outside the chains until a change joins them
-        spare_flops = {name for name in scan_flops if is_spare(name)}
+        # a spare flop whose clock is still tied stands outside the chains;
+        # once a change clocks it, it counts as any flop
+        spare_flops = {name for name in scan_flops if is_spare(name)
+                       and "_tielow_" in pin_net.get((name, "CLK"), "")}
         if spare_flops:
-            print(f"note: {len(spare_flops)} spare scan flops left out of the full scan count")
+            print(f"note: {len(spare_flops)} spare scan flops with a tied clock left out of the full scan count")
         report.check(not (chained & spare_flops), "spares off chains",
-                     f"{len(chained & spare_flops)} spare flops on chains")
+                     f"{len(chained & spare_flops)} spare flops with a tied clock on chains")
         report.check(chained == scan_flops - spare_flops, "full scan",
                      f"{len(chained)} of {len(scan_flops - spare_flops)} scan flops on chains")
         report.check(len(lengths) == CHAINS and max(lengths) - min(lengths) <= 1, "chain balance",

@@ -671,8 +671,10 @@ def check_chains(design, macros, report):
     counts = {}
     for _, _, clock in chains:
         counts[clock] = counts.get(clock, 0) + 1
-    # spare flops stand outside the chains until a change joins them
-    spare_flops = {name for name in scan_flops if name.replace("\\", "").startswith(SPARE_PREFIX)}
+    # a spare flop whose clock is still tied stands outside the chains; once
+    # a change clocks it, it counts as any flop
+    spare_flops = {name for name in scan_flops if name.replace("\\", "").startswith(SPARE_PREFIX)
+                   and "_tielow_" in pin_of.get((name, "CLK"), "")}
     if spare_flops & chained:
         problems.append(f"{len(spare_flops & chained)} spare flops on a chain")
     loose = len(scan_flops - chained - spare_flops)

@@ -15,6 +15,7 @@ KINDS = [
     (".v", "netlist with scan, from the routed layout"),
     (".def", "DEF of the routed layout"),
     ("_scan.txt", "scan description: test protocol, chains and their order"),
+    ("_spares.tsv", "spare cells: name, cell, place, cluster, unit served and nearest unit"),
 ]
 
 

@@ -275,13 +275,22 @@ def trace(modules, module_name, port, cache):
             net = dict(zip(ports, bits))[child_out]
 
 
-def count_flops(modules, module_name):
-    """Scan flops in a module and the modules that it instantiates."""
+def count_flops(modules, module_name, held=None):
+    """Scan flops in a module and the modules that it instantiates. A spare
+    flop whose clock still stands on a tie net is held apart in held; a
+    spare that a change has clocked counts as any flop."""
     total = 0
-    for cell, _, _ in modules[module_name].instances:
+    tied = {net for cell, _, pins in modules[module_name].instances if cell.startswith("sg13g2_tie")
+            for bits in pins.values() for net in bits}
+    for cell, name, pins in modules[module_name].instances:
         if cell in modules:
-            total += count_flops(modules, cell)
+            total += count_flops(modules, cell, held)
         elif SCAN_FLOP.match(cell):
+            clock = pins.get("CLK", [])
+            if name.replace("\\", "").startswith("spare_") and clock and all(net in tied for net in clock):
+                if held is not None:
+                    held.append(name)
+                continue
             total += 1
     return total
 
@@ -350,7 +359,10 @@ def main():
         if len(set(all_flops)) != len(all_flops):
             print("FAIL a flop stands in two chains")
             failures += 1
-        flop_count = count_flops(modules, arguments.top)
+        held = []
+        flop_count = count_flops(modules, arguments.top, held)
+        if held:
+            print(f"note: {len(held)} spare scan flops with a tied clock stand outside the chains")
         if flop_count != len(all_flops):
             print(f"FAIL {flop_count} scan flops in {arguments.top}, {len(all_flops)} in chains")
             failures += 1

@@ -11,10 +11,55 @@ set extraction_rules $platform/rcx_patterns.rules
 source $::env(LAYOUT_HOOK_DIR)/extraction_rules.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# A later base sets some of this stage's values in a settings file
+if {$::env(TILE_SETTINGS) ne ""} {
+  source $::env(TILE_SETTINGS)
+}
+
 # port buffers
 # Every port that switches gets a cell of its own at the pin. The clock's is
 # the root of its tree, and scan_mode is held constant.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# input buffers in the band
+# Outside the band of input registers, the buffer of an input stands just
+# above it, so its wire climbs through the band from the pin and drops back
+# to the register, and the band's top edge under the nd_ and tl_ pins runs
+# out of vertical tracks. A buffer that drives a band register then joins
+# the band.
+if {[info exists input_buffers_in_band] && $input_buffers_in_band} {
+  set block [ord::get_db_block]
+  set band [$block findGroup input_registers]
+  set band_buffers {}
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || [$buffer getGroup] ne "NULL"} {
+        continue
+      }
+      set output [$buffer findITerm X]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal] && [[$load getInst] getGroup] eq $band} {
+          $band addInst $buffer
+          lappend band_buffers [$buffer getName] [$bterm getName]
+          incr joined
+          break
+        }
+      }
+    }
+  }
+  puts "input buffers in the band: $joined"
+  if {$joined == 0} {
+    error "input buffers: none drives a band register"
+  }
+}
 
 # clock gates at the middle of their registers
 # Each stage gate clocks a pipeline register that spreads over up to 1.1 mm
@@ -65,9 +110,6 @@ source $::env(LAYOUT_HOOK_DIR)/clock_tree.tcl
 # clock input cell
 # A later base names the tree's first cell in its settings. The top's tree
 # reads this cell's input capacitance and delay from the tile's views.
-if {$::env(TILE_SETTINGS) ne ""} {
-  source $::env(TILE_SETTINGS)
-}
 if {[info exists clock_input_cell]} {
   set loads {}
   foreach iterm [[[ord::get_db_block] findNet ck_core] getITerms] {
@@ -162,6 +204,27 @@ if {$tree_cells == 0 || $widest > 8} {
 # inside a tile a few ps worse than the tile alone.
 repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.1
+
+# Repair moves some input buffers up to 300 um along the band, and their
+# pin wires then run along the tile's edge. They go back over their pins
+# before the cells are legalized.
+if {[info exists band_buffers]} {
+  set moved 0
+  foreach {name port} $band_buffers {
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [[$buffer getMaster] getWidth] / 2}]
+    lassign [$buffer getLocation] old_x old_y
+    if {abs($x - $old_x) > 20 * $dbu} {
+      $buffer setLocation $x [[$block getCoreArea] yMin]
+      incr moved
+    }
+  }
+  puts "input buffers back over their pins: $moved"
+}
 detailed_placement
 check_placement -verbose
 global_connect

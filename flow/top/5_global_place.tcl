@@ -262,6 +262,17 @@ set node_high [tcl::mathfunc::max {*}$node_xs]
 set port [registers_matching {^u_ingest/u_port/}]
 set port_bottom [expr {$corner_height + 2 * $row_height}]
 set port_height [grid_up [expr {[cell_area [with_ties $port]] / 0.35 / ($node_high - $node_low)}] $row_height]
+# A later base fences the port's own gates with its registers, in the same
+# box. Left out, about half of them stood east of the fence, and the port's
+# inner wires crossed its east edge at the inner corner.
+if {[setting node_port_logic 0]} {
+  foreach inst [$block getInsts] {
+    if {[string match u_ingest/u_port/* [string map {\\ {}} [$inst getName]]] && ![[$inst getMaster] isSequential] &&
+        ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      lappend port $inst
+    }
+  }
+}
 fence node_port $port [list $node_low $port_bottom $node_high [expr {$port_bottom + $port_height}]]
 
 # The B2 stages stand in the strip. The near one, for tiles 0 and 1, stands

@@ -4,6 +4,7 @@
 
 source flow/top/common.tcl
 read_db $::env(TOP_DIR)/7_detail_place.odb
+source $::env(TOP_DIR)/floorplan_sizes.tcl
 source flow/spares.tcl
 source $::env(TOP_SPARES)
 

@@ -14,6 +14,32 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 # are the roots of their trees, and scan_mode is held constant.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
+# node port buffers in the port's fence
+# Outside the fence, the node pins' buffers were pushed east of it, and each
+# node wire crossed the fence's east edge to its buffer and back, at the
+# inner corner where the strip is full. A later base puts them in the fence.
+if {[setting node_port_logic 0]} {
+  set block [ord::get_db_block]
+  set port_fence [$block findGroup node_port]
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    if {![string match node_* [$bterm getName]]} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set buffer [$iterm getInst]
+      if {[$buffer getGroup] eq "NULL" && [regexp {^sg13g2_buf_} [[$buffer getMaster] getName]]} {
+        $port_fence addInst $buffer
+        incr joined
+      }
+    }
+  }
+  puts "node port buffers in the fence: $joined"
+  if {$joined == 0} {
+    error "node port: no buffer found at the node pins"
+  }
+}
+
 # clock trees
 # The kit's fanout limit of 8 holds on clock nets too. Each tile's ck_core
 # pin is a sink whose insertion delay, about 1.37 ns at the slow corner, the

@@ -12,3 +12,7 @@ set setting(corridor_density) 0.73
 # Repair buffers stay off the strip's lowest 36 um west of the node pins, so
 # that the tiles' long wires do not start on the notch's edge
 set setting(notch_edge_height) 36.0
+
+# The node port's gates and its pins' buffers stand in the port's fence with
+# its registers, so that the port's own wires stay west of the inner corner
+set setting(node_port_logic) 1
