@@ -155,7 +155,7 @@ stage-logs-bad:
 # 150 MHz grade's configuration, design, bench, tile to its views, top to placement and constraints,
 # and the same for the second 133 MHz base, with the spare list's faulty cases.
 ci: check-tile check-top synth-tile synth-top $(FLOW_CI_TARGETS) stage-logs equiv-tile-placed early-tile early-top \
-	xcheck scan-tile scan-top delay-line-bench check-eco1 check-150 early-150 check-base2 early-base2 spare-list-bad
+	xcheck scan-tile scan-top delay-line-bench check-eco1 check-150 early-150 check-base2 early-base2 spare-list-bad route-overflow-bad
 
 # The delay line's unit bench, and its runs on two faulty copies of the line
 delay-line-bench:

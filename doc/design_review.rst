@@ -531,3 +531,106 @@ changes, and the figures of the plan's section: the half period of 3,333 ps,
        at both grades, set by ck_fab.
      - ``doc/interface.rst``; the locked bench's reset lengths were not
        read against it
+
+Review of the second base
+=========================
+
+Release 1.4's spare cells change the layout of both levels, so the revised
+plan with its sections on the second base and the spare cells went through
+a review of its own, against the requirements and the plan alone, with the
+kit's Liberty, LEF and wire resistance and capacitance for the figures and
+no layout result. The cases worked without a fault were the counts (384
+spares and 128 ties in a tile, 1.02% of its cells), the ties (at most 8
+loads, no timing arc, about 90 fF against the 0.3 pF limit), the leakage
+(108 and 82 nW, against goals of 50 and 246 mW), the power of a clocked spare
+flop (about 3.4 uW, the CLK pin at 2.75 fF), hold at the fast corner for a
+spare flop fed from its own cluster (0.26 ns of margin with no delay cell),
+the density that a cluster adds (4.4 points over its 60 um disk) and a new
+flop on each clock (scan flops with reset stand in every cluster, ck_fab ones
+beside the AHB-Lite registers and crossings).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 50
+     - A nand2_1 driving 300 um of half Metal3, half Metal4 into a gate and
+       a flop costs 0.46 ns more than no wire at the slow corner, and 600 um
+       costs 0.86 ns, against the plan's 0.15 and 0.45 ns. A spare may also
+       stand 160 um (top 180 um) from its group's median, not 100 um.
+     - major
+     - The plan now lets an x1 gate drive at most 200 um and puts the
+       cluster's x8 buffer (0.19 ns at 300 um, 0.25 ns at 600 um from a
+       nand2_1) on anything longer, and gives the 160 and 180 um.
+     - A change is timed by sign-off on the changed layout; the trial's
+       change is a pair of inverters on a slack net (runs/ record of the
+       base)
+   * - 51
+     - The clock join takes the nearest leaf with a free slot whatever its
+       gate. A flop that lands on a gated leaf is clocked only when that
+       gate opens, and a leaf under a stage gate holds its 8 sinks.
+     - major
+     - The plan now joins a spare flop to a leaf of the same gate as the
+       registers that the fix changes, or to an ungated leaf with the
+       cluster's mux as the hold. The tree keeps no free slots on the
+       leaves for spares; that stays open.
+     - The equivalence check of a changed netlist against its RTL; not
+       run, since no fix has been made
+   * - 52
+     - Splicing a spare flop into a chain takes three connections (SCD, the
+       next flop's scan input, SCE off its tie onto scan_en), and a check
+       that leaves every spare flop out by its name passes a clocked spare
+       left off the chains.
+     - major
+     - The scan checks leave out only spare flops whose clock is still on a
+       tie net; a clocked spare counts as any flop and must stand on a
+       chain. The plan gives the three connections.
+     - ``make checks-base2`` (scan shift and floorplan checks), and
+       ``make scan-spare-bad``, in which the trace fails on the routed tile
+       with one spare flop clocked and left off the chains
+   * - 53
+     - Eight top clusters of 540.7 um2 in the corridor bring its cells from
+       72.2% to 75.0% of the frozen width, above the fences' 73%.
+     - major
+     - The top's clusters are smaller (16 spares and 6 ties, 430 um2), five
+       of them stand in the corridor (2,150 um2, about 0.9 points), and
+       none in the SRAM column or the rise lane. The corridor's 73% is the
+       function's figure.
+     - Global-route overflow of fpe_top_base2 (runs/ record of the base)
+   * - 54
+     - The fanout limit of 8 binds every net that a change taps, the reset
+       and scan_en nets among them, not only clock leaves.
+     - minor
+     - A change takes such a signal behind the cluster's buffer; the plan
+       says so.
+     - Sign-off's electrical check on a changed layout
+   * - 55
+     - One more sink of 23 fF on a leaf makes it later by 14 ps behind a
+       buf_8 and by 51 ps behind a buf_2 at the slow corner, up to half the
+       top's 0.11 ns of skew.
+     - minor
+     - The plan gives the range and asks for a leaf behind an x4 or
+       stronger driver where there is a choice.
+     - Sign-off's clocks check (skew at port registers) on a changed layout
+   * - 56
+     - A new 600 um Metal3 wire on a spare's input reaches a ratio of 496
+       against 200 where only Metal4 joins it to its driver, and metal alone
+       adds no diode.
+     - minor
+     - The spare mix has no diode; a change keeps a Metal4 jumper within
+       240 um of the gate. Listed as open.
+     - Sign-off's antenna check on a changed layout (the trial's wires are
+       short)
+   * - 57
+     - The timer reports a spare flop's tied CLK as an unclocked register
+       pin (48 a tile, 30 in the top).
+     - minor
+     - Sign-off's constrained and clocks checks pass with them (whole runs
+       of both base levels); the stage scripts' own endpoint checks run
+       before the spares are placed.
+     - Whole sign-off runs of fpe_tile_base2 and fpe_top_base2

@@ -1199,8 +1199,11 @@ input). That is 384 spares and 128 ties, 7,925 um2, about 1.0% of the
 routed tile's 37,600 cells (1.4% of its cell area). The top has 10 clusters:
 the AHB-Lite registers (1), the crossings and status copies (2), the target
 loader (2), the result unloader (2), the list buffer's control and the
-sequencer (1) and the broadcast's control (2). That is 250 spares and 80
-ties, 5,407 um2, about 1.9% of its 13,200 cells.
+sequencer (1) and the broadcast's control (2). Its corridor's fences are
+full at 73%, so a top cluster holds 16 spares (3 flops, 2 each of NAND2,
+NOR2 and inverters, one each of the other gates, an x8 and an x16 buffer)
+and 6 ties, 430 um2. That is 160 spares and 60 ties, 4,300 um2, about 1.2%
+of its 13,200 cells.
 
 A unit's registers are grouped by place (cut along the longer side of their
 box, then moved to the nearest group's median for ten rounds), and each group
@@ -1208,7 +1211,10 @@ gets a cluster at the least filled 20 um bin within 100 um of its median
 point. The bin must have rows, lie outside every placement blockage and a
 macro's keep-out, so outside the channels between tiles and the SRAMs'
 halos, and lie inside the fence of the group's cells if most of them are
-fenced (B1, the list control, the unloader). Each spare stands within 60 um (top:
+fenced (B1, the list control, the unloader). In the top no bin may lie in
+the SRAM column, its channels included, or in the rise lane beside it, and
+where no bin within 100 um is open the search widens in steps of 100 um.
+Each spare stands within 60 um (top:
 80 um) of its cluster's point, and the spares are held in place (FIRM) from
 there on, so later legalization moves only the function's cells. The stage
 fails on a spare out of place, and its report gives each cluster's farthest
@@ -1226,23 +1232,41 @@ their list (name, cell, place, cluster, unit served and nearest unit) into the
 hand-off and fails on an input that is not on its cluster's tie net, an
 output on a net or a tie over 8 loads.
 
-A change that uses a spare flop joins its CLK to the nearest leaf net of its
-clock's tree that drives fewer than 8 sinks, and its RESET_B to the unit's
-reset net, both in metal. One more sink adds about 3 fF of pin and up to 20
-fF of wire on a leaf: a few ps later at that leaf's other sinks, against up
-to 0.11 ns of skew over the top's registers, and within the tree's own
-spread. Hold at the fast corner then rests on the new D path, which is short
-inside a cluster, so the cluster's delay cells stand by for it. A clocked
+A change that uses a spare flop joins its CLK to a leaf net of the same
+clock gate as the registers that the fix changes, or to an ungated leaf with
+the cluster's mux holding the flop, since a flop on another gate's leaf is
+clocked only when that gate opens. The leaf must drive fewer than 8 sinks,
+and the tree keeps no free slot for spares, so the nearest such leaf may be
+some way off. RESET_B joins the unit's reset net, and every net that a change
+taps (reset, scan_en, a data signal) keeps to the fanout limit of 8, if need
+be behind the cluster's buffer. One more sink of about 23 fF (pin and 60 um
+of wire) makes a leaf 14 ps later behind a buf_8 and up to 51 ps behind a
+buf_2 at the slow corner, against 0.11 ns of skew over the top's registers,
+so a leaf behind an x4 or stronger driver is taken where there is a choice.
+Hold at the fast corner then rests on the new D path. Inside a cluster it
+keeps about 0.26 ns over the flop's hold, so no delay cell is needed there;
+a delay cell costs 0.55 ns at the slow corner and goes only on a path with
+that much slack. A clocked
 spare costs about the power of one of the unit's registers. The spares'
 leakage is 108 nW in a tile and 82 nW in the top at the typical corner,
-nothing beside 50 mW. A joined flop is outside the scan chains unless the
-change splices it into one, which takes two more connections; the project's
-scan check leaves spare flops out of its count and fails if one stands on a
-chain, so a change that splices one must say so.
+nothing beside 50 mW. A clocked spare flop must join a scan chain, which takes three more
+connections: SCD from the chain's link, its Q to the next flop's scan input,
+and SCE from its tie onto scan_en. The project's scan checks leave out only
+spare flops whose clock is still on a tie net, so a clocked spare counts as
+any flop and fails them until it stands on a chain. Unused spares are
+untestable for stuck-at faults (about 1% of a tile's pin faults).
 
-A spare stands at most 100 um from its group's median, and the farthest
-register that a cluster serves lies 70 to 680 um from it in the tile (most
-within 300 um). On Metal3 and Metal4 at the slow corner a 300 um wire from an
-x1 gate costs about 0.15 ns and 600 um about 0.45 ns, against more than 0.4
-ns of slack on the control paths that the clusters serve. A longer wire takes
-the cluster's x8 buffer.
+A spare stands up to 160 um (top 180 um) from its group's median, and the
+farthest register that a cluster serves lies 70 to 680 um from it in the
+tile (most within 300 um). On half Metal3 and half Metal4 at the slow corner,
+a nand2_1 driving 300 um into a gate and a flop costs 0.46 ns more than no
+wire, and 600 um 0.86 ns; the same nand2_1 into the cluster's x8 buffer
+costs 0.19 and 0.25 ns. So an x1 spare drives at most 200 um (about 0.3 ns),
+and anything longer goes through the x8 buffer. Whether a changed path meets
+timing is for sign-off on the changed layout.
+
+A new wire on a spare's input adds antenna area that no metal-only change
+can protect with a diode: 600 um of Metal3 joined to its driver only through
+Metal4 reaches a ratio of about 500 on a nand2_1's gate against 200. A change
+keeps such a wire on Metal4 near the gate, or within about 240 um on the lower
+layer.

@@ -123,7 +123,8 @@ checks-base2: b2-top
 	  FLAT_TOP_NETLIST=$(B2_TOP_DIR)/fpe_top.v FLAT_TOP_SPEF=$(B2_TOP_DIR)/fpe_top_CORNER.spef \
 	  FLAT_TILE_NETLIST=$(B2_TILE_DIR)/fpe_tile.v FLAT_TILE_SPEF=$(B2_TILE_DIR)/fpe_tile_CORNER.spef
 	$(MAKE) --no-print-directory lef-compare-150 LEF_COMPARE_DIR=$(B2_CHECKS)/lef_compare LEF_COMPARE_GRADE=$(B2_TOP_DIR)/fpe_top.lef
-	$(MAKE) --no-print-directory $(B2_TILE_DIR)/fpe_tile_spares.tsv $(B2_TOP_DIR)/fpe_top_spares.tsv
+	$(MAKE) --no-print-directory $(B2_TILE_DIR)/fpe_tile_spares.tsv $(B2_TOP_DIR)/fpe_top_spares.tsv scan-spare-bad
+	$(MAKE) --no-print-directory route-overflow-base2
 
 # Whole sign-off of the base, tile first
 signoff-base2: b2-all
@@ -143,3 +144,35 @@ handoff-1.4: $(B2_TILE_DIR)/fpe_tile_spares.tsv $(B2_TOP_DIR)/fpe_top_spares.tsv
 signoff-release-1.4:
 	$(SIGNOFF) run signoff/fpe_tile_base2.toml --release
 	$(SIGNOFF) run signoff/fpe_top_base2.toml --release
+
+# The scan trace must fail on the routed tile with one spare flop clocked
+# from a clock leaf and left off the chains
+.PHONY: scan-spare-bad
+scan-spare-bad: b2-tile
+	@mkdir -p $(B2_CHECKS)
+	sed '0,/\.CLK(spare_[a-z_0-9]*_tielow_[0-9]*)/s//.CLK(clknet_leaf_1_ck_core)/' $(B2_TILE_DIR)/fpe_tile.v >$(B2_CHECKS)/spare_clocked.v
+	! cmp -s $(B2_TILE_DIR)/fpe_tile.v $(B2_CHECKS)/spare_clocked.v
+	! python3 scripts/scan_trace.py --netlist $(B2_CHECKS)/spare_clocked.v --top fpe_tile --chains 4 \
+	  --lengths $(B2_CHECKS)/spare_clocked_lengths.txt >$(B2_CHECKS)/spare_clocked.txt 2>&1
+	grep '^FAIL .* scan flops in fpe_tile' $(B2_CHECKS)/spare_clocked.txt
+
+# Global-route overflow before detailed routing: the tile's one global route,
+# the top's before the tree and its last. A miss passes only while it is
+# listed in signoff/pending.
+B2_OVERFLOW_LOGS := tile=$(B2_TILE_DIR)/logs/8_global_route.log top_placed=$(B2_TOP_DIR)/logs/8_global_route.log \
+	top_tree=$(B2_TOP_DIR)/logs/10_global_route.log
+.PHONY: route-overflow-base2 route-overflow-bad
+route-overflow-base2: b2-top
+	@mkdir -p $(B2_CHECKS)
+	python3 scripts/route_overflow.py $(addprefix --log ,$(B2_OVERFLOW_LOGS)) >$(B2_CHECKS)/route_overflow.txt; \
+	  status=$$?; cat $(B2_CHECKS)/route_overflow.txt; \
+	  python3 scripts/listed_misses.py --key route_overflow-fpe_top_base2 --report $(B2_CHECKS)/route_overflow.txt \
+	    --status $$status
+
+# The check must fail on a log without the router's final table, and on a
+# table with an unparsed row
+route-overflow-bad: b2-tile
+	@mkdir -p $(B2_CHECKS)
+	! python3 scripts/route_overflow.py --log stage=$(B2_TILE_DIR)/logs/7_cts.log
+	sed '/Final congestion report/,/^Total/{s/^Metal3 .*/Metal3 garbled/}' $(B2_TILE_DIR)/logs/8_global_route.log >$(B2_CHECKS)/garbled_route.log
+	! python3 scripts/route_overflow.py --log stage=$(B2_CHECKS)/garbled_route.log

@@ -133,7 +133,7 @@ proc ::spares::open_spot {x y reach bin grid fence} {
   set dbu [[$block getTech] getDbUnitsPerMicron]
   set step [expr {round($bin * $dbu)}]
   # a cluster's block of six columns spreads about this far from its point
-  set spread_x [expr {round(40 * $dbu)}]
+  set spread_x [expr {round(48 * $dbu)}]
   set spread_y [expr {round(12 * $dbu)}]
   set core [$block getCoreArea]
   set boxes {}
@@ -264,8 +264,14 @@ proc ::spares::insert {} {
         [expr {double([lindex $spot 0]) / $dbu}] [expr {double([lindex $spot 1]) / $dbu}] \
         [expr {double(abs([lindex $spot 0] - $x) + abs([lindex $spot 1] - $y)) / $dbu}]]
       lassign $spot x y
-      set key "[expr {int($x / ($::spare_bin_um * $dbu))}] [expr {int($y / ($::spare_bin_um * $dbu))}]"
-      dict set grid $key [expr {1e9}]
+      # the bins that this cluster's block covers are taken
+      set i0 [expr {int($x / ($::spare_bin_um * $dbu))}]
+      set j0 [expr {int($y / ($::spare_bin_um * $dbu))}]
+      for {set i [expr {$i0 - 2}]} {$i <= $i0 + 2} {incr i} {
+        for {set j [expr {$j0 - 1}]} {$j <= $j0 + 1} {incr j} {
+          dict set grid "$i $j" 1e9
+        }
+      }
 
       # the spares, in a block of six columns around the cluster's point
       set cells {}

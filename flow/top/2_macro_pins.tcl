@@ -237,4 +237,16 @@ if {$edge_height > 0} {
     [expr {double([lindex $edge 2]) / $dbu}]]
 }
 
+# band edge over the SRAM column
+# Likewise the band's lowest rows over the column, up to the corridor: repair
+# buffers on the record data from the node port were legalized onto them and
+# ran their wires along the column's top edge into the rise lane.
+set column_edge [setting column_edge_height 0.0]
+if {$column_edge > 0} {
+  set edge [lmap value [list $notch_width $column_top [expr {$die_width - $corridor + $sram_halo}] \
+    [expr {$column_top + $column_edge}]] {expr {round($value * $dbu)}}]
+  odb::dbBlockage_create $block {*}$edge
+  puts [format "band edge: no cells up to %.2f um over the SRAM column" [expr {$column_top + $column_edge}]]
+}
+
 write_db $::env(TOP_DIR)/2_macro_pins.odb

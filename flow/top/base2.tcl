@@ -16,3 +16,7 @@ set setting(notch_edge_height) 36.0
 # The node port's gates and its pins' buffers stand in the port's fence with
 # its registers, so that the port's own wires stay west of the inner corner
 set setting(node_port_logic) 1
+
+# Repair buffers stay off the band's lowest rows over the SRAM column too, so
+# that the record data's wires do not run along the column's top edge
+set setting(column_edge_height) 9.0
