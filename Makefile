@@ -52,6 +52,9 @@ include flow/grade150.mk
 # Release 1.4: the second 133 MHz base, with spare cells
 include flow/base2.mk
 
+# Metal-only ECO on a routed top, tried on the second base
+include flow/metal_eco.mk
+
 TILE_FLOW_DEF     ?= $(BUILD)/fpe_tile/6_detail_place.def
 TILE_FLOW_NETLIST ?= $(BUILD)/fpe_tile/6_detail_place.v
 TILE_EARLY        ?= $(TILE_FLOW_DEF)

@@ -47,7 +47,7 @@ if {[setting node_port_logic 0]} {
 # pins are reached that much earlier than the top's own registers.
 estimate_parasitics -placement
 set clock_tree_options [list -sink_clustering_size 8 -distance_between_buffers 150]
-set clock_tree_max_skew 0.15
+set clock_tree_max_skew [setting clock_tree_max_skew 0.15]
 source $::env(LAYOUT_HOOK_DIR)/clock_tree.tcl
 set report_dir $::env(TOP_DIR)/reports
 file mkdir $report_dir

@@ -20,3 +20,8 @@ set setting(node_port_logic) 1
 # Repair buffers stay off the band's lowest rows over the SRAM column too, so
 # that the record data's wires do not run along the column's top edge
 set setting(column_edge_height) 9.0
+
+# The tree builder's skew bound at 0.10 ns in place of 0.15: release 1.2's
+# registers join the tree, and the wider bound left 0.133 ns of skew at the
+# top's registers after the route (0.08 ns builds the same tree)
+set setting(clock_tree_max_skew) 0.10
