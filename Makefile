@@ -176,10 +176,12 @@ signoff-eco1: signoff-top eco1-all eco1-except-check
 	$(SIGNOFF) run signoff/fpe_top_eco1.toml
 
 # The 150 MHz grade's levels sign off after release 1.2's ECO, and the
-# second base's after the grade's
+# second base's after the grade's, then the trial of a metal-only change on
+# the base's top
 signoff-grade: signoff-eco1
 	$(MAKE) --no-print-directory signoff-150
 	$(MAKE) --no-print-directory signoff-base2
+	$(MAKE) --no-print-directory signoff-trial
 
 # The hand-offs are gathered only from layouts that have just signed off:
 # release 1.1's both levels, release 1.2's ECO'd top with release 1.1's tile,

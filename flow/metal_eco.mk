@@ -34,3 +34,9 @@ $(foreach corner,slow typ fast,$(METAL_ECO_DIR)/fpe_top_$(corner).spef): $(METAL
 .PHONY: trial-eco
 trial-eco: $(METAL_ECO_DIR)/fpe_top.def $(METAL_ECO_DIR)/fpe_top.v $(METAL_ECO_DIR)/fpe_top.gds \
 	$(foreach corner,slow typ fast,$(METAL_ECO_DIR)/fpe_top_$(corner).spef)
+
+# The trial's own sign-off: frozen against the base's routed top, equivalence,
+# routing, antennas, DRC and LVS, in a partial run of its own
+.PHONY: signoff-trial
+signoff-trial: trial-eco
+	$(SIGNOFF) run signoff/fpe_top_trial.toml --only frozen,equiv,routing,antenna,drc,lvs --out $(BUILD)/signoff/trial
