@@ -456,6 +456,69 @@ and fixes.
      - 0
      - grade top 263,680 um2
      - release_1_3
+   * - tile, second base, first layout (input buffers above the band)
+     - global route
+     - +0.63 (estimate)
+     - 0
+     - +0.11
+     - 1 track at the band's top edge
+     - 
+     - 612,834 um2 placed
+     - base_2
+   * - tile, second base (input buffers in the band)
+     - whole run of fpe_tile_base2
+     - +0.563
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 612,830 um2; 51.39% at the floorplan
+     - base_2, fpe_tile_base2_signoff.txt
+   * - top, second base, first layouts (corner not mended)
+     - finish
+     - 
+     - 
+     - 
+     - 3 to 5 tracks at the last global route, inner corner and rise lane
+     - 0
+     - 
+     - base_2
+   * - top, second base, rise lane mends (five kinds, not kept)
+     - finish
+     - +0.15 to +0.77 at the finish
+     - 0
+     - +0.09 to +0.10
+     - 5 to 1,112 tracks
+     - 0
+     - 
+     - base_2
+   * - top, second base, skew bound 0.15 ns
+     - partial sign-off
+     - +0.757
+     - 0
+     - +0.060
+     - 1 and 10 tracks
+     - 0
+     - 263,242 um2, skew 0.133 ns
+     - base_2
+   * - top, second base (skew bound 0.10 ns)
+     - whole run of fpe_top_base2
+     - +0.567
+     - 0
+     - +0.103
+     - 1 and 5 tracks, listed, cleared by detailed routing
+     - 0
+     - 266,265 um2, 54.3% placed, skew 0.114 ns
+     - base_2, fpe_top_base2_signoff.txt
+   * - top, metal-only trial on the second base
+     - partial sign-off (frozen, equiv, routing, antenna, DRC, LVS)
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 0 cells added, moved or resized; 5 nets rerouted
+     - base_2, fpe_top_trial_signoff.txt
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.
