@@ -11,6 +11,64 @@ clock and reset, and scan on the long outer edge. Every figure below names the
 run that gave it. Sign-off runs are those recorded in ``runs/`` at the commit
 given in the hand-off's manifest.
 
+Release 1.4
+===========
+
+Release 1.4 is a second base of the 133 MHz engine: release 1.2's function,
+cycle for cycle, laid out afresh with spare cells at both levels. For chip
+integration only the GDS and the timing views change:
+
+* The outline, pin names, layers and pin shapes are release 1.2's. Sign-off
+  holds the ports, pins, pin order and outline frozen against release 1.2's
+  routed top, and the base's top LEF was compared with release 1.2's pin by
+  pin (327 pins and 658 shapes alike, ``make checks-base2``), so the pin
+  table below holds.
+* Port budgets, clocks, resets, the register map and the lag bounds are
+  release 1.2's.
+* The top's clock insertion is shorter, so the chip's trees must balance to
+  the base's views. Clock tree paths in the views that ``make b2-top``
+  writes, low to high end of their minimum and maximum tables (release
+  1.2's read the same way):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - clock, corner
+       - release 1.4
+       - release 1.2
+     * - ck_core, slow
+       - 2.48 to 2.98 ns
+       - 2.96 to 3.58 ns
+     * - ck_core, typical
+       - 1.54 to 1.89 ns
+       - 1.84 to 2.24 ns
+     * - ck_core, fast
+       - 1.03 to 1.27 ns
+       - 1.22 to 1.50 ns
+     * - ck_fab, slow
+       - 0.53 to 0.85 ns
+       - 0.44 to 0.89 ns
+     * - ck_fab, typical
+       - 0.34 to 0.55 ns
+       - 0.29 to 0.58 ns
+     * - ck_fab, fast
+       - 0.23 to 0.39 ns
+       - 0.20 to 0.41 ns
+
+* Power on the sustained workload at the typical corner is 244.6 mW with the
+  four tiles (release 1.2: 245.2 mW), the tile 49.2 mW.
+* Each level holds spare cells named ``spare_*`` (384 in a tile, 160 in the
+  top), with their tie cells. Their list, with cell, place, cluster and the
+  unit that each serves, is ``fpe_tile_spares.tsv`` and
+  ``fpe_top_spares.tsv`` in the hand-off. A later fix may use them by a
+  change of the metal layers alone; such a change comes with new views of
+  the level, and the GDS alone changes again at the chip. Spare flops stand
+  outside the scan chains; the chains hold 1,179 or 1,180 flops in a tile
+  and 1,283, 1,284 and 102 in the top's chains 16, 17 and 18, as the
+  scan description gives.
+* The base's views are in ``build/handoff_1_4`` (``make handoff-1.4``),
+  each level held to its fpe_tile_base2 or fpe_top_base2 report.
+
 Release 1.3
 ===========
 
