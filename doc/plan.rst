@@ -1132,7 +1132,14 @@ in release 1.0; the tile's pins do not move. Repair buffers on the tiles'
 long wires stayed on a straight line across the notch and were legalized
 onto the strip's lowest row, so the wires started on the notch's edge and ran
 into the node pins' corner. The strip's lowest 36 um west of the node pins
-are therefore closed to cells.
+are therefore closed to cells, and so are the band's lowest 9 um over the SRAM
+column, where the record data's repair buffers landed. The node port's gates
+and the node pins' buffers join the port's fence, since outside it their
+wires crossed the fence's east edge, where the strip is full. The tile's
+input buffers join its input band and stand over their pins, so that the
+node wires no longer climb through the band and back. The top's tree is
+built to a skew bound of 0.10 ns in place of 0.15 ns, with release 1.2's
+registers in it.
 
 Spare cells
 -----------
