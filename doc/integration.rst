@@ -55,8 +55,8 @@ integration only the GDS and the timing views change:
        - 0.23 to 0.39 ns
        - 0.20 to 0.41 ns
 
-* Power on the sustained workload at the typical corner is 244.6 mW with the
-  four tiles (release 1.2: 245.2 mW), the tile 49.2 mW.
+* Power on the sustained workload at the typical corner is 243.9 mW with the
+  four tiles (release 1.2: 245.2 mW), the tile 49.1 mW.
 * Each level holds spare cells named ``spare_*`` (384 in a tile, 160 in the
   top), with their tie cells. Their list, with cell, place, cluster and the
   unit that each serves, is ``fpe_tile_spares.tsv`` and

@@ -9,7 +9,7 @@ stage scripts, in ``build/fpe_tile_base2`` and ``build/fpe_top_base2``
 netlists are byte-identical to release 1.1's tile and release 1.2's
 reference top (33,468 and 6,020 cells), and both are proved equal to their
 RTL (``make b2-equiv``). The figures below come from the stage logs and from
-the whole sign-off runs of the working build at commit ``9dfa4ff``
+the whole sign-off runs of the clean clone of commit ``9dfa4ff`` that the release run made
 (``runs/fpe_tile_base2_signoff.txt``, ``runs/fpe_top_base2_signoff.txt``);
 the release run from a clean clone is ``runs/release_1_4.rst``.
 
@@ -186,7 +186,7 @@ built the same tree. The 0.114 ns left lies between slice 2's capture flops
 (bank 1, 2.656 ns) and the record slots of slot 2, lane 0 (2.770 ns): the
 routed leaf wires in the crowded corridor add about 78 ps beyond the
 builder's figure. It stays 4 ps above release 1.1's, and the kept bound
-costs 1.2 mW of clock power, within the engine's goal (244.6 of 246 mW).
+costs 1.2 mW of clock power, within the engine's goal (243.9 of 246 mW).
 
 Timing, power and area
 ======================
@@ -201,7 +201,7 @@ Timing, power and area
    * - tile setup / hold, every mode
      - +0.468 / +0.105 ns
      - as release 1.1
-     - +0.563 / +0.085 ns
+     - +0.562 / +0.097 ns
    * - top setup / hold, every mode
      - +0.638 / +0.097 ns
      - +0.521 / +0.090 ns
@@ -213,7 +213,7 @@ Timing, power and area
    * - tile power: registers, combinational, clock tree
      - 49.34 mW: 26.99, 15.16, 7.19
      - as release 1.1
-     - 49.24 mW: 27.00, 15.13, 7.12
+     - 49.09 mW: 26.98, 15.08, 7.03
    * - top's own power: registers, combinational, clock tree, SRAM
      - 46.96 mW: 13.07, 5.03, 4.81, 24.05
      - 47.84 mW: 13.60, 5.31, 4.89, 24.05
@@ -221,11 +221,11 @@ Timing, power and area
    * - engine power, typical corner, workload (goal 246 mW)
      - 244.3 mW
      - 245.2 mW
-     - 244.6 mW
+     - 243.9 mW
    * - static IR drop, tile / top
      - 0.127% / 0.70%
      - 0.127% / 0.70%
-     - 0.061% / 0.69%
+     - 0.068% / 0.69%
    * - tile utilization at the floorplan (window 50 +-0.5%)
      - 51.37%
      - 51.37%

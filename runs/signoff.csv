@@ -26,18 +26,18 @@ fpe_tile_150,synth_cells,33996
 fpe_tile_150,timed_endpoints,30807
 fpe_tile_150,wire_length_um,1.53951e+06
 fpe_tile_base2,bench_workload_span_cycles,3072
-fpe_tile_base2,cell_area_um2,612834
+fpe_tile_base2,cell_area_um2,612692
 fpe_tile_base2,core_area_um2,1.11096e+06
 fpe_tile_base2,die_area_um2,1.12254e+06
 fpe_tile_base2,excepted_endpoints,0
 fpe_tile_base2,exceptions,6
-fpe_tile_base2,hold_slack_ns,0.085418
+fpe_tile_base2,hold_slack_ns,0.097345
 fpe_tile_base2,period_ns,7.5
-fpe_tile_base2,power_mw,49.2443
-fpe_tile_base2,setup_slack_ns,0.563249
+fpe_tile_base2,power_mw,49.0908
+fpe_tile_base2,setup_slack_ns,0.561751
 fpe_tile_base2,synth_cells,33468
 fpe_tile_base2,timed_endpoints,30807
-fpe_tile_base2,wire_length_um,1.53436e+06
+fpe_tile_base2,wire_length_um,1.53481e+06
 fpe_top,bench_backpressure_held_cycles,600
 fpe_top,bench_cycles,4278
 fpe_top,bench_interactions_per_tile_cycle,1
@@ -141,7 +141,7 @@ fpe_top_base2,exceptions,28
 fpe_top_base2,hold_slack_ns,0.102977
 fpe_top_base2,max_delays_ns,7.5
 fpe_top_base2,period_ns,7.5
-fpe_top_base2,power_mw,244.558
+fpe_top_base2,power_mw,243.944
 fpe_top_base2,setup_slack_ns,0.566525
 fpe_top_base2,synth_cells,6020
 fpe_top_base2,timed_endpoints,21992
