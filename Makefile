@@ -187,9 +187,10 @@ signoff-grade: signoff-eco1
 # release 1.1's both levels, release 1.2's ECO'd top with release 1.1's tile,
 # the 150 MHz grade's levels, and the second base's with their spare lists
 # The checks read the layouts as the flows left them, so they start only
-# after every level is built and signed off, also under make -j.
+# after every level is built and signed off, also under make -j. They run one
+# at a time: the placed and the routed scan checks share one folder.
 signoff: signoff-grade
-	$(MAKE) --no-print-directory checks checks-routed flat-timing checks-eco1 checks-150 lef-compare-150 checks-base2
+	$(MAKE) --no-print-directory -j1 checks checks-routed flat-timing checks-eco1 checks-150 lef-compare-150 checks-base2
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory handoff-150
