@@ -519,6 +519,17 @@ and fixes.
      - 0
      - 0 cells added, moved or resized; 5 nets rerouted
      - base_2, fpe_top_trial_signoff.txt
+   * - all levels, release 1.4 from a clean clone of 9dfa4ff
+     - make signoff: seven whole sign-offs and the trial PASS, then exit 2 in
+       the own checks (race of two scan checks); checks and hand-offs after
+       c4c7982 in the same build; signoff --release at both base levels
+     - base tile +0.562, base top +0.567
+     - 0
+     - +0.097, +0.103
+     - 1 and 5 tracks at the base top, listed
+     - 0
+     - base top 266,265 um2
+     - release_1_4
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.
