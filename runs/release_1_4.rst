@@ -31,7 +31,14 @@ removed the other's chain lengths (``awk: cannot open
 "build/checks/scan_top/lengths.txt"``). The same make line had passed at
 release 1.3 by the order in which the jobs happened to run. ``c4c7982`` runs
 the own checks one at a time. In the same build, with ``c4c7982`` pulled, the
-rest of make signoff's steps ran in its order (RESULT_TAIL).
+rest of make signoff's steps ran in its order, exit 0: the four-state
+check, the scan shift of every level's chains, flat timing of release 1.1's
+top, the ECO'd top, the grade's top and the base's top (+0.505/+0.098 ns),
+the floorplan checks with their listed misses, the grade's and the base's top
+abstracts equal to release 1.2's, the spare lists, the scan trace failing on
+a clocked spare, the global-route overflow check with its two listed misses,
+and the four hand-offs ``build/handoff``, ``build/handoff_1_2``,
+``build/handoff_150`` and ``build/handoff_1_4``, each SIGNED.
 
 So make signoff from a clean checkout did not exit 0 from start to end at
 one commit: every whole sign-off passed at ``9dfa4ff``, and the checks and
