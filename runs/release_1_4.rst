@@ -54,7 +54,9 @@ stayed. The release runs of the other
 configurations were not repeated.
 
 ``.ci/run`` on clean clones with an empty HOME and an empty build folder
-passed in 1,205 s (``e6bdccf``) and 1,161 s (``f997a5b``), with the base's
+passed in 1,205 s (``e6bdccf``), 1,161 s (``f997a5b``) and 930 s
+(``a90f70b``, the last record commit), with the base's
 lock, design and bench, its tile to its views, its top to placement,
 sign-off's early check on both and the faulty inputs of the spare list and
-the overflow check, about 3 to 4 minutes over the aim of 20 minutes.
+the overflow check; the first two ran beside sign-off runs and took 3 to 4
+minutes over the aim of 20 minutes.
