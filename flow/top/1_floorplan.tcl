@@ -187,6 +187,22 @@ if {$die_height <= $die_width} {
   error "floorplan: the right edge ($die_height um) is not the long outer edge"
 }
 
+# The column's left edge, a halo from the notch. With a global-route gcell
+# width set (setting column_gcell), the column moves left by whole tracks
+# until its right edge reaches the gcell edge below it: a macro edge inside
+# a gcell leaves that gcell column of the rise lane a third of its vertical
+# tracks, and the lane's wires then overflow where the gcell also meets a
+# channel's mouth. The corridor, its fences and the lane's right edge stay.
+set column_x [expr {$notch_width + $sram_halo}]
+set column_gcell [setting column_gcell 0.0]
+if {$column_gcell > 0} {
+  set column_right [expr {floor(($column_x + $sram_width) / $column_gcell + 1e-9) * $column_gcell}]
+  set column_x [expr {floor(($column_right - $sram_width) / $site_width + 1e-9) * $site_width}]
+  if {$column_x < $notch_width + $sram_halo / 2} {
+    error [format "floorplan: a column on the gcells at x %.2f leaves less than half a halo to the notch" $column_x]
+  }
+}
+
 set core_margin_x [expr {4 * $site_width}]
 set core_margin_y $row_height
 initialize_floorplan -site CoreSite \
@@ -206,8 +222,8 @@ puts [format "floorplan: corner region Xr %.2f x h %.2f frozen (needed %.1f, lea
   $corner_width $corner_height $corner_needed $corner_least $corridor]
 puts [format "floorplan: corridor cells %.0f um2 at %.2f over %.1f um, %.1f um wide, lane %.1f, least %.1f" \
   $corridor_cells $corridor_density $corner_least $corridor_cell_width [expr {$sram_halo + $rise_lane}] $corridor_min]
-puts [format "floorplan: column %.2f high with channels of %.2f, band %.2f above it" \
-  $column_height $sram_channel $band]
+puts [format "floorplan: column %.2f high at x %.2f with channels of %.2f, band %.2f above it" \
+  $column_height $column_x $sram_channel $band]
 puts [format "floorplan: die %.2f x %.2f um, notch %.2f x %.2f um (%.1f%% of the box)" \
   $die_width $die_height $notch_width $notch_height [expr {100 * $notch_fraction}]]
 puts [format "floorplan: top area sX + Xr h %.0f um2, utilization %.1f%%" $top_area [expr {100 * $utilization}]]
@@ -249,7 +265,7 @@ foreach layer [[$block getTech] getLayers] {
 # sizes for the later stages
 set sizes [open $::env(TOP_DIR)/floorplan_sizes.tcl w]
 foreach name {site_width row_height tile_width tile_height channel tile_pitch strip corner_width \
-  corner_height corridor rise_lane corridor_density sram_width sram_height sram_halo sram_back sram_channel column_top band die_width die_height \
+  corner_height corridor rise_lane corridor_density sram_width sram_height sram_halo sram_back sram_channel column_x column_top band die_width die_height \
   notch_width notch_height core_margin_x core_margin_y cell_area sram_area top_area utilization} {
   puts $sizes [format "set %s %.4f" $name [set $name]]
 }

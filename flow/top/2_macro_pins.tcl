@@ -48,7 +48,6 @@ for {set gap 1} {$gap < 4} {incr gap} {
 # of a pair take the same write data at the same x, and the channel holds the
 # pair's capture flops, so a slice's wiring stays in its channel. Slice 0
 # stands at the top, nearest the strip; slice 3 carries only 16 broadcast bits.
-set column_x [expr {$notch_width + $sram_halo}]
 set y $column_top
 set pairs [dict create]
 foreach inst [instances_of $sram_master] {

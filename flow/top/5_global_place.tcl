@@ -180,7 +180,19 @@ set b1_cones [setting b1_cones ""]
 if {$b1_cones ne ""} {
   set b1 [concat $b1 [logic_between -from [lmap inst [registers_matching $b1_cones] {$inst findITerm D}]]]
 }
-fence b1 $b1 [density_box $b1 $corridor_x [expr {$column_top + $band / 2}] $corridor_width $corridor_density]
+set b1_box [density_box $b1 $corridor_x [expr {$column_top + $band / 2}] $corridor_width $corridor_density]
+# With setting b1_above_lane, B1 keeps its right and top edges and its area
+# but starts above the column's top edge and its closed rows, and widens to
+# the left over the band: centred on the band, its lower rows stood in the
+# rise lane's top beside the column's top corner, where the read data turns
+# into it, and the lane's global route overflowed there.
+if {[setting b1_above_lane 0]} {
+  lassign $b1_box x0 y0 x1 y1
+  set floor [expr {$column_top + [setting column_edge_height 0.0]}]
+  set width [grid_up [expr {($x1 - $x0) * ($y1 - $y0) / ($y1 - $floor)}] $site_width]
+  set b1_box [list [expr {$x1 - $width}] $floor $x1 $y1]
+}
+fence b1 $b1 $b1_box
 
 # Channel p holds slice p's read logic and nothing else: bank 0's capture
 # flops and the bank select along the upper macro's pins, bank 1's capture
@@ -190,7 +202,6 @@ fence b1 $b1 [density_box $b1 $corridor_x [expr {$column_top + $band / 2}] $corr
 # channel's mouth, so that the mouth carries 64 write and 64 read wires. Left
 # free, the placer fills the channels with the record slots and the list
 # buffer's control, and their mouths overflow.
-set column_x [expr {$notch_width + $sram_halo}]
 # The record slots keep to the corridor's outer side and leave the lane
 # beside the column free of their cells for the read data rising to B1.
 set edge_band [grid_down [expr {$sram_channel / 3}] $row_height]

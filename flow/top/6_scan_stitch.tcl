@@ -10,7 +10,7 @@ source $::env(TOP_DIR)/floorplan_sizes.tcl
 # bottom up, in along its upper half from the mouth and out along its lower
 # half.
 proc scan_order_column {flops} {
-  set column_right [expr {$::notch_width + $::sram_halo + $::sram_width}]
+  set column_right [expr {$::column_x + $::sram_width}]
   set pitch [expr {2 * $::sram_height + $::sram_channel + $::sram_back}]
   set open {}
   set channels [dict create]

@@ -25,3 +25,15 @@ set setting(column_edge_height) 9.0
 # registers join the tree, and the wider bound left 0.133 ns of skew at the
 # top's registers after the route (0.08 ns builds the same tree)
 set setting(clock_tree_max_skew) 0.10
+
+# The SRAM column's right edge on the global router's gcell grid (7.2 um,
+# 15 tracks of 0.48 um): the column moves 4.8 um left, and the rise lane's
+# first gcell column, which the macro edge cut to 7 to 9 vertical tracks
+# where the channels' mouths meet it, gets its full 21
+set setting(column_gcell) 7.2
+
+# B1 starts above the column's top edge and its closed rows, with its area
+# kept, and widens to the left over the band: centred on the band, its lower
+# rows stood in the rise lane's top beside the column's top corner, where
+# the read data turns into it and the lane's global route overflowed
+set setting(b1_above_lane) 1

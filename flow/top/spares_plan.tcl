@@ -31,8 +31,8 @@ set spare_search_um 100
 # No cluster stands in the SRAM column's channels or in the lane beside
 # the column, where the read data rises to B1
 set spare_keepouts [list \
-  [list "SRAM column" $notch_width 0 [expr {$notch_width + $sram_halo + $sram_width}] [expr {$column_top + $sram_halo}]] \
-  [list "rise lane" [expr {$notch_width + $sram_halo + $sram_width}] 0 \
+  [list "SRAM column" $notch_width 0 [expr {$column_x + $sram_width}] [expr {$column_top + $sram_halo}]] \
+  [list "rise lane" [expr {$column_x + $sram_width}] 0 \
     [expr {$notch_width + 2 * $sram_halo + $sram_width + $rise_lane}] $corner_height]]
 
 # Units and their clusters. A cluster whose cells stand mostly in one fence
