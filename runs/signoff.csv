@@ -133,16 +133,16 @@ fpe_top_base2,bench_staged_records,3
 fpe_top_base2,bench_status_lag_max_ns,100.1
 fpe_top_base2,bench_status_lag_min_ns,47.6
 fpe_top_base2,bench_workload_span_cycles,3072
-fpe_top_base2,cell_area_um2,266265
+fpe_top_base2,cell_area_um2,264313
 fpe_top_base2,core_area_um2,3.80303e+06
 fpe_top_base2,die_area_um2,8.43359e+06
 fpe_top_base2,excepted_endpoints,392
 fpe_top_base2,exceptions,28
-fpe_top_base2,hold_slack_ns,0.102977
+fpe_top_base2,hold_slack_ns,0.105247
 fpe_top_base2,max_delays_ns,7.5
 fpe_top_base2,period_ns,7.5
-fpe_top_base2,power_mw,243.944
-fpe_top_base2,setup_slack_ns,0.566525
+fpe_top_base2,power_mw,243.539
+fpe_top_base2,setup_slack_ns,0.333782
 fpe_top_base2,synth_cells,6020
 fpe_top_base2,timed_endpoints,21992
-fpe_top_base2,wire_length_um,2.23353e+06
+fpe_top_base2,wire_length_um,2.23461e+06
