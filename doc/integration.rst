@@ -25,8 +25,9 @@ integration only the GDS and the timing views change:
   table below holds.
 * Port budgets, clocks, resets, the register map and the lag bounds are
   release 1.2's.
-* The top's clock insertion is shorter, so the chip's trees must balance to
-  the base's views. Clock tree paths in the views that ``make b2-top``
+* The top's clock insertion differs from release 1.2's (about the same at
+  the low end, up to 0.09 ns longer at the high end at the slow corner, and
+  longer on ck_fab), so the chip's trees must balance to the base's views. Clock tree paths in the views that ``make b2-top``
   writes, low to high end of their minimum and maximum tables (release
   1.2's read the same way):
 
@@ -37,25 +38,25 @@ integration only the GDS and the timing views change:
        - release 1.4
        - release 1.2
      * - ck_core, slow
-       - 2.48 to 2.98 ns
+       - 2.90 to 3.67 ns
        - 2.96 to 3.58 ns
      * - ck_core, typical
-       - 1.54 to 1.89 ns
+       - 1.80 to 2.34 ns
        - 1.84 to 2.24 ns
      * - ck_core, fast
-       - 1.03 to 1.27 ns
+       - 1.18 to 1.57 ns
        - 1.22 to 1.50 ns
      * - ck_fab, slow
-       - 0.53 to 0.85 ns
+       - 0.64 to 0.97 ns
        - 0.44 to 0.89 ns
      * - ck_fab, typical
-       - 0.34 to 0.55 ns
+       - 0.41 to 0.63 ns
        - 0.29 to 0.58 ns
      * - ck_fab, fast
-       - 0.23 to 0.39 ns
+       - 0.28 to 0.44 ns
        - 0.20 to 0.41 ns
 
-* Power on the sustained workload at the typical corner is 243.9 mW with the
+* Power on the sustained workload at the typical corner is 243.5 mW with the
   four tiles (release 1.2: 245.2 mW), the tile 49.1 mW.
 * Each level holds spare cells named ``spare_*`` (384 in a tile, 160 in the
   top), with their tie cells. Their list, with cell, place, cluster and the

@@ -1141,6 +1141,18 @@ node wires no longer climb through the band and back. The top's tree is
 built to a skew bound of 0.10 ns in place of 0.15 ns, with release 1.2's
 registers in it.
 
+Two changes serve the rise lane beside the SRAM column, where the read data
+climbs to B1. The column's right edge stands on an edge of the global
+router's 7.2 um gcell grid (the column moves 4.8 um towards the notch, by
+whole tracks, and keeps a 7.2 um slit to it), because a macro edge inside a
+gcell leaves that gcell column of the lane about a third of its vertical
+tracks, and the channels' mouths turn their wires up the lane there. B1's
+fence keeps its area, its right and top edges, but starts above the column's
+top edge and the rows closed over it and widens to the left over the band,
+so that none of its rows stands in the lane's top, where the read data turns
+into it. The lane's right edge, the corridor's fences and the outline do not
+move.
+
 Spare cells
 -----------
 

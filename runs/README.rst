@@ -501,7 +501,7 @@ and fixes.
      - 0
      - 263,242 um2, skew 0.133 ns
      - base_2
-   * - top, second base (skew bound 0.10 ns)
+   * - top, second base (skew bound 0.10 ns), layout of 9dfa4ff
      - whole run of fpe_top_base2
      - +0.567
      - 0
@@ -509,6 +509,27 @@ and fixes.
      - 1 and 5 tracks, listed, cleared by detailed routing
      - 0
      - 266,265 um2, 54.3% placed, skew 0.114 ns
+     - base_2
+   * - top, second base, lane mends on five draws of the placer (column on
+       the gcells, B1 above the lane, both, both without the lane's rail
+       via stacks)
+     - last global route (scratch)
+     - 
+     - 
+     - 
+     - first and last global route 0 to 11 tracks; both: 0 and 0 on the
+       flow's draw, 3 to 4 on two other draws and 0 and 4 on two more
+     - 
+     - 
+     - base_2
+   * - top, second base, column on the gcells and B1 above the lane
+     - whole run of fpe_top_base2
+     - +0.334
+     - 0
+     - +0.105
+     - none at either global route
+     - 0
+     - 264,313 um2, 54.3% placed, skew 0.107 ns
      - base_2, fpe_top_base2_signoff.txt
    * - top, metal-only trial on the second base
      - partial sign-off (frozen, equiv, routing, antenna, DRC, LVS)
@@ -529,6 +550,16 @@ and fixes.
      - 1 and 5 tracks at the base top, listed
      - 0
      - base top 266,265 um2
+     - release_1_4
+   * - all levels, release 1.4 from a clean clone of 796c0dd
+     - make signoff, exit 0: seven whole sign-offs and the trial PASS, own
+       checks and four hand-offs
+     - base tile +0.562, base top +0.334
+     - 0
+     - +0.097, +0.105
+     - none at the base's levels
+     - 0
+     - base top 264,313 um2
      - release_1_4
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
