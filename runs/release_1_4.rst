@@ -56,9 +56,10 @@ Earlier runs
   new layout's figures from that run (setup, hold, power, cell area, wire
   length), and the release run above followed.
 
-``signoff run --release`` was not repeated on the base's levels at
-``796c0dd``: the tile's layout is the one that passed it, and the top's
-release run did not fit in the session (``make signoff-release`` runs it).
+``signoff run --release`` on fpe_top_base2 in the release run's build, with
+an out folder of its own: SIGNOFF PASS with the release bars (32 checks).
+It was not repeated on fpe_tile_base2, whose layout is the one that passed
+it before (29 checks); ``make signoff-release`` runs both.
 
 CI
 ==
