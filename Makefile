@@ -55,6 +55,9 @@ include flow/base2.mk
 # Metal-only ECO on a routed top, tried on the second base
 include flow/metal_eco.mk
 
+# Release 1.5: the status copy's clear as a metal-only ECO on release 1.4's top
+include eco/eco2.mk
+
 TILE_FLOW_DEF     ?= $(BUILD)/fpe_tile/6_detail_place.def
 TILE_FLOW_NETLIST ?= $(BUILD)/fpe_tile/6_detail_place.v
 TILE_EARLY        ?= $(TILE_FLOW_DEF)
