@@ -68,7 +68,7 @@ FLOW_ALL_TARGETS  ?= tile-route tile-views tile-picture top-final top-abstract t
 .PHONY: all ci signoff checks-routed synth-tile synth-top equiv-tile equiv-top equiv-tile-placed bench \
 	check-tile check-top early-tile early-top signoff-tile signoff-top signoff-grade delay-line-bench FORCE
 
-all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-tile early-top eco1-all g150-all b2-all
+all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-tile early-top eco1-all g150-all b2-all eco2-all
 
 # Synthesis
 synth-tile: $(TILE_NET)
@@ -178,13 +178,13 @@ signoff-top: signoff-tile
 signoff-eco1: signoff-top eco1-all eco1-except-check
 	$(SIGNOFF) run signoff/fpe_top_eco1.toml
 
-# The 150 MHz grade's levels sign off after release 1.2's ECO, and the
-# second base's after the grade's, then the trial of a metal-only change on
-# the base's top
+# The 150 MHz grade's levels sign off after release 1.2's ECO, the second
+# base's after the grade's, and release 1.5's metal-only change of the base's
+# top last
 signoff-grade: signoff-eco1
 	$(MAKE) --no-print-directory signoff-150
 	$(MAKE) --no-print-directory signoff-base2
-	$(MAKE) --no-print-directory signoff-trial
+	$(MAKE) --no-print-directory signoff-eco2
 
 # The hand-offs are gathered only from layouts that have just signed off:
 # release 1.1's both levels, release 1.2's ECO'd top with release 1.1's tile,
@@ -193,11 +193,13 @@ signoff-grade: signoff-eco1
 # after every level is built and signed off, also under make -j. They run one
 # at a time: the placed and the routed scan checks share one folder.
 signoff: signoff-grade
-	$(MAKE) --no-print-directory -j1 checks checks-routed flat-timing checks-eco1 checks-150 lef-compare-150 checks-base2
+	$(MAKE) --no-print-directory -j1 checks checks-routed flat-timing checks-eco1 checks-150 lef-compare-150 checks-base2 \
+	  checks-eco2
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory handoff-150
 	$(MAKE) --no-print-directory handoff-1.4
+	$(MAKE) --no-print-directory handoff-1.5
 
 # Scan shift of the routed netlists of both levels; make signoff runs it
 # once every level is signed off

@@ -44,3 +44,139 @@ $(STAMPS)/eco2-equiv.pass: $(STAMPS)/eco2-equiv.md5
 eco2-src: $(ECO2_SRC)/applied
 eco2-synth: $(ECO2_NET)
 eco2-equiv: $(STAMPS)/eco2-equiv.pass
+
+# The change, read from the reference netlist against the routed top: the
+# synchronizer's two flops and the x8 buffer of a crossings cluster, a ck_fab
+# leaf, a link of the ck_fab scan chain and the raw indication's loads
+ECO2_TOP_DIR := $(BUILD)/fpe_top_eco2
+ECO2_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+eco2_changes_inputs := scripts/eco2_changes.py scripts/eco_cones.py $(ECO2_NET) $(B2_TOP_NET) $(B2_TOP_DIR)/fpe_top.v \
+	$(B2_TOP_DIR)/fpe_top.def $(B2_TOP_DIR)/fpe_top_spares.tsv $(B2_TOP_DIR)/scan_chains.txt $(B2_TILE_DIR)/fpe_tile.lef
+
+$(eval $(call content_stamp,eco2-changes,$(eco2_changes_inputs),))
+$(ECO2_TOP_DIR)/changes.tsv: $(STAMPS)/eco2-changes.md5
+	@mkdir -p $(@D)
+	python3 scripts/eco2_changes.py --reference $(ECO2_NET) --base-reference $(B2_TOP_NET) --routed $(B2_TOP_DIR)/fpe_top.v \
+	  --def $(B2_TOP_DIR)/fpe_top.def --spares $(B2_TOP_DIR)/fpe_top_spares.tsv --scan-report $(B2_TOP_DIR)/scan_chains.txt \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --lef $(ECO2_SRAM_LEF) --lef $(B2_TILE_DIR)/fpe_tile.lef \
+	  --changes $@ --scan-output $(@D)/scan_chains.txt --report $(@D)/changes.txt
+
+$(ECO2_TOP_DIR)/scan_chains.txt: $(ECO2_TOP_DIR)/changes.tsv
+
+# The change on release 1.4's routed top, by the metal-only stage
+$(eval $(call metal_eco,eco2,$(ECO2_TOP_DIR),$(B2_TOP_DIR)/12_finish.odb,$(ECO2_TOP_DIR)/changes.tsv))
+
+.PHONY: eco2-layout
+eco2-layout: $(ECO2_TOP_DIR)/fpe_top.def $(ECO2_TOP_DIR)/fpe_top.v $(ECO2_TOP_DIR)/fpe_top.gds \
+	$(foreach corner,slow typ fast,$(ECO2_TOP_DIR)/fpe_top_$(corner).spef) $(ECO2_TOP_DIR)/scan_chains.txt
+
+# Abstract and timing views of the changed top, by the top's view scripts,
+# which read the database as 12_finish.odb of their folder
+ECO2_VIEW_DIR := $(ECO2_TOP_DIR)/views
+ECO2_VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) TOP_DIR=$(ECO2_VIEW_DIR) TOP_SDC="constraints/fpe_top.sdc" \
+	TILE_LEF=$(B2_TILE_DIR)/fpe_tile.lef TILE_LIB=$(B2_TILE_DIR)/fpe_tile_slow.lib LAYOUT_HOOK_DIR=$(LAYOUT_HOOK_DIR) \
+	TOP_GRADE_SETTINGS=flow/top/base2.tcl
+$(ECO2_VIEW_DIR)/12_finish.odb: $(ECO2_TOP_DIR)/1_reconnect.odb $(B2_TOP_DIR)/floorplan_sizes.tcl
+	@mkdir -p $(@D)
+	cp $(B2_TOP_DIR)/floorplan_sizes.tcl $(@D)/
+	cp $< $@
+
+$(eval $(call content_stamp,eco2-abstract,flow/top/abstract.tcl flow/top/common.tcl $(LAYOUT_HOOKS) $(ECO2_VIEW_DIR)/12_finish.odb,$(TOP_PNR_VERSION)))
+$(ECO2_VIEW_DIR)/fpe_top.lef: $(STAMPS)/eco2-abstract.md5
+	@mkdir -p $(ECO2_TOP_DIR)/logs
+	$(ECO2_VIEW_ENV) TOP_ABSTRACT_DB=$(ECO2_VIEW_DIR)/12_finish.odb $(PNR) -exit flow/top/abstract.tcl \
+	  >$(ECO2_TOP_DIR)/logs/abstract.log 2>&1 || { tail -n 20 $(ECO2_TOP_DIR)/logs/abstract.log; exit 1; }
+
+# The hand-off carries release 1.2's abstract, which the changed top's own
+# abstract must match pin for pin (checks-eco2)
+$(ECO2_TOP_DIR)/fpe_top.lef: $(ECO_DIR)/fpe_top.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+define eco2_view
+$(eval $(call content_stamp,eco2-view-$(1),flow/top/views.tcl $(ECO2_VIEW_DIR)/12_finish.odb $(ECO2_TOP_DIR)/fpe_top_$(1).spef \
+  $(B2_TOP_DIR)/views/fpe_top_views.sdc $(SDC_HELPER) $(B2_TILE_DIR)/fpe_tile_$(1).lib,$(TOP_PNR_VERSION)))
+$(ECO2_TOP_DIR)/fpe_top_$(1).lib: $(STAMPS)/eco2-view-$(1).md5
+	@mkdir -p $(ECO2_TOP_DIR)/logs
+	$(ECO2_VIEW_ENV) TOP_VIEW_SDC=$(B2_TOP_DIR)/views/fpe_top_views.sdc TOP_VIEW_CORNER=$(1) TOP_CELL_CORNER=$(top_cell_$(1)) \
+	  TOP_SRAM_CORNER=$(top_sram_$(1)) TOP_VIEW_TILE_LIB=$(B2_TILE_DIR)/fpe_tile_$(1).lib \
+	  TOP_VIEW_SPEF=$(ECO2_TOP_DIR)/fpe_top_$(1).spef TOP_VIEW=$$@ \
+	  $(PNR) -exit flow/top/views.tcl >$(ECO2_TOP_DIR)/logs/views_$(1).log 2>&1 \
+	  || { tail -n 20 $(ECO2_TOP_DIR)/logs/views_$(1).log; exit 1; }
+endef
+$(foreach corner,$(TOP_CORNERS),$(eval $(call eco2_view,$(corner))))
+
+# Picture of the changed top
+$(eval $(call content_stamp,eco2-picture,flow/top/image.tcl $(ECO2_TOP_DIR)/fpe_top.def $(B2_TILE_DIR)/fpe_tile.lef,$(call tool_version,$(OPENROAD))))
+$(ECO2_TOP_DIR)/fpe_top_routed.png: $(STAMPS)/eco2-picture.md5
+	@mkdir -p $(ECO2_TOP_DIR)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) TILE_LEF=$(B2_TILE_DIR)/fpe_tile.lef TOP_IMAGE_DEF=$(ECO2_TOP_DIR)/fpe_top.def \
+	  TOP_IMAGE=$@ TOP_IMAGE_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/top/image.tcl >$(ECO2_TOP_DIR)/logs/image_routed.log 2>&1
+
+# The spare list with the used spares marked
+$(ECO2_TOP_DIR)/fpe_top_spares.tsv: $(ECO2_TOP_DIR)/fpe_top.def $(ECO2_TOP_DIR)/changes.tsv scripts/spare_list.py
+	@$(call require_files,spare-list,$(ECO2_TOP_DIR)/fpe_top.def $(SPARE_LEF))
+	$(spare_list) --def $(ECO2_TOP_DIR)/fpe_top.def --lef $(SPARE_LEF) --used $(ECO2_TOP_DIR)/changes.tsv --output $@
+
+.PHONY: eco2-views eco2-picture eco2-all
+eco2-views: $(ECO2_TOP_DIR)/fpe_top.lef $(ECO2_VIEW_DIR)/fpe_top.lef $(foreach corner,$(TOP_CORNERS),$(ECO2_TOP_DIR)/fpe_top_$(corner).lib)
+eco2-picture: $(ECO2_TOP_DIR)/fpe_top_routed.png
+eco2-all: eco2-equiv eco2-layout eco2-views eco2-picture $(ECO2_TOP_DIR)/fpe_top_spares.tsv
+
+# CI: the patches applied, the configuration's lock, design and bench, and the
+# new runs on the release's RTL and, where each must fail, on release 1.4's
+ECO2_CI_SETUP := $(ECO2_SETUP) $(ECO2_SRC)/applied $(ECO2_RTL) $(BENCH_SRC) tools/bench.mk
+$(eval $(call content_stamp,check-eco2,$(ECO2_CI_SETUP),$(SIGNOFF_VERSION)))
+$(STAMPS)/check-eco2.pass: $(STAMPS)/check-eco2.md5
+	$(SIGNOFF) run signoff/fpe_top_eco2.toml --only lock,design,bench --out $(BUILD)/signoff_ci/eco2
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-eco2 bench-eco2-base
+	touch $@
+
+.PHONY: check-eco2 checks-eco2 signoff-eco2 handoff-1.5 signoff-release-1.5
+check-eco2: $(STAMPS)/check-eco2.pass
+
+# Own checks on the changed top: the floorplan checks, scan shift through
+# every chain with the two new flops, unknown outputs after reset, flat timing
+# with the base's tile in every mode at both corners, its abstract against
+# release 1.2's, the spare list with the used spares, and the masks that
+# changed against release 1.4's GDS
+ECO2_CHECKS := $(BUILD)/checks_eco2
+checks-eco2: eco2-all b2-top
+	@mkdir -p $(ECO2_CHECKS)
+	python3 scripts/check_top_floorplan.py --platform $(PLATFORM_DIR) --tile-lef $(B2_TILE_DIR)/fpe_tile.lef \
+	  --scripts flow/top --abstract $(ECO2_VIEW_DIR)/fpe_top.lef --def $(ECO2_TOP_DIR)/fpe_top.def \
+	  >$(ECO2_CHECKS)/floorplan_check.txt; \
+	  status=$$?; cat $(ECO2_CHECKS)/floorplan_check.txt; \
+	  python3 scripts/listed_misses.py --key floorplan_check-fpe_top_eco2 --report $(ECO2_CHECKS)/floorplan_check.txt \
+	    --status $$status
+	$(MAKE) --no-print-directory scan-top SCAN_TOP_STAGE=routed CHECKS_DIR=$(ECO2_CHECKS) \
+	  SCAN_TOP_NETLIST=$(ECO2_TOP_DIR)/fpe_top.v SCAN_TOP_REPORT=$(ECO2_TOP_DIR)/scan_chains.txt \
+	  SCAN_TOP_TILE_NETLIST=$(B2_TILE_DIR)/fpe_tile.v SCAN_TILE_REPORT=$(B2_TILE_DIR)/scan_chains.txt \
+	  SCAN_TILE_LEF=$(B2_TILE_DIR)/fpe_tile.lef
+	$(MAKE) --no-print-directory xcheck-eco1 CHECKS_DIR=$(ECO2_CHECKS) \
+	  XCHECK_ECO1_NETLISTS="$(ECO2_TOP_DIR)/fpe_top.v $(B2_TILE_DIR)/fpe_tile.v"
+	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(ECO2_CHECKS) \
+	  FLAT_TOP_NETLIST=$(ECO2_TOP_DIR)/fpe_top.v FLAT_TOP_SPEF=$(ECO2_TOP_DIR)/fpe_top_CORNER.spef \
+	  FLAT_TILE_NETLIST=$(B2_TILE_DIR)/fpe_tile.v FLAT_TILE_SPEF=$(B2_TILE_DIR)/fpe_tile_CORNER.spef
+	$(MAKE) --no-print-directory lef-compare-150 LEF_COMPARE_DIR=$(ECO2_CHECKS)/lef_compare LEF_COMPARE_GRADE=$(ECO2_VIEW_DIR)/fpe_top.lef
+	$(MAKE) --no-print-directory $(ECO2_TOP_DIR)/fpe_top_spares.tsv
+	$(MAKE) --no-print-directory mask-diff MASK_BASE=$(B2_TOP_DIR)/fpe_top.gds MASK_CHANGED=$(ECO2_TOP_DIR)/fpe_top.gds \
+	  MASK_REPORT=$(ECO2_CHECKS)/masks.txt
+
+# Whole sign-off of the change, after the base's levels
+signoff-eco2: eco2-all
+	$(SIGNOFF) run signoff/fpe_top_eco2.toml
+
+# Release 1.5's hand-off: the changed top's GDS, netlist, parasitics, SDC and
+# timing views, release 1.2's abstract and the spare list, with the base's tile
+handoff-1.5: $(B2_TILE_DIR)/fpe_tile_spares.tsv $(ECO2_TOP_DIR)/fpe_top_spares.tsv eco2-all
+	$(MAKE) --no-print-directory $(B2_TILE_VARS) $(B2_TOP_VARS) \
+	  HANDOFF_DIR=$(BUILD)/handoff_1_5 HANDOFF_WORK=$(BUILD)/handoff_1_5_work \
+	  handoff_from_fpe_top=$(ECO2_TOP_DIR) handoff_db_fpe_top=$(ECO2_TOP_DIR)/1_reconnect.odb \
+	  HANDOFF_EXTRA_fpe_tile=$(B2_TILE_DIR)/fpe_tile_spares.tsv HANDOFF_EXTRA_fpe_top=$(ECO2_TOP_DIR)/fpe_top_spares.tsv \
+	  HANDOFF_VARIANTS="fpe_tile=fpe_tile_base2:$(B2_TILE_DIR) fpe_top=fpe_top-eco2:$(ECO2_TOP_DIR)" handoff
+
+# Release bars of the change; nothing may be open
+signoff-release-1.5:
+	$(SIGNOFF) run signoff/fpe_top_eco2.toml --release

@@ -103,6 +103,7 @@ def read_lef(path, macros, layers):
             name = None
         elif key == "CLASS" and pin is None and not in_obs:
             macros[name]["class"] = words[1]
+            macros[name]["spacer"] = "SPACER" in words[2:]
         elif key == "SIZE":
             macros[name]["size"] = (float(words[1]), float(words[3]))
         elif key == "PIN":
@@ -521,7 +522,7 @@ def check_utilization(design, tiles, channels, macros, units, report):
         width, height = macros[master]["size"]
         if master == SRAM_MASTER:
             sram_area += width * height
-        elif macros[master]["class"] == "BLOCK":
+        elif macros[master]["class"] == "BLOCK" or macros[master].get("spacer"):
             continue
         elif name.replace("\\", "").startswith(SPARE_PREFIX):
             spare_area += width * height

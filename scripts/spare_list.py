@@ -355,6 +355,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--lef", action="append", required=True, help="standard cell LEF, may be given again")
     parser.add_argument("--output", required=True, help="spare list, tab-separated")
+    parser.add_argument("--used", help="change file of a metal-only ECO; the spares that it joins are listed as used")
     parser.add_argument("--level", choices=sorted(set(LEVELS.values())),
                         help="naming of the registers; by default from the DEF's design name")
     args = parser.parse_args()
@@ -373,6 +374,23 @@ def main():
     units = design["units"]
     components = design["components"]
     problems = Problems()
+
+    # pins that a metal-only change joined
+    joined = set()
+    if args.used:
+        try:
+            for number, words in lines_of(args.used):
+                if len(words) != 4 or words[0] not in ("cut", "join"):
+                    raise InputError(f"{args.used}:{number}: unparsed change {' '.join(words)}")
+                if words[0] == "join" and words[1].startswith(PREFIX):
+                    joined.add((words[1], words[2]))
+        except (InputError, OSError) as error:
+            print(f"FAIL input: {error}")
+            return 2
+        if not joined:
+            print(f"FAIL input: {args.used} joins no spare")
+            return 2
+    used = {inst for inst, _ in joined}
 
     # spares and ties by name
     spares = {}
@@ -423,7 +441,7 @@ def main():
         if spare["tie"]:
             continue
         for pin in spare["outputs"]:
-            if (name, pin) in net_of:
+            if (name, pin) in net_of and (name, pin) not in joined:
                 problems.add("open output", f"{name} {pin} is on net {net_of[(name, pin)]}")
         for pin in spare["inputs"]:
             if (name, pin) not in net_of:
@@ -446,6 +464,8 @@ def main():
         if len(loads) > TIE_FANOUT:
             problems.add("tie fanout", f"net {net} of {tie} has {len(loads)} loads, at most {TIE_FANOUT}")
         for inst, pin in loads:
+            if (inst, pin) in joined:
+                problems.add("tie load", f"{inst} {pin} is joined by the change and still on tie net {net}")
             spare = spares.get(inst)
             if spare is None or spare["tie"] or spare["cluster"] != cluster or pin not in spare["inputs"]:
                 problems.add("tie load", f"{tie} drives {inst} {pin} on net {net}, not a spare input of "
@@ -454,7 +474,7 @@ def main():
     # each spare input on a tie of its own cluster, RESET_B high and the rest low
     for (inst, pin), net in sorted(net_of.items()):
         spare = spares[inst]
-        if spare["tie"] or pin not in spare["inputs"]:
+        if spare["tie"] or pin not in spare["inputs"] or (inst, pin) in joined:
             continue
         tie = tie_of.get(net)
         if tie is None:
@@ -485,6 +505,9 @@ def main():
     if not registers:
         problems.add("unit", "no placed register to measure the spares against")
 
+    for name in sorted(used - set(spares)):
+        problems.add("used", f"{name} is joined by the change but is no spare of {args.def_file}")
+
     failures = problems.report()
     if failures:
         if output.exists():
@@ -501,7 +524,7 @@ def main():
         x, y = centre(component, (width, height), units)
         nearest = min(registers, key=lambda register: (abs(register[0] - x) + abs(register[1] - y), register[2]))
         rows.append([name, spare["master"], f"{x:.3f}", f"{y:.3f}", component["orientation"], spare["cluster"],
-                     spare["unit"], nearest[3]])
+                     spare["unit"], nearest[3]] + (["used" if name in used else "free"] if args.used else []))
         counts = by_cluster[spare["cluster"]]
         counts[1 if spare["tie"] else 0] += 1
         counts[2] += width * height
@@ -510,7 +533,8 @@ def main():
 
     output.parent.mkdir(parents=True, exist_ok=True)
     with open(output, "w") as handle:
-        handle.write("name\tcell\tx_um\ty_um\torientation\tcluster\tserved_unit\tnearest_unit\n")
+        handle.write("name\tcell\tx_um\ty_um\torientation\tcluster\tserved_unit\tnearest_unit"
+                     + ("\tstate\n" if args.used else "\n"))
         for row in rows:
             handle.write("\t".join(row) + "\n")
 
@@ -521,6 +545,13 @@ def main():
     print(f"{'cell':<24}{'count':>8}{'area_um2':>17}")
     for cell, (count, area) in sorted(by_cell.items()):
         print(f"{cell:<24}{count:>8}{area:>17.1f}")
+    if args.used:
+        print(f"{'used spare':<32}{'cell':<24}{'cluster':<16}left in the cluster")
+        for name in sorted(used):
+            cluster = spares[name]["cluster"]
+            left = sum(1 for other, spare in spares.items() if spare["cluster"] == cluster and not spare["tie"]
+                       and other not in used)
+            print(f"{name:<32}{spares[name]['master']:<24}{cluster:<16}{left}")
     ties = sum(counts[1] for counts in by_cluster.values())
     area = sum(counts[2] for counts in by_cluster.values())
     print(f"spare-list: PASS, {len(rows) - ties} spares and {ties} ties, {area:.1f} um2, "

@@ -1,4 +1,4 @@
-# fpe_top metal-only ECO: a pair of spare inverters joined into one net of the routed top
+# fpe_top metal-only ECO: the cuts and joins of a change file on the routed top
 
 source flow/top/common.tcl
 read_db $::env(METAL_ECO_START_DB)
@@ -47,80 +47,52 @@ proc report_net_slack {load_pins report_file label} {
   puts "metal eco: slack $label: [join $figures {, }]"
 }
 
-# The net and the spares
-set net_name $::env(METAL_ECO_NET)
-set net [$block findNet $net_name]
-if {$net eq "NULL"} {
-  error "metal eco: net $net_name not found"
-}
-set spare_names $::env(METAL_ECO_SPARES)
-if {[llength $spare_names] != 2} {
-  error "metal eco: two spare inverters are needed, given $spare_names"
-}
-
-# The net: one driver, loads that are neither clock nor scan pins, no port,
-# and none of the spares' own tie nets
-if {[string match spare_* $net_name]} {
-  error "metal eco: $net_name belongs to the spare cells"
-}
-if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
-  error "metal eco: $net_name is a [$net getSigType] net with [llength [$net getBTerms]] ports, not a plain signal"
-}
-set drivers {}
-set loads {}
-foreach iterm [$net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    lappend drivers $iterm
-  } elseif {[$iterm isInputSignal]} {
-    lappend loads $iterm
-  }
-  set pin [[$iterm getMTerm] getName]
-  if {[[$iterm getMTerm] getSigType] eq "CLOCK" || $pin in {SCD SCE}} {
-    error "metal eco: $net_name reaches the clock or scan pin [[$iterm getInst] getName]/$pin"
-  }
-}
-if {[llength $drivers] != 1 || [llength $loads] == 0} {
-  error "metal eco: $net_name has [llength $drivers] drivers and [llength $loads] loads"
-}
-set load_pins [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-
-# The spares: inverters of one cluster, each input on a tie-low net of that
-# cluster and each output open
-set spares {}
-set tie_nets {}
-foreach name $spare_names {
+# The change file
+# Lines: cut INSTANCE PIN NET, join INSTANCE PIN NET. Cuts come first, and a
+# join makes its net where it does not exist.
+proc find_instance {block name} {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "metal eco: spare $name not found"
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
   }
-  if {![regexp {^(spare_.+_[0-9]+)_inv_[0-9]+_[0-9]+$} $name -> cluster] || ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-    error "metal eco: $name is a [[$inst getMaster] getName], not a spare inverter"
+  if {$inst eq "NULL"} {
+    error "metal eco: instance $name not found"
   }
-  set input [$inst findITerm A]
-  set output [$inst findITerm Y]
-  set tie [$input getNet]
-  if {$tie eq "NULL" || ![string match ${cluster}_tielow_* [$tie getName]]} {
-    error "metal eco: input of $name is not on a tie net of its cluster"
+  return $inst
+}
+proc find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
   }
-  set tie_driver ""
-  foreach iterm [$tie getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
-      set tie_driver [[$iterm getInst] getName]
+  return $net
+}
+
+set cuts {}
+set joins {}
+set file [open $::env(METAL_ECO_CHANGES)]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  set fields [split $line "\t"]
+  if {[llength $fields] != 4 || [lindex $fields 0] ni {cut join}} {
+    error "metal eco: unparsed change: $line"
+  }
+  lassign $fields action instance pin net_name
+  if {$action eq "cut"} {
+    if {[llength $joins] > 0} {
+      error "metal eco: cut after a join: $line"
     }
-  }
-  if {$tie_driver eq ""} {
-    error "metal eco: tie net [$tie getName] of $name has no tie cell"
-  }
-  if {[$output getNet] ne "NULL"} {
-    error "metal eco: output of $name is already on [[$output getNet] getName]"
-  }
-  lappend spares $inst
-  if {$tie ni $tie_nets} {
-    lappend tie_nets $tie
+    lappend cuts [list $instance $pin $net_name]
+  } else {
+    lappend joins [list $instance $pin $net_name]
   }
 }
-puts "metal eco: $net_name from [[[lindex $drivers 0] getInst] getName] to [join $load_pins { }];\
-  spares $spare_names on [join [lmap tie $tie_nets {$tie getName}] { }]"
+close $file
+if {[llength $joins] == 0} {
+  error "metal eco: no join in $::env(METAL_ECO_CHANGES)"
+}
 
 # cells as they stand
 proc cell_state {inst} {
@@ -131,9 +103,33 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
 }
 
+# pins of the change, and the function's pins that the joins feed
+set touched_insts {}
+set load_pins {}
+foreach change [concat $cuts $joins] {
+  lassign $change instance pin
+  set inst [find_instance $block $instance]
+  if {[$inst findITerm $pin] eq "NULL"} {
+    error "metal eco: $instance has no pin $pin"
+  }
+  if {$inst ni $touched_insts} {
+    lappend touched_insts $inst
+  }
+}
+foreach change $joins {
+  lassign $change instance pin
+  set iterm [[find_instance $block $instance] findITerm $pin]
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && $pin ni {SCD SCE}} {
+    lappend load_pins "[[$iterm getInst] getName]/$pin"
+  }
+}
+
 # timing before the change
 write_corner_parasitics $out_dir/before {slow 1.12 fast 0.88}
-report_net_slack $load_pins $report_dir/1_reconnect_slack_before.rpt before
+set existing_loads [lmap pin $load_pins {expr {[string match spare_* $pin] ? [continue] : $pin}}]
+if {[llength $existing_loads] > 0} {
+  report_net_slack $existing_loads $report_dir/1_reconnect_slack_before.rpt before
+}
 foreach corner {slow fast} {
   file delete $out_dir/before_$corner.spef
 }
@@ -146,40 +142,108 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
-# driver, first inverter, second inverter, loads
-# The spares and their tie nets are marked do-not-touch against repair, which
-# also refuses new connections, so the mark is lifted for the change and set
-# again after it.
-lassign $spares first second
-foreach object [concat $spares $tie_nets] {
-  $object setDoNotTouch 0
+# The spares, their tie nets and the clock nets are marked do-not-touch
+# against repair, which also refuses new connections, so the marks are lifted
+# for the change and set again after it.
+set touched_nets {}
+set marked {}
+foreach change $cuts {
+  lassign $change instance pin net_name
+  set iterm [[find_instance $block $instance] findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getName] ne [[find_net $block $net_name] getName]} {
+    error "metal eco: $instance/$pin is not on $net_name"
+  }
+  if {$net ni $touched_nets} {
+    lappend touched_nets $net
+  }
 }
-[$first findITerm A] disconnect
-[$second findITerm A] disconnect
-set middle [odb::dbNet_create $block [$first getName]_y]
-set restored [odb::dbNet_create $block [$second getName]_y]
-foreach load $loads {
-  $load disconnect
-  $load connect $restored
+foreach object [concat $touched_insts $touched_nets] {
+  if {[$object isDoNotTouch]} {
+    lappend marked $object
+    $object setDoNotTouch 0
+  }
 }
-[$first findITerm A] connect $net
-[$first findITerm Y] connect $middle
-[$second findITerm A] connect $middle
-[$second findITerm Y] connect $restored
-foreach object [concat $spares $tie_nets] {
+foreach change $cuts {
+  lassign $change instance pin
+  [[find_instance $block $instance] findITerm $pin] disconnect
+}
+set created {}
+foreach change $joins {
+  lassign $change instance pin net_name
+  set net [find_net $block $net_name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $net_name]
+    lappend created $net_name
+  } elseif {[$net isDoNotTouch]} {
+    lappend marked $net
+    $net setDoNotTouch 0
+  }
+  set iterm [[find_instance $block $instance] findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    error "metal eco: $instance/$pin is still on [[$iterm getNet] getName]"
+  }
+  $iterm connect $net
+  if {$net ni $touched_nets} {
+    lappend touched_nets $net
+  }
+}
+foreach object $marked {
   $object setDoNotTouch 1
 }
 
+# Every touched net keeps one driver and at most 8 loads. A tie net that lost
+# all its loads is removed, so the tie's output is open like a spare's.
+set removed_nets {}
+foreach net $touched_nets {
+  set drivers [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]]
+  incr drivers [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]]
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - $drivers}]
+  if {$loads == 0 && $drivers == 1 && [string match spare_* [$net getName]]} {
+    lappend removed_nets [$net getName]
+    continue
+  }
+  if {$drivers != 1 || $loads == 0 || $loads > 8} {
+    error "metal eco: [$net getName] has $drivers drivers and $loads loads after the change"
+  }
+}
+set touched_nets [lmap net $touched_nets {expr {[$net getName] in $removed_nets ? [continue] : $net}}]
+foreach name $removed_nets {
+  set net [find_net $block $name]
+  $net setDoNotTouch 0
+  foreach iterm [$net getITerms] {
+    set tie [$iterm getInst]
+    set mark [$tie isDoNotTouch]
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $tie setDoNotTouch $mark
+  }
+  odb::dbNet_destroy $net
+}
+
+# No input of a touched cell may be left open.
+foreach inst $touched_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      error "metal eco: [$inst getName]/[[$iterm getMTerm] getName] is left open"
+    }
+  }
+}
+puts "metal eco: [llength $cuts] cuts and [llength $joins] joins on [llength $touched_insts] cells;\
+  new nets [join $created { }]; tie nets removed: [join $removed_nets { }]"
+
 # wires of the nets whose pins changed
-set touched [concat [list $net] $tie_nets]
-foreach changed $touched {
+foreach changed $touched_nets {
   set wire [$changed getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-set touched_names [lmap changed [concat $touched [list $middle $restored]] {$changed getName}]
+set touched_names [lmap changed $touched_nets {$changed getName}]
 puts "metal eco: [llength $touched_names] nets to route: [join $touched_names { }]"
+set file [open $report_dir/1_reconnect_nets.txt w]
+puts $file [join $touched_names "\n"]
+close $file
 global_route -end_incremental
 
 detailed_route -output_drc $report_dir/1_reconnect_drc.rpt \
