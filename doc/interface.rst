@@ -136,16 +136,12 @@ it is stated. The table below gives each one's value at both grades.
      - 160 ns
      - 160 ns
    * - STATUS.CORE_RESET reads 0 in every read ending later than this after
-       the last release (releases 1.0 to 1.4)
+       the last release
      - 6·T_fab, which covers 3·T_core + 3·T_fab
      - 60 ns
      - 60 ns
-   * - the same from release 1.5 (Core reset indication)
-     - 9·T_fab, which covers 3·T_core + 6·T_fab
-     - 90 ns
-     - 90 ns
    * - status copies read 0 in every read ending this long or more after
-       the first reset's assertion (release 1.5)
+       the first assertion of rst_core_n (release 1.5)
      - 5·T_fab
      - 50 ns
      - 50 ns
@@ -300,10 +296,7 @@ two ck_core edges and the indication two ck_fab edges, and the bound allows
 each of them one more edge to resolve. That is at most 3·T_core + 3·T_fab,
 and since T_core is shorter than T_fab at both grades, six ck_fab cycles cover
 it. In scan mode both synchronizers are bypassed, so CORE_RESET follows the
-reset ports at once. These are releases 1.0 to 1.4. From release 1.5,
-CORE_RESET reads the indication's synchronized decision: it rises two or three
-ck_fab edges after the assertion and reads 0 in every read ending more than
-nine ck_fab cycles after the release (Core reset indication).
+reset ports at once.
 
 Status copies
 -------------
@@ -389,27 +382,31 @@ cleared CTRL.ENABLE and was read as STATUS.CORE_RESET. Since it rises between
 ck_fab edges, each flop of the 46-bit copy could take the old value or 0 at
 the edge after it rose.
 
-From release 1.5 the indication passes through a two-flop ck_fab synchronizer,
-and all of these uses take its output, the decision, instead. Every bit of
-the copy, the events, the launch, ENABLE and STATUS.CORE_RESET then switch at
-the same ck_fab edge. In what follows, t0 is the assertion of the first of
-the two resets, and E1, E2, ... are the ck_fab edges after t0. The decision
-is 1 from E2, or from E3 when its first flop resolves one edge late (the
-synchronizers' spread of one edge). The copy is cleared at the edge after the
-decision rises, E3 or E4.
+From release 1.5 the indication also passes through a two-flop ck_fab
+synchronizer, whose output we call the decision. The copy's clear, the status
+and overflow events and the CTRL and SCALE launch take the decision, so every
+bit of the copy switches at the same ck_fab edge. CTRL.ENABLE's clear and
+STATUS.CORE_RESET still take the indication itself, as before: each is a
+single flop or a single bit, and they keep the timing that software relies on
+(ENABLE can be set once CORE_RESET reads 0).
 
-.. list-table:: Reads from the assertion of a reset to the copy's clear
+In what follows, t0 is the assertion of the first of the two resets, and E1,
+E2, ... are the ck_fab edges after t0. The decision is 1 from E2, or from E3
+when its first flop resolves one edge late (the synchronizers' spread of one
+edge). The copy is cleared at the edge after the decision rises, E3 or E4.
+
+.. list-table:: Reads after rst_core_n alone is asserted
    :header-rows: 1
 
    * - data phase ends at
      - INTERACTIONS, BUSY, BANK0, BANK1, LIST_LEN
      - STATUS.CORE_RESET
-   * - E1 or E2
-     - the copy as it was before t0, or 0
-     - 0
-   * - E3
-     - the copy before t0, or 0
-     - 1, or 0 if the decision is late
+   * - E1
+     - the copy as it was before t0
+     - 1, or 0 if t0 falls within the edge's setup time
+   * - E2 or E3
+     - the copy before t0, or 0 after a status event at E1 or E2
+     - 1
    * - E4
      - 0, or the copy before t0 if the decision is late
      - 1
@@ -417,35 +414,42 @@ decision rises, E3 or E4.
      - 0
      - 1
 
-"Or 0" on the first rows: a status event taken at E1 or E2, from a round that
-the core began before t0, loads the core's snapshot, which the reset has
-cleared to 0. The copy switches as one register at one edge, so a read never
-returns a mix of two values, with one exception that release 1.5 leaves as it
-was: a status event at E1 whose snapshot the reset clears within the copy's
-setup and hold window before E1 can load some bits of the snapshot and some
-zeros, since the snapshot is reset asynchronously (the plan, Release 1.5). The first read that returns 0 therefore ends at E5
-at the latest, 5·T_fab (50 ns) after t0 or less, and no read ending at or
-before E2 reports CORE_RESET as 1.
+A status event at E1 or E2 comes from a round that the core began before t0.
+It loads the core's snapshot, which the reset has cleared to 0, so the copy
+reads 0 from then on. Without such an event the copy keeps its value up to
+the clear at E3 or E4. The copy switches as one register at one edge, so a
+read never returns a mix of two values, with one exception that release 1.5
+leaves as it was: a status event at E1 whose snapshot the reset clears within
+the copy's setup and hold window can load some bits of the snapshot and some
+zeros, since the snapshot is reset asynchronously (the plan, Release 1.5).
+The first read that returns 0 ends at E5 at the latest, 5·T_fab (50 ns) after
+t0 or less. A read of STATUS at E2 to E4 can show CORE_RESET as 1 beside the
+copy's old BUSY and BANK fields. Under rst_fab_n the slave itself is held in
+reset, its read data are 0, and the copy is cleared at once.
 
 While the decision stands, the copy is held at 0 and no status event loads
-it, CTRL.ENABLE is held at 0, and no overflow event is taken. A status or
-overflow toggle that the reset itself causes (the core's request and overflow
-toggles return to 0 at t0) passes a three-flop synchronizer, so it shows as an
-event at E4 at the earliest, when the decision stands even if it resolved late.
+it, no overflow event is taken, and no CTRL or SCALE snapshot is launched. A
+status or overflow toggle that the reset itself causes (the core's request and
+overflow toggles return to 0 at t0) passes a three-flop synchronizer, so it
+shows as an event at E4 at the earliest, when the decision stands even if it
+resolved late. A CTRL or SCALE write that was waiting at t0 may still be
+launched at E1 or E2; the core, being in reset, drops that snapshot, as for a
+snapshot in flight.
 
 After the last release, the core leaves reset two ck_core edges later (three
 if its synchronizer resolves late), the indication falls two or three ck_fab
-edges after that, and the decision two or three ck_fab edges later again. So
-STATUS.CORE_RESET reads 0 in every read that ends more than 3·T_core + 6·T_fab
-after the release, which nine ck_fab cycles (90 ns) cover at both grades,
-since T_core is shorter than T_fab. The core takes its first status snapshot
-at its first ck_core edge out of reset. If the decision still stands when that
-round's toggle arrives, the copy is not loaded; the toggle is still taken as
-the reference and acknowledged, so the next round follows at once. The copy
-holds 0 meanwhile, which is also the core's state after a reset. The core
-changes that state only after CTRL.ENABLE has been written to 1, which takes
-effect only once STATUS.CORE_RESET reads 0, so every change after a reset
-shows within the bounds of Status copies.
+edges after that, and STATUS.CORE_RESET reads 0 as before (six ck_fab cycles
+after the release at the latest). The decision falls two or three ck_fab
+edges after the indication. Until then a CTRL or SCALE write waits with
+SYNC_PENDING set, and it is launched at the first edge after the decision
+falls. The core takes its first status snapshot at its first ck_core edge out
+of reset. If the decision still stands when that round's toggle arrives, the
+copy is not loaded; the toggle is still taken as the reference and
+acknowledged, so the next round follows at once. The copy holds 0 meanwhile,
+which is also the core's state after a reset. The core changes that state only
+after CTRL.ENABLE has reached it, which takes a launch after the decision has
+fallen, so every change after a reset shows within the bounds of Status
+copies.
 
 In scan mode both reset synchronizers are bypassed, the indication follows the
 reset ports at once, and the decision follows it two ck_fab edges later.
@@ -487,10 +491,10 @@ Where requests meet
        state. No false OVF or LIST_OVF bit is raised afterwards.
    * - AHB access in the first cycle after rst_fab_n is released
      - It completes normally; STATUS.CORE_RESET may still read 1 for up to
-       six ck_fab cycles (nine from release 1.5).
+       six ck_fab cycles.
    * - AHB access in the first cycle after rst_core_n is released
      - It completes normally; STATUS.CORE_RESET may still read 1 for up to
-       six ck_fab cycles (nine from release 1.5).
+       six ck_fab cycles.
    * - CTRL or SCALE written while the core is in reset
      - CTRL.ENABLE stays 0 and reads back 0. SCALE keeps the written value
        and reaches the core after the reset, with SYNC_PENDING set until then.

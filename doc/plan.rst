@@ -334,6 +334,10 @@ of ck_fab.
      - every register returns to its reset value
      - 16 cycles of ck_core and of ck_fab (160 ns)
 
+From release 1.5 the status copy, the events and the CTRL and SCALE launch
+follow the core's reset two ck_fab edges after STATUS.CORE_RESET does
+(Release 1.5).
+
 A reset of either domain therefore puts the core's streaming logic into reset,
 because ``rst_fab_n`` joins ``rst_core_n`` at the core's reset synchronizer.
 This is on purpose. After a ck_fab reset the core cannot be told where the
@@ -1289,3 +1293,154 @@ can protect with a diode: 600 um of Metal3 joined to its driver only through
 Metal4 reaches a ratio of about 500 on a nand2_1's gate against 200. A change
 keeps such a wire on Metal4 near the gate, or within about 240 um on the lower
 layer.
+
+Release 1.5: the core's reset indication through a synchronizer
+===============================================================
+
+The core's reset indication rises asynchronously with either reset, and up to
+release 1.4 it went straight into every ck_fab decision that depends on it:
+the clear of the 46-bit status copy, the status and overflow events, the CTRL
+and SCALE launch, the ENABLE clear and STATUS.CORE_RESET. At the first ck_fab
+edge after it rose, each flop of the copy could take the old value or 0, and a
+status event at that edge could load some flops and hold others. Release 1.5
+passes the indication through a two-flop ck_fab synchronizer behind the
+existing wrapper (``fpe_sync``), and the decisions of more than one flop take
+its output, which we call the decision. The RTL change is
+``eco/eco2_rtl.patch``, applied after release 1.2's patches; the interface
+description gives the outcome of a read at each ck_fab edge (Core reset
+indication).
+
+Masking the toggles of a core reset
+-----------------------------------
+
+A core reset returns the core's status request and overflow toggles to 0 at
+the same instant t0 at which it raises the indication. Each toggle reaches
+ck_fab through three flops and shows as an event at the fourth ck_fab edge
+after t0 (E4), or at E5 when its first flop resolves one edge late. The
+decision has two flops, so it stands from E2, or from E3 when it resolves
+late, and an event is taken at an edge only if the decision was 0 in the
+cycle before. The worst case is a toggle that resolves early against a
+decision that resolves late: the event comes at E4, and the decision has
+stood since E3, so it is masked. The margin is that one edge, as it was for
+the raw indication at the reset's release. It holds as long as the indication
+reaches the decision's first flop within one ck_fab period of the core's reset
+reaching the toggle flops, which the timed path from the indicator (a ck_fab
+register) to that flop ensures.
+
+At the release the indication falls synchronously to ck_fab, so the decision
+falls exactly two edges later (the bench's model of late resolution allows
+three). The mask therefore lasts longer than before. The toggles of the
+assertion have long passed by then, because a reset lasts at least 16 cycles
+of each clock, and the release itself causes no toggle. The core's first
+status round after the release is a real one. If the decision still stands
+when its toggle arrives, the copy is not loaded, but the reference flop takes
+the toggle in every cycle, masked or not, so the acknowledge returns and the
+next round follows at once.
+
+The uses
+--------
+
+Each use of the indication was worked through for the edge at which it
+rises. The decisions of more than one flop move to the synchronized decision.
+The two single-flop uses keep the indication itself, because each is whole by
+construction and software times its accesses by them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - up to release 1.4
+     - from release 1.5
+   * - status copy clear and status event
+     - 46 flops decided on the raw level, so a read could return a mix
+     - the decision, one edge for all 46 flops
+   * - overflow events
+     - each sticky flag a single flop's decision
+     - the decision, with the status event, so that both masks end together
+       after a reset; a real event before E3 is still taken
+   * - CTRL and SCALE launch
+     - the request toggle, the dirty flag and the 9-bit snapshot decided
+       apart, so a write could be dropped with no request sent
+     - the decision, all of them at one edge; a launch at E1 or E2 sends a
+       snapshot that the core, being in reset, drops anyway
+   * - ENABLE clear
+     - a single flop's decision
+     - unchanged: a single flop, cleared while STATUS.CORE_RESET reads 1
+   * - STATUS.CORE_RESET
+     - a single bit of the read
+     - unchanged, so its timing stays that of releases 1.0 to 1.4
+
+Keeping ENABLE and CORE_RESET on the indication keeps the rule that software
+follows (set ENABLE again once CORE_RESET reads 0). A CTRL write made then
+waits with SYNC_PENDING set until the decision falls, two ck_fab edges later,
+and is launched at the next edge. A STATUS read between E2 and E4 can show
+CORE_RESET as 1 beside the copy's old BUSY and BANK fields; the copy is 0 from
+E5.
+
+One hazard is left. The core's status snapshot has an asynchronous reset, so
+a status event at E1 or E2 loads a snapshot that the reset has just cleared.
+If the reset's arrival at the 46 snapshot flops spreads across the copy's
+capture edge, some copy bits take the snapshot's old value and some take 0.
+The window is the spread of that reset net plus a flop's setup and hold
+(about 1 ns at most on a net timed only to 7.5 ns, against 10 ns), and it
+opens only when a status round ends at E1 or E2. Release 1.4 shared the
+hazard at E2, and at E1 its raw mask sometimes stopped the load; release 1.5
+masks neither. A fix would hold the snapshot through the core's reset, a
+change of 46 flops and their enables, beyond what the spares can make. It is
+listed.
+
+The change on release 1.4's routed top
+--------------------------------------
+
+Release 1.5 is a metal-only change of release 1.4's routed top, made with its
+spare cells, so chip integration changes metal and via masks alone. The
+synchronizer needs two flops and no gate. The reference netlist (the patched
+RTL synthesized at 7.5 ns) holds exactly two registers that release 1.4's
+does not, a ck_fab chain without a reset whose first flop takes the raw
+indication and whose output reaches only the crossings unit. In the routed
+top the indication leaves the indicator through an x8 inverter into a tree of
+buffers and inverters. ``scripts/eco2_changes.py`` reads both netlists,
+checks this structure, and walks the tree: every load in the crossings unit,
+or every buffer whose whole subtree lies there, moves to the decision, and the
+loads in the registers unit (ENABLE's gate and CORE_RESET's read mux) stay.
+It writes the change as cuts and joins of (instance, pin, net):
+
+* four pins move from the running-high net of the tree to the decision: the
+  two gates of the copy's load and hold, the overflow gate of LIST_OVF, and
+  the buffer that feeds the other three overflow gates and the launch;
+* the first flop's D joins the raw net, and its Q feeds the second flop;
+* the second flop's inverted output (running high, as the moved pins expect)
+  drives the four pins through the cluster's x8 buffer, since they lie up to
+  200 um away (205 um of wire) and the plan keeps an x1 output within 200 um;
+* both flops' clocks join ``clknet_leaf_13_ck_fab``, an ungated ck_fab leaf
+  behind an x8 inverter with 6 sinks, the nearest leaf with room for two
+  (8 sinks after);
+* both flops join the ck_fab scan chain between ``status_copy_q[21]`` and
+  ``status_copy_q[19]`` (the second flop's Q feeds the chain), and their SCE
+  the nearest scan enable net with room (``net5663``, 3 loads before).
+
+The spares are ``spare_cdc_1_sdfrbp_1_0``, ``spare_cdc_1_sdfrbp_1_1`` and
+``spare_cdc_1_buf_8_0`` of cluster cdc_1, the crossings cluster beside the
+copy; the other one (cdc_0) lies about 290 um further from the pins. Their
+RESET_B stays on the cluster's tie-high net, since no synchronizer behind the
+wrapper has a reset: the chain flushes within the shortest reset, and while
+rst_fab_n holds the copy and the events' flops in reset their own resets
+rule. The tie net that fed the flops' other inputs loses all its loads and is
+removed, so its tie cell's output is open like any unused spare's.
+
+The metal-only stage (``flow/metal_eco/1_reconnect.tcl``) applies a change
+file to the routed database, checks that every touched net keeps one driver
+and at most 8 loads and that no input of a touched cell is left open, routes
+the touched nets incrementally, runs the router's DRC and antenna checks, and
+writes DEF, netlist, GDS and parasitics by corner. It refuses any change that
+adds, removes, moves or resizes a cell. Release 1.4's trial runs through the
+same stage from its own change file (``tests/cases/metal_eco_trial.tsv``), and
+leaves ``make signoff``, since the release's own sign-off now covers the
+stage; ``make signoff-trial`` still runs it.
+
+The new short paths are the first flop's Q to the second's D (29 um on one
+leaf), the raw net into the first flop and the two scan links; sign-off's
+slack check times all of them at the fast corner, and the cluster's delay
+cells stand by if one misses. The longest new wire, from the x8 buffer to the
+moved pins, keeps over 7 ns of setup slack at the slow corner, since ck_fab
+runs at 10 ns.

@@ -161,8 +161,7 @@ checks-eco2: eco2-all b2-top
 	  FLAT_TILE_NETLIST=$(B2_TILE_DIR)/fpe_tile.v FLAT_TILE_SPEF=$(B2_TILE_DIR)/fpe_tile_CORNER.spef
 	$(MAKE) --no-print-directory lef-compare-150 LEF_COMPARE_DIR=$(ECO2_CHECKS)/lef_compare LEF_COMPARE_GRADE=$(ECO2_VIEW_DIR)/fpe_top.lef
 	$(MAKE) --no-print-directory $(ECO2_TOP_DIR)/fpe_top_spares.tsv
-	$(MAKE) --no-print-directory mask-diff MASK_BASE=$(B2_TOP_DIR)/fpe_top.gds MASK_CHANGED=$(ECO2_TOP_DIR)/fpe_top.gds \
-	  MASK_REPORT=$(ECO2_CHECKS)/masks.txt
+	$(MAKE) --no-print-directory mask-diff mask-diff-bad
 
 # Whole sign-off of the change, after the base's levels
 signoff-eco2: eco2-all
@@ -180,3 +179,46 @@ handoff-1.5: $(B2_TILE_DIR)/fpe_tile_spares.tsv $(ECO2_TOP_DIR)/fpe_top_spares.t
 # Release bars of the change; nothing may be open
 signoff-release-1.5:
 	$(SIGNOFF) run signoff/fpe_top_eco2.toml --release
+
+# The masks that the change touches: the flattened GDS against release 1.4's,
+# layer by layer. The report lists; sign-off's frozen check judges.
+MASK_BASE         ?= $(B2_TOP_DIR)/fpe_top.gds
+MASK_CHANGED      ?= $(ECO2_TOP_DIR)/fpe_top.gds
+MASK_REPORT       ?= $(ECO2_CHECKS)/masks.txt
+MASK_DIFF_TOP     ?= fpe_top
+MASK_DIFF_THREADS ?= 4
+MASK_DIFF_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+MASK_DIFF_BAD_DIR := $(BUILD)/mask_diff_bad
+
+mask_diff = $(MASK_DIFF_PYTHON) scripts/gds_layer_diff.py --threads $(MASK_DIFF_THREADS)
+
+.PHONY: mask-diff mask-diff-bad
+mask-diff:
+	@mkdir -p $(dir $(MASK_REPORT))
+	@$(mask_diff) --base $(MASK_BASE) --changed $(MASK_CHANGED) --top $(MASK_DIFF_TOP) --report $(MASK_REPORT) >/dev/null
+	@tail -n 1 $(MASK_REPORT)
+
+# Each bad input must end the run with its own error and leave no report.
+# The truncated copy stops inside the tile's cell, and the renamed copy
+# differs from the base only in its top cell's name.
+mask-diff-bad:
+	@rm -rf $(MASK_DIFF_BAD_DIR) && mkdir -p $(MASK_DIFF_BAD_DIR)
+	@head -c 30000000 $(MASK_CHANGED) >$(MASK_DIFF_BAD_DIR)/truncated.gds
+	@$(MASK_DIFF_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.cell(sys.argv[2]).name = sys.argv[2] + "_eco"; layout.write(sys.argv[3])' \
+	  $(MASK_CHANGED) $(MASK_DIFF_TOP) $(MASK_DIFF_BAD_DIR)/renamed.gds
+	@! $(mask_diff) --base $(MASK_BASE) --changed $(MASK_DIFF_BAD_DIR)/missing.gds --top $(MASK_DIFF_TOP) \
+	  --report $(MASK_DIFF_BAD_DIR)/missing.txt 2>$(MASK_DIFF_BAD_DIR)/missing.err
+	@grep -q 'missing.gds: no such file' $(MASK_DIFF_BAD_DIR)/missing.err
+	@! $(mask_diff) --base $(MASK_BASE) --changed $(MASK_DIFF_BAD_DIR)/truncated.gds --top $(MASK_DIFF_TOP) \
+	  --report $(MASK_DIFF_BAD_DIR)/truncated.txt 2>$(MASK_DIFF_BAD_DIR)/truncated.err
+	@grep -q 'truncated.gds: cannot be read' $(MASK_DIFF_BAD_DIR)/truncated.err
+	@! $(mask_diff) --base $(MASK_BASE) --changed $(MASK_CHANGED) --top $(MASK_DIFF_TOP)_eco \
+	  --report $(MASK_DIFF_BAD_DIR)/wrong_top.txt 2>$(MASK_DIFF_BAD_DIR)/wrong_top.err
+	@grep -q 'no top cell $(MASK_DIFF_TOP)_eco' $(MASK_DIFF_BAD_DIR)/wrong_top.err
+	@! $(mask_diff) --base $(MASK_BASE) --changed $(MASK_DIFF_BAD_DIR)/renamed.gds --top $(MASK_DIFF_TOP) \
+	  --report $(MASK_DIFF_BAD_DIR)/renamed.txt 2>$(MASK_DIFF_BAD_DIR)/renamed.err
+	@grep -q 'renamed.gds: no top cell $(MASK_DIFF_TOP) (top cells: $(MASK_DIFF_TOP)_eco)' $(MASK_DIFF_BAD_DIR)/renamed.err
+	@! ls $(MASK_DIFF_BAD_DIR)/*.txt 2>/dev/null
+	@cat $(MASK_DIFF_BAD_DIR)/*.err
+	@echo "mask-diff-bad: four bad inputs rejected"

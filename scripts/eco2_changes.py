@@ -146,14 +146,16 @@ def main():
             fail(f"{name} has a reset, the synchronizer wrapper has none")
     raw = first_pins["D"]
     decision = second_pins["Q"]
-    raw_loads = [cell for cell, _ in reference.loads[raw]]
-    if raw_loads != [first]:
-        fail(f"the raw indication {raw} still reaches {' '.join(raw_loads)} in the reference")
+    unit = first.split("/")[0] + "/"
+    raw_units = sorted({cell.split("/")[0] for cell, _ in reference.loads[raw] if cell != first})
+    if any(cell.startswith(unit) for cell, _ in reference.loads[raw] if cell != first):
+        fail(f"the raw indication {raw} still reaches {unit} beside the first stage in the reference")
+    if any(not cell.startswith(unit) for cell, _ in reference.loads[decision] if cell != second):
+        fail(f"the decision {decision} reaches cells outside {unit} in the reference")
     indicator = register_key(next(name for name in registers(reference) if "u_core_indicator/stage_q[1]" in name))
     report.append(f"reference: new registers {register_key(first)} and {register_key(second)} on ck_fab, no reset")
-    report.append(f"reference: {raw} (the raw indication) reaches only the first stage; the decision {decision} "
-                  f"reaches {len(reference.loads[decision])} pins in "
-                  f"{' '.join(sorted({cell.split('/')[0] for cell, _ in reference.loads[decision]}))}")
+    report.append(f"reference: the raw indication {raw} reaches the first stage and {' '.join(raw_units) or 'nothing else'}; "
+                  f"the decision {decision} reaches {len(reference.loads[decision])} pins, all in {unit}")
 
     # the raw indication in the routed top: the indicator's output and its buffer and inverter tree
     last_stage = next(name for name in routed.cells if register_key(name) == indicator)
@@ -188,14 +190,53 @@ def main():
         cell = loads[0][0]
         tap = routed.cells[cell][1]["Y" if "inv" in routed.cells[cell][0] else "X"]
         in_reset = not in_reset if "inv" in routed.cells[cell][0] else in_reset
-    uses = list(routed.loads[tap])
+    # Uses that move: the loads of the raw tree in the synchronizer's unit. A
+    # buffer or inverter whose whole subtree lies there moves with it.
+    def leaves(net):
+        found = []
+        for cell, pin in routed.loads[net]:
+            master = routed.cells[cell][0]
+            if BUFFERS.match(master):
+                found += leaves(routed.cells[cell][1]["Y" if "inv" in master else "X"])
+            else:
+                found.append(cell)
+        return found
+
+    uses = []
+    kept = []
+
+    def split(net, in_reset_high):
+        for cell, pin in routed.loads[net]:
+            master = routed.cells[cell][0]
+            if BUFFERS.match(master):
+                output = routed.cells[cell][1]["Y" if "inv" in master else "X"]
+                below = leaves(output)
+                if below and all(leaf.startswith(unit) for leaf in below):
+                    uses.append((cell, pin, net, in_reset_high))
+                elif any(leaf.startswith(unit) for leaf in below):
+                    split(output, not in_reset_high if "inv" in master else in_reset_high)
+                else:
+                    kept.append((cell, pin))
+            elif cell.startswith(unit):
+                uses.append((cell, pin, net, in_reset_high))
+            else:
+                kept.append((cell, pin))
+
+    split(tap, True)
+    polarities = {use[3] for use in uses}
+    if not uses or len(polarities) != 1:
+        fail(f"the uses in {unit} are {len(uses)} pins of {len(polarities)} polarities; one polarity expected")
+    uses_in_reset = polarities.pop()
     report.append(f"routed: indicator output {root} ({'running' if running else 'in reset'} high), "
-                  f"raw indication {tap} driven by {routed.drivers[tap][0]}, loads "
-                  + ", ".join(f"{cell}/{pin}" for cell, pin in uses))
+                  f"raw indication {tap} driven by {routed.drivers[tap][0]}")
+    report.append("routed: uses that move to the decision: "
+                  + ", ".join(f"{cell}/{pin} on {net}" for cell, pin, net, _ in uses)
+                  + f" ({'in reset' if uses_in_reset else 'running'} high)")
+    report.append("routed: uses that keep the raw indication: " + ", ".join(f"{cell}/{pin}" for cell, pin in kept))
 
     # spares: two flops and an x8 buffer of one serving cluster, closest to the tap and the uses
     tap_points = [positions[cell] for cell, _ in routed.loads[tap] + [routed.drivers[tap]]]
-    use_points = [positions[cell] for cell, _ in uses]
+    use_points = [positions[cell] for cell, _, _, _ in uses]
     clusters = collections.defaultdict(list)
     for name, (cell, x, y, cluster) in spares.items():
         if cluster.startswith(args.clusters):
@@ -278,15 +319,16 @@ def main():
 
     first_stage_net = f"{args.prefix}indication_first"
     decision_net = f"{args.prefix}indication"
-    buffered_net = f"{args.prefix}indication_buffered"
+    running_net = f"{args.prefix}running"
+    buffered_net = f"{args.prefix}{'indication' if uses_in_reset else 'running'}_buffered"
     link_net = routed.cells[ahead][1]["Q"]
     changes = []
     for cell in (spare_first, spare_second):
         for pin in ("CLK", "D", "SCD", "SCE"):
             changes.append(("cut", cell, pin, tie_of(cell, pin)))
     changes.append(("cut", spare_buffer, "A", tie_of(spare_buffer, "A")))
-    for cell, pin in uses:
-        changes.append(("cut", cell, pin, tap))
+    for cell, pin, net, _ in uses:
+        changes.append(("cut", cell, pin, net))
     changes.append(("cut", behind, "SCD", link_net))
     changes += [
         ("join", spare_first, "CLK", leaf),
@@ -295,10 +337,12 @@ def main():
         ("join", spare_first, "Q", first_stage_net),
         ("join", spare_second, "D", first_stage_net),
         ("join", spare_second, "Q", decision_net),
-        ("join", spare_buffer, "A", decision_net),
+        ("join", spare_second, "Q" if uses_in_reset else "Q_N", decision_net if uses_in_reset else running_net),
+        ("join", spare_buffer, "A", decision_net if uses_in_reset else running_net),
         ("join", spare_buffer, "X", buffered_net),
     ]
-    changes += [("join", cell, pin, buffered_net) for cell, pin in uses]
+    changes = [change for index, change in enumerate(changes) if change not in changes[:index]]
+    changes += [("join", cell, pin, buffered_net) for cell, pin, _, _ in uses]
     changes += [
         ("join", spare_first, "SCD", link_net),
         ("join", spare_second, "SCD", first_stage_net),
