@@ -1,24 +1,10 @@
-# Spare cells, shared by the tile and the top (doc/plan.rst, Spare cells)
-#
-# A level's plan file sets spare_mix (master and count, the same for every
-# cluster), spare_tie_fanout and spare_clusters: one entry a unit, as
-# {name count patterns}, where the patterns are instance name globs (escapes
-# taken out) of the registers that the unit's spares serve. The unit's
-# registers are cut along the longer side of their box into count groups of
-# equal size, and each group gets a cluster at its median point. Every spare
-# input is tied through a tie cell of its cluster, at most spare_tie_fanout
-# loads a tie; outputs stay open. A spare flop's clock and scan enable are
-# tied low and its reset high, so that it holds and takes no part in the
-# tree or the chains until a metal-only change joins it.
-# Spares and their ties are named spare_CLUSTER_..., marked do-not-touch so
-# that repair neither sizes nor removes them, and a cluster whose registers
-# stand mostly in one placement fence joins that fence.
+# Spare cell clusters of the tile and the top
 
 namespace eval ::spares {
   variable prefix spare_
 }
 
-# Cells of the block whose names match one of the globs
+# Cells whose names, with escapes taken out, match one of the globs
 proc ::spares::matching {patterns} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -92,7 +78,9 @@ proc ::spares::groups {insts count} {
   return [lmap group $groups {expr {[llength $group] > 0 ? [lmap entry $group {lindex $entry 2}] : [continue]}}]
 }
 
-# Input pins of a master with the level each is tied to
+# Input pins of a master with the level each is tied to. Every input but
+# RESET_B is tied low, so a spare flop holds its value and stays out of the
+# clock tree and the scan chains until a change joins it.
 proc ::spares::tied_inputs {master} {
   set pins {}
   foreach mterm [$master getMTerms] {
@@ -317,6 +305,7 @@ proc ::spares::insert {} {
           dict incr loads $level
         }
       }
+      # do-not-touch, or repair would size or remove cells with open outputs
       foreach inst $cells {
         $inst setDoNotTouch 1
         if {$fence ne ""} {
