@@ -114,6 +114,15 @@ $(ECO2_TOP_DIR)/fpe_top_routed.png: $(STAMPS)/eco2-picture.md5
 	  TOP_IMAGE=$@ TOP_IMAGE_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/top/image.tcl >$(ECO2_TOP_DIR)/logs/image_routed.log 2>&1
 
+# The spare clusters, with the used spares marked
+$(eval $(call content_stamp,eco2-spares-picture,flow/top/spares_picture.py $(ECO2_TOP_DIR)/fpe_top.def $(ECO2_TOP_DIR)/fpe_top_spares.tsv $(B2_TILE_DIR)/fpe_tile.lef,))
+$(ECO2_TOP_DIR)/fpe_top_spares.png: $(STAMPS)/eco2-spares-picture.md5
+	@mkdir -p $(ECO2_TOP_DIR)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) TILE_LEF=$(B2_TILE_DIR)/fpe_tile.lef TOP_IMAGE_DEF=$(ECO2_TOP_DIR)/fpe_top.def \
+	  TOP_SPARE_LIST=$(ECO2_TOP_DIR)/fpe_top_spares.tsv TOP_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r flow/top/spares_picture.py >$(ECO2_TOP_DIR)/logs/image_spares.log 2>&1 \
+	  || { tail -n 20 $(ECO2_TOP_DIR)/logs/image_spares.log; exit 1; }
+
 # The spare list with the used spares marked
 $(ECO2_TOP_DIR)/fpe_top_spares.tsv: $(ECO2_TOP_DIR)/fpe_top.def $(ECO2_TOP_DIR)/changes.tsv scripts/spare_list.py
 	@$(call require_files,spare-list,$(ECO2_TOP_DIR)/fpe_top.def $(SPARE_LEF))
@@ -121,7 +130,7 @@ $(ECO2_TOP_DIR)/fpe_top_spares.tsv: $(ECO2_TOP_DIR)/fpe_top.def $(ECO2_TOP_DIR)/
 
 .PHONY: eco2-views eco2-picture eco2-all
 eco2-views: $(ECO2_TOP_DIR)/fpe_top.lef $(ECO2_VIEW_DIR)/fpe_top.lef $(foreach corner,$(TOP_CORNERS),$(ECO2_TOP_DIR)/fpe_top_$(corner).lib)
-eco2-picture: $(ECO2_TOP_DIR)/fpe_top_routed.png
+eco2-picture: $(ECO2_TOP_DIR)/fpe_top_routed.png $(ECO2_TOP_DIR)/fpe_top_spares.png
 eco2-all: eco2-equiv eco2-layout eco2-views eco2-picture $(ECO2_TOP_DIR)/fpe_top_spares.tsv
 
 # CI: the patches applied, the configuration's lock, design and bench, and the
