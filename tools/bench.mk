@@ -310,3 +310,115 @@ bench-eco1-grades:
 	$(MAKE) --no-print-directory -f tools/bench.mk bench-eco1-bound-bad
 
 .PHONY: bench-eco1 bench-eco1-bad bench-eco1-counter bench-eco1-counter-bad bench-eco1-bound-bad bench-eco1-grades
+
+# Release 1.5: the core's reset indication through a ck_fab synchronizer, on the patched sources
+# of eco/ (make eco2-src). The runs of tb/fpe_indication_runs.svh and release 1.2's counter runs
+# must pass on release 1.5's RTL, and every new run must fail on release 1.4's, which is release
+# 1.2's patched RTL, and on the sign-off fault. PERIOD_NS=6.666 runs them at the 150 MHz grade, with logs of their own.
+ECO2_SRC          := build/eco2/src
+ECO2_BENCH_DIR    := $(BENCH_DIR)/eco2$(if $(filter-out 7.5,$(PERIOD_NS)),_$(PERIOD_NS))
+ECO2_RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpe_top_eco2.json"))["files"]))')
+ECO2_BENCH_FILES  := $(subst $(ECO1_SRC)/,$(ECO2_SRC)/,$(ECO1_BENCH_FILES))
+ECO2_NEW_RUNS     := indication_core "indication_core +seed=2 +sync_jitter=2" "indication_core +seed=3 +sync_jitter=3" \
+	indication_fab "indication_fab +seed=2 +sync_jitter=2" "indication_fab +seed=3 +sync_jitter=3" \
+	reset_minimum "reset_minimum +seed=2 +sync_jitter=2" "reset_minimum +seed=3 +sync_jitter=3"
+ECO2_BENCH_RUNS   := $(ECO2_NEW_RUNS) $(ECO1_BENCH_RUNS)
+
+# $(call eco2_build,DIR,RTL FILES,BENCH FOLDER)
+eco2_build = mkdir -p $(1) && $(SIM) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL \
+	+define+FPE_SYNC_JITTER -j $(THREADS) --top-module fpe_tb -I$(3) $(BENCH_CELLS) $(2) $(ECO1_KIT_SRAM) \
+	$(subst $(ECO2_SRC)/tb/,$(3)/,$(ECO2_BENCH_FILES)) -Mdir $(1)/obj > $(1)/build.log 2>&1 \
+	|| { tail -n 20 $(1)/build.log; exit 1; }
+
+bench-eco2:
+	$(MAKE) --no-print-directory eco2-src
+	$(call eco2_build,$(ECO2_BENCH_DIR)/good,$(ECO2_RTL_FILES),$(ECO2_SRC)/tb)
+	for run in $(ECO2_BENCH_RUNS); do \
+		log=$(ECO2_BENCH_DIR)/good/$$(echo "$$run" | tr ' =+' '__-').log; start=$$(date +%s%N); \
+		$(ECO2_BENCH_DIR)/good/obj/Vfpe_tb +test=$$run +period_ns=$(PERIOD_NS) | grep -v '^- ' \
+			> $$log 2>&1; \
+		elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		echo "$$run: `tail -n 1 $$log` ($$elapsed ms)"; \
+		tail -n 1 $$log | grep -qx 'BENCH PASS' || { echo "run $$run failed"; exit 1; }; \
+	done
+
+# The same bench, from a copy of the patched tb/, on release 1.4's RTL: every new run must fail
+bench-eco2-base:
+	$(MAKE) --no-print-directory eco2-src
+	rm -rf $(ECO2_BENCH_DIR)/base && mkdir -p $(ECO2_BENCH_DIR)/base && cp -r $(ECO2_SRC)/tb $(ECO2_BENCH_DIR)/base/tb
+	$(call eco2_build,$(ECO2_BENCH_DIR)/base,$(ECO1_RTL_FILES),$(ECO2_BENCH_DIR)/base/tb)
+	passed=""; \
+	for run in $(ECO2_NEW_RUNS); do \
+		log=$(ECO2_BENCH_DIR)/base/$$(echo "$$run" | tr ' =+' '__-').log; start=$$(date +%s%N); \
+		$(ECO2_BENCH_DIR)/base/obj/Vfpe_tb +test=$$run +period_ns=$(PERIOD_NS) | grep -v '^- ' \
+			> $$log 2>&1; \
+		elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		echo "$$run on release 1.4 ($$elapsed ms): `grep -m 1 'BENCH FAIL' $$log`"; \
+		grep -q "^BENCH FAIL" $$log \
+			&& ! tail -n 1 $$log | grep -q "BENCH PASS" \
+			|| { echo "run $$run passed on release 1.4"; passed="$$passed $$run;"; }; \
+	done; \
+	test -z "$$passed" || { echo "not rejected on release 1.4:$$passed"; exit 1; }
+
+# The sign-off fault on a copy of eco/: its patch plants release 1.4's raw
+# indication back into the RTL patch, and every new run must fail on the result
+ECO2_FAULT_DIR   := $(ECO2_BENCH_DIR)/fault
+ECO2_FAULT_PATCH := tests/faults/eco2_raw_indication.patch
+
+bench-eco2-fault:
+	$(MAKE) --no-print-directory eco2-src
+	rm -rf $(ECO2_FAULT_DIR) && mkdir -p $(ECO2_FAULT_DIR)/src/tests
+	cp -r eco $(ECO2_FAULT_DIR)/
+	patch -p1 --no-backup-if-mismatch -s -d $(ECO2_FAULT_DIR) < $(ECO2_FAULT_PATCH)
+	! cmp -s eco/eco2_rtl.patch $(ECO2_FAULT_DIR)/eco/eco2_rtl.patch
+	cp -r rtl tb model $(ECO2_FAULT_DIR)/src/ && cp -r tests/xcheck $(ECO2_FAULT_DIR)/src/tests/
+	for patch in $(ECO2_FAULT_DIR)/eco/eco1_*.patch $(ECO2_FAULT_DIR)/eco/eco2_*.patch; do \
+		patch -p1 --no-backup-if-mismatch --forward -s -d $(ECO2_FAULT_DIR)/src < $$patch \
+			|| { echo "fault: $$patch does not apply"; exit 1; }; \
+	done
+	! cmp -s $(ECO2_SRC)/rtl/fpe_cdc.sv $(ECO2_FAULT_DIR)/src/rtl/fpe_cdc.sv
+	$(call eco2_build,$(ECO2_FAULT_DIR),$(subst $(ECO2_SRC)/,$(ECO2_FAULT_DIR)/src/,$(ECO2_RTL_FILES)),$(ECO2_FAULT_DIR)/src/tb)
+	passed=""; \
+	for run in $(ECO2_NEW_RUNS); do \
+		log=$(ECO2_FAULT_DIR)/$$(echo "$$run" | tr ' =+' '__-').log; start=$$(date +%s%N); \
+		$(ECO2_FAULT_DIR)/obj/Vfpe_tb +test=$$run +period_ns=$(PERIOD_NS) | grep -v '^- ' \
+			> $$log 2>&1; \
+		elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		echo "$$run on the fault ($$elapsed ms): `grep -m 1 'BENCH FAIL' $$log`"; \
+		grep -q "^BENCH FAIL" $$log \
+			&& ! tail -n 1 $$log | grep -q "BENCH PASS" \
+			|| { echo "run $$run passed on the fault"; passed="$$passed $$run;"; }; \
+	done; \
+	test -z "$$passed" || { echo "not rejected on the fault:$$passed"; exit 1; }
+
+.PHONY: bench-eco2 bench-eco2-base bench-eco2-fault
+
+# The new runs on the changed top's routed netlist, with the tile's RTL and
+# the kit's cell and SRAM models, where each must pass, and on release 1.4's
+# routed netlist, where each must fail. The netlists hold the synchronizers
+# as plain flops, so the late-resolution model does not act there.
+ECO2_NETLIST      ?= build/fpe_top_eco2/fpe_top.v
+ECO2_BASE_NETLIST ?= build/fpe_top_base2/fpe_top.v
+ECO2_TILE_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpe_tile.json"))["files"]))')
+ECO2_CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	-v $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# $(call eco2_netlist_runs,FOLDER,NETLIST,EXPECTED)
+eco2_netlist_runs = test -s $(2) || { echo "missing netlist $(2)"; exit 1; }; \
+	$(call eco2_build,$(1),$(ECO2_CELL_MODELS) $(2) $(ECO2_TILE_RTL),$(ECO2_SRC)/tb); \
+	wrong=""; \
+	for run in $(ECO2_NEW_RUNS); do \
+		log=$(1)/$$(echo "$$run" | tr ' =+' '__-').log; \
+		$(1)/obj/Vfpe_tb +test=$$run +period_ns=$(PERIOD_NS) | grep -v '^- ' > $$log 2>&1; \
+		echo "$$run on $(2): `grep -m 1 '^BENCH [PF]A[IS][LS]' $$log`"; \
+		if [ $(3) = PASS ]; then tail -n 1 $$log | grep -qx 'BENCH PASS'; \
+		else grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log; fi || wrong="$$wrong $$run;"; \
+	done; \
+	test -z "$$wrong" || { echo "not BENCH $(3) on $(2):$$wrong"; exit 1; }
+
+bench-eco2-netlist:
+	$(MAKE) --no-print-directory eco2-src
+	$(call eco2_netlist_runs,$(ECO2_BENCH_DIR)/netlist,$(ECO2_NETLIST),PASS)
+	$(call eco2_netlist_runs,$(ECO2_BENCH_DIR)/netlist_base,$(ECO2_BASE_NETLIST),FAIL)
+
+.PHONY: bench-eco2-netlist
