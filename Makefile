@@ -159,9 +159,12 @@ stage-logs-bad:
 # global route with their floorplan checks, equivalence of the placed tile, the constraints of both
 # levels, and the own checks of unknown outputs and scan chains; then release 1.2's ECO checks, the
 # 150 MHz grade's configuration, design, bench, tile to its views, top to placement and constraints,
-# and the same for the second 133 MHz base, with the spare list's faulty cases.
+# and the same for the second 133 MHz base, with the spare list's faulty cases;
+# last release 1.5's configuration, design and bench, with its new runs on the
+# release's RTL, on release 1.4's and on the sign-off fault.
 ci: check-tile check-top synth-tile synth-top $(FLOW_CI_TARGETS) stage-logs equiv-tile-placed early-tile early-top \
-	xcheck scan-tile scan-top delay-line-bench check-eco1 check-150 early-150 check-base2 early-base2 spare-list-bad route-overflow-bad
+	xcheck scan-tile scan-top delay-line-bench check-eco1 check-150 early-150 check-base2 early-base2 spare-list-bad route-overflow-bad \
+	check-eco2
 
 # The delay line's unit bench, and its runs on two faulty copies of the line
 delay-line-bench:

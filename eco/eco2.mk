@@ -139,7 +139,7 @@ ECO2_CI_SETUP := $(ECO2_SETUP) $(ECO2_SRC)/applied $(ECO2_RTL) $(BENCH_SRC) tool
 $(eval $(call content_stamp,check-eco2,$(ECO2_CI_SETUP),$(SIGNOFF_VERSION)))
 $(STAMPS)/check-eco2.pass: $(STAMPS)/check-eco2.md5
 	$(SIGNOFF) run signoff/fpe_top_eco2.toml --only lock,design,bench --out $(BUILD)/signoff_ci/eco2
-	$(MAKE) --no-print-directory -f tools/bench.mk bench-eco2 bench-eco2-base
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-eco2 bench-eco2-base bench-eco2-fault
 	touch $@
 
 .PHONY: check-eco2 checks-eco2 signoff-eco2 handoff-1.5 signoff-release-1.5
@@ -148,8 +148,9 @@ check-eco2: $(STAMPS)/check-eco2.pass
 # Own checks on the changed top: the floorplan checks, scan shift through
 # every chain with the two new flops, unknown outputs after reset, flat timing
 # with the base's tile in every mode at both corners, its abstract against
-# release 1.2's, the spare list with the used spares, and the masks that
-# changed against release 1.4's GDS
+# release 1.2's, the spare list with the used spares, the new runs on its
+# netlist and on release 1.4's, and the masks that changed against release
+# 1.4's GDS
 ECO2_CHECKS := $(BUILD)/checks_eco2
 checks-eco2: eco2-all b2-top
 	@mkdir -p $(ECO2_CHECKS)
@@ -170,6 +171,7 @@ checks-eco2: eco2-all b2-top
 	  FLAT_TILE_NETLIST=$(B2_TILE_DIR)/fpe_tile.v FLAT_TILE_SPEF=$(B2_TILE_DIR)/fpe_tile_CORNER.spef
 	$(MAKE) --no-print-directory lef-compare-150 LEF_COMPARE_DIR=$(ECO2_CHECKS)/lef_compare LEF_COMPARE_GRADE=$(ECO2_VIEW_DIR)/fpe_top.lef
 	$(MAKE) --no-print-directory $(ECO2_TOP_DIR)/fpe_top_spares.tsv
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-eco2-netlist
 	$(MAKE) --no-print-directory mask-diff mask-diff-bad
 
 # Whole sign-off of the change, after the base's levels

@@ -75,15 +75,18 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] tells a transfer; no register bit lies above bit 8, so the upper write data bits are ignored"
 
-# Release 1.2's own runs on the ECO's copy of the bench: the interaction
-# counter, and the special operands at every tile
+# The new runs of the core reset indication, and release 1.2's own runs, on
+# the ECO's copy of the bench
 [[extra_bench]]
 top = "fpe_tb"
 files = ["build/eco2/src/model/fpe_model_pkg.sv", "build/eco2/src/tb/fpe_tb_pkg.sv", "build/eco2/src/tb/fpe_tb.sv"]
 inc = ["build/eco2/src/tb"]
 defines = ["FPE_SYNC_JITTER"]
 timescale = "1ns/1ps"
-plusargs = ["+test=count_workload", "+test=count_random +seed=3", "+test=count_core_reset", "+test=count_fab_reset",
+plusargs = ["+test=indication_core", "+test=indication_core +seed=2 +sync_jitter=2", "+test=indication_core +seed=3 +sync_jitter=3",
+            "+test=indication_fab", "+test=indication_fab +seed=2 +sync_jitter=2", "+test=indication_fab +seed=3 +sync_jitter=3",
+            "+test=reset_minimum", "+test=reset_minimum +seed=2 +sync_jitter=2", "+test=reset_minimum +seed=3 +sync_jitter=3",
+            "+test=count_workload", "+test=count_random +seed=3", "+test=count_core_reset", "+test=count_fab_reset",
             "+test=count_lag", "+test=count_lag +seed=2 +sync_jitter=2", "+test=count_core_reset +seed=3 +sync_jitter=3",
             "+test=tile_specials"]
 
@@ -115,9 +118,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Release 1.4's clear planted back into the RTL patch: every use of the core's
-# reset indication takes it raw, and the new runs must fail
+# Release 1.4's clear planted back into the RTL patch: the copy's clear and
+# the status event take the raw indication, and the new runs must fail. The
+# bench check runs only the design's locked runs, so the fault is judged by
+# the project's run of the new ones.
 [[fault]]
+name = "release_1_4_clear"
 patch = "tests/faults/eco2_raw_indication.patch"
 build = "make eco2-src"
-fails = "bench"
+command = "make --no-print-directory -f tools/bench.mk bench-eco2"
+says = "run indication_core failed"
