@@ -233,3 +233,26 @@ mask-diff-bad:
 	@! ls $(MASK_DIFF_BAD_DIR)/*.txt 2>/dev/null
 	@cat $(MASK_DIFF_BAD_DIR)/*.err
 	@echo "mask-diff-bad: four bad inputs rejected"
+
+# The touched paths before and after the change, for the record: the moved
+# uses, the synchronizer, the scan links and the joined leaf's sinks, at both
+# corners in the functional and shift modes
+ECO2_PATHS_DIR := $(ECO2_TOP_DIR)/paths
+ECO2_PATHS_PINS := "copy_load u_cdc/_444_/A copy_hold u_cdc/_446_/B list_overflow u_cdc/_329_/B1 \
+	overflow_and_launch u_cdc/u_core_indicator/rebuffer4648/A first_stage spare_cdc_1_sdfrbp_1_0/D \
+	second_stage spare_cdc_1_sdfrbp_1_1/D scan_into_first spare_cdc_1_sdfrbp_1_0/SCD \
+	scan_after_second u_cdc/status_copy_q\\[19\\]\$$_DFFE_PN0P_/SCD"
+.PHONY: eco2-paths
+eco2-paths: eco2-layout
+	@mkdir -p $(ECO2_PATHS_DIR)
+	@for layout in base2 eco2; do \
+	  if [ $$layout = base2 ]; then db=$(B2_TOP_DIR)/12_finish.odb; spef=$(B2_TOP_DIR)/fpe_top; \
+	  else db=$(ECO2_TOP_DIR)/1_reconnect.odb; spef=$(ECO2_TOP_DIR)/fpe_top; fi; \
+	  for corner in slow fast; do for mode in func shift; do \
+	    PLATFORM_DIR=$(PLATFORM_DIR) PDK_ROOT=$(PDK_ROOT) PATHS_CORNER=$$corner PATHS_TILE_DIR=$(B2_TILE_DIR) \
+	      PATHS_DB=$$db PATHS_SDC=constraints/fpe_top_$$mode.sdc PATHS_SPEF=$${spef}_$$corner.spef \
+	      PATHS_PINS=$(ECO2_PATHS_PINS) PATHS_REPORT=$(ECO2_PATHS_DIR)/$${layout}_$${corner}_$$mode.txt \
+	      $(PNR) -exit scripts/eco2_paths.tcl >$(ECO2_PATHS_DIR)/$${layout}_$${corner}_$$mode.log 2>&1 \
+	      || { tail -n 20 $(ECO2_PATHS_DIR)/$${layout}_$${corner}_$$mode.log; exit 1; }; \
+	  done; done; done
+	@head -n 40 $(ECO2_PATHS_DIR)/*_slow_func.txt $(ECO2_PATHS_DIR)/*_fast_shift.txt
