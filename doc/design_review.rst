@@ -634,3 +634,130 @@ beside the AHB-Lite registers and crossings).
        of both base levels); the stage scripts' own endpoint checks run
        before the spares are placed.
      - Whole sign-off runs of fpe_tile_base2 and fpe_top_base2
+
+Release 1.5: the core reset indication
+======================================
+
+The plan's section on release 1.5 went through a review of its own, against
+the requirements and the plan alone, with timelines in ck_fab edges and the
+plan's figures, and no tool run. It read the section's first revision, in
+which STATUS.CORE_RESET and the ENABLE clear also took the synchronized
+decision; the locked bench's runs then failed on CORE_RESET's timing after a
+release, and the revision that was built keeps both on the indication itself
+(rows 59 and 69). The cases worked without a fault were the indication rising
+before, at and after a ck_fab edge (every bit of the copy, the events and the
+launch see one synchronous decision), the overflow toggles at assertion and
+release, the launch at E1 to E3 (one decision for the request, the dirty flag
+and the snapshot), and a reset of ck_fab alone (the decision stands well
+before the release, so no stale value can be read, and leaving the
+synchronizer without a reset is the only choice that keeps it).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 58
+     - The snapshot's asynchronous clear can spread over up to about 1 ns
+       across the 46 copy inputs, not a flop's setup and hold, and release
+       1.5 masks no event at E1 or E2, where release 1.4's raw level
+       sometimes stopped the load at E1.
+     - major
+     - The plan states the window as the reset net's spread and the exposure
+       at E1 and E2, and lists the hazard as open: a fix holds the snapshot
+       through the core's reset, beyond the spares.
+     - Not covered: a simulation without delays cannot show it, and no timing
+       report of the spread was made. Listed in the README.
+   * - 59
+     - STATUS.CORE_RESET taken from the decision reads 1 one edge before the
+       copy and ENABLE are cleared, and up to three edges later than the
+       locked bench expects after a release.
+     - major
+     - CORE_RESET and the ENABLE clear keep the raw indication (single flop,
+       single bit); only the decisions of several flops move.
+     - The locked runs ``core_reset +start=core`` and ``reset_cross +seed=2
+       +sync_jitter=2`` in the whole sign-off of fpe_top-eco2
+   * - 60
+     - The toggles of a core reset are masked with one ck_fab edge to spare
+       only if the indication reaches the first stage within a period of the
+       reset reaching the toggle flops, which the plan did not state.
+     - minor
+     - The plan states the condition; the indicator is a ck_fab register and
+       its path to the first stage is timed (setup +8.0 ns at the slow
+       corner).
+     - ``make eco2-paths`` (first_stage), bench runs with late and early
+       resolution (``indication_*`` with jitter seeds 2 and 3)
+   * - 61
+     - At the release the decision falls exactly two edges after the
+       indication, so the core's first status round is usually masked; if the
+       acknowledge needed a taken event, the handshake would stop.
+     - major if so
+     - The reference flop takes the toggle in every cycle, masked or not, so
+       the acknowledge returns; the plan says so.
+     - ``count_core_reset`` and ``reset_minimum`` (counts and status after
+       the release), on the RTL and on the routed netlist
+   * - 62
+     - The plan gave no timing for the new short paths: the raw net into the
+       first stage, the two scan links and the second stage.
+     - minor
+     - Measured: hold at the fast corner +0.475 ns (raw net to the first
+       stage), +0.171 ns (first to second stage), +0.214 and +0.172 ns (scan
+       links), no delay cell needed.
+     - ``make eco2-paths``; sign-off's slack check in every mode
+   * - 63
+     - The joined leaf's wire length and its delay change were not given;
+       its six sinks lose hold by as much.
+     - minor
+     - Measured: the leaf's wire grows to 206 um and its sinks' clock
+       arrives 15 ps later at the slow corner and 5 ps at the fast.
+     - ``make eco2-paths``; the skew figure of the whole sign-off
+   * - 64
+     - The read path of STATUS.CORE_RESET to HRDATA has a budget of about
+       5.3 ns, not 10 ns, if it ran from the decision.
+     - minor
+     - Moot: CORE_RESET keeps the raw indication (row 59).
+     - Sign-off's slack check
+   * - 65
+     - New wires on gates cannot be protected by a diode in a metal-only
+       change; the 205 um decision wire lies near the plan's 240 um rule.
+     - minor
+     - The router's antenna check after the change found none, and sign-off's
+       antenna check passes on the changed GDS.
+     - 1_reconnect's antenna report; sign-off's antenna check
+   * - 66
+     - The spare list script fails on used spares, and the used flops keep
+       spare names that equivalence must pair with the reference's.
+     - minor
+     - ``scripts/spare_list.py --used`` takes the change file and lists used
+       and free spares; sign-off's equivalence pairs renamed registers.
+     - ``make checks-eco2`` (spare list); sign-off's equiv and rtl checks
+   * - 67
+     - No check proved the change metal-only.
+     - minor
+     - Sign-off's frozen check keeps base layers, ports, pins, pin order and
+       outline against release 1.4, with goals of no cell added, removed,
+       resized or moved; ``make mask-diff`` lists the layers that differ.
+     - Whole sign-off of fpe_top-eco2; ``make checks-eco2``
+   * - 68
+     - The constraints of the new endpoint at the first stage were not
+       described.
+     - minor
+     - The first stage's D is a ck_fab path from the indicator's register,
+       timed in every mode like any other; no exception names the moved pins.
+     - Sign-off's constrained, exceptions and sdc checks
+   * - 69
+     - The Resets section still described release 1.4 after the change.
+     - minor
+     - The plan's Resets section says which uses follow the decision.
+     - Reading the plan
+   * - 70
+     - The scan enable join was not checked to be a non-inverted branch of
+       scan_en.
+     - minor
+     - Scan shift through every chain passes on the changed netlist, which
+       fails if a flop does not shift.
+     - ``make checks-eco2`` (scan-top on the routed netlist)
