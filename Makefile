@@ -43,8 +43,12 @@ include flow/flow.mk
 # Own checks beside sign-off
 include scripts/checks.mk
 
-# Release 1.2: the ECO on release 1.1's routed top
+# Release 1.2: the ECO on release 1.1's routed top. The second base's own
+# makes (B2_LAYOUT) build its layout and hand-offs from files that this make
+# has built, and must not rebuild an ECO with the base's folders.
+ifndef B2_LAYOUT
 include eco/eco1.mk
+endif
 
 # Release 1.3: the 150 MHz grade
 include flow/grade150.mk
@@ -56,7 +60,9 @@ include flow/base2.mk
 include flow/metal_eco.mk
 
 # Release 1.5: the status copy's clear as a metal-only ECO on release 1.4's top
+ifndef B2_LAYOUT
 include eco/eco2.mk
+endif
 
 TILE_FLOW_DEF     ?= $(BUILD)/fpe_tile/6_detail_place.def
 TILE_FLOW_NETLIST ?= $(BUILD)/fpe_tile/6_detail_place.v

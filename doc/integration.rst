@@ -11,6 +11,42 @@ clock and reset, and scan on the long outer edge. Every figure below names the
 run that gave it. Sign-off runs are those recorded in ``runs/`` at the commit
 given in the hand-off's manifest.
 
+Release 1.5
+===========
+
+Release 1.5 is a change of the metal and via layers of release 1.4's top
+alone: two spare flops and a spare buffer of the top now synchronize the
+core's reset indication for the status copy, the status and overflow events
+and the CTRL and SCALE launch (``doc/interface.rst``, Core reset
+indication). For chip integration:
+
+* Only the masks of Metal2 to Metal5 and Via1 to Via4 change. The flattened
+  GDS was compared with release 1.4's layer by layer (``make mask-diff``,
+  ``runs/fpe_top_eco2.rst``): the other 32 layers, the front end and
+  Metal1 included, have no difference, and Metal1 holds six more shapes that
+  lie inside its existing metal. Sign-off keeps the base layers, ports, pins,
+  pin order and outline frozen against release 1.4's routed top, with no cell
+  added, removed, resized or moved.
+* The tile is release 1.4's, unchanged.
+* The abstract is release 1.2's, as for release 1.4: the changed top's own
+  abstract matches it pin for pin (327 pins and 658 shapes,
+  ``make checks-eco2``), and the hand-off carries release 1.2's LEF.
+* Port budgets, clocks, resets, the register map and the lag bounds are
+  unchanged. STATUS.CORE_RESET and the ENABLE clear keep their timing; the
+  status copy reads 0 from the fifth ck_fab edge after a core reset at the
+  latest, instead of the second.
+* The timing views change by at most 0.01 ns: ck_core's clock tree paths are
+  release 1.4's (2.90 to 3.67 ns slow, 1.80 to 2.34 ns typical, 1.18 to
+  1.57 ns fast), and ck_fab's high end grows from 0.97 to 0.98 ns slow and
+  0.63 to 0.64 ns typical (views of ``make eco2-views``).
+* The ck_fab scan chain (chain 18) holds 104 flops instead of 102; the scan
+  description in the hand-off gives the order.
+* The spare list marks the three spares that the change used
+  (``spare_cdc_1_sdfrbp_1_0``, ``spare_cdc_1_sdfrbp_1_1`` and
+  ``spare_cdc_1_buf_8_0``); cluster cdc_1 keeps 13 free spares.
+* The views are in ``build/handoff_1_5`` (``make handoff-1.5``), with the top
+  held to its fpe_top-eco2 report and the tile to fpe_tile_base2's.
+
 Release 1.4
 ===========
 

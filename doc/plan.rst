@@ -1425,8 +1425,9 @@ copy; the other one (cdc_0) lies about 290 um further from the pins. Their
 RESET_B stays on the cluster's tie-high net, since no synchronizer behind the
 wrapper has a reset: the chain flushes within the shortest reset, and while
 rst_fab_n holds the copy and the events' flops in reset their own resets
-rule. The tie net that fed the flops' other inputs loses all its loads and is
-removed, so its tie cell's output is open like any unused spare's.
+rule. The tie net that fed the flops' other inputs loses all its loads and its
+wire, and stays on its tie cell: a tie with no connection at all would count
+as a removed cell in sign-off's frozen figures.
 
 The metal-only stage (``flow/metal_eco/1_reconnect.tcl``) applies a change
 file to the routed database, checks that every touched net keeps one driver

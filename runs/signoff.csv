@@ -92,6 +92,33 @@ fpe_top-eco1,setup_slack_ns,0.521196
 fpe_top-eco1,synth_cells,6020
 fpe_top-eco1,timed_endpoints,21992
 fpe_top-eco1,wire_length_um,2.24698e+06
+fpe_top-eco2,bench_backpressure_held_cycles,600
+fpe_top-eco2,bench_cycles,4278
+fpe_top-eco2,bench_interactions_per_tile_cycle,1
+fpe_top-eco2,bench_interactions_per_tile_cycle_backpressure,0.8884
+fpe_top-eco2,bench_list_ovf_race_clear_delay,1
+fpe_top-eco2,bench_list_ovf_race_event_slot,776
+fpe_top-eco2,bench_ovf_race_clear_delay,1
+fpe_top-eco2,bench_ovf_race_event_slot,32
+fpe_top-eco2,bench_reset_cross_iterations,276
+fpe_top-eco2,bench_settings_transfer_ns,90
+fpe_top-eco2,bench_staged_records,3
+fpe_top-eco2,bench_status_lag_max_ns,100.1
+fpe_top-eco2,bench_status_lag_min_ns,47.6
+fpe_top-eco2,bench_workload_span_cycles,3072
+fpe_top-eco2,cell_area_um2,264313
+fpe_top-eco2,core_area_um2,3.80303e+06
+fpe_top-eco2,die_area_um2,8.43359e+06
+fpe_top-eco2,excepted_endpoints,392
+fpe_top-eco2,exceptions,28
+fpe_top-eco2,hold_slack_ns,0.105247
+fpe_top-eco2,max_delays_ns,7.5
+fpe_top-eco2,period_ns,7.5
+fpe_top-eco2,power_mw,243.551
+fpe_top-eco2,setup_slack_ns,0.334574
+fpe_top-eco2,synth_cells,6030
+fpe_top-eco2,timed_endpoints,22002
+fpe_top-eco2,wire_length_um,2.23498e+06
 fpe_top_150,bench_backpressure_held_cycles,600
 fpe_top_150,bench_cycles,4294
 fpe_top_150,bench_interactions_per_tile_cycle,1

@@ -193,32 +193,20 @@ foreach object $marked {
 }
 
 # Every touched net keeps one driver and at most 8 loads. A tie net that lost
-# all its loads is removed, so the tie's output is open like a spare's.
-set removed_nets {}
+# all its loads stays on its tie cell without a wire, so that the tie keeps
+# its connection, as an unused spare's output keeps none.
+set emptied_nets {}
 foreach net $touched_nets {
   set drivers [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]]
   incr drivers [llength [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]]
   set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - $drivers}]
-  if {$loads == 0 && $drivers == 1 && [string match spare_* [$net getName]]} {
-    lappend removed_nets [$net getName]
+  if {$loads == 0 && $drivers == 1 && [string match spare_*_tie* [$net getName]]} {
+    lappend emptied_nets [$net getName]
     continue
   }
   if {$drivers != 1 || $loads == 0 || $loads > 8} {
     error "metal eco: [$net getName] has $drivers drivers and $loads loads after the change"
   }
-}
-set touched_nets [lmap net $touched_nets {expr {[$net getName] in $removed_nets ? [continue] : $net}}]
-foreach name $removed_nets {
-  set net [find_net $block $name]
-  $net setDoNotTouch 0
-  foreach iterm [$net getITerms] {
-    set tie [$iterm getInst]
-    set mark [$tie isDoNotTouch]
-    $tie setDoNotTouch 0
-    $iterm disconnect
-    $tie setDoNotTouch $mark
-  }
-  odb::dbNet_destroy $net
 }
 
 # No input of a touched cell may be left open.
@@ -230,7 +218,7 @@ foreach inst $touched_insts {
   }
 }
 puts "metal eco: [llength $cuts] cuts and [llength $joins] joins on [llength $touched_insts] cells;\
-  new nets [join $created { }]; tie nets removed: [join $removed_nets { }]"
+  new nets [join $created { }]; tie nets without loads: [join $emptied_nets { }]"
 
 # wires of the nets whose pins changed
 foreach changed $touched_nets {
