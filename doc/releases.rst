@@ -3,11 +3,42 @@ Releases
 ========
 
 Every release of the engine keeps the frozen outline and the pin names of the
-one before. Releases 1.1 to 1.4 build and sign off side by side from one
+one before. Releases 1.1 to 1.5 build and sign off side by side from one
 checkout, while release 1.0 builds only from its own commit, since release 1.1
 changed its tile in place. Each section below gives what a release changed,
 its results and the runs that made them, newest first. The targets against
 the measured figures of every release stand in the README.
+
+Release 1.5
+===========
+
+Release 1.5 (``fpe_top-eco2``) mends the mixed read at the core reset
+indication's first edge as a metal-only change of release 1.4's routed top,
+made with release 1.4's spare cells (``doc/plan.rst``, Release 1.5;
+``doc/interface.rst``, Core reset indication). Two spare flops of the
+crossings cluster next to the status copy now synchronize the indication for
+the copy's clear, the status and overflow events and the CTRL and SCALE
+launch, and the cluster's x8 buffer drives the four pins that moved.
+STATUS.CORE_RESET and the ENABLE clear keep the indication itself. No cell
+was added, removed, resized or moved; Metal2 to Metal5 and Via1 to Via4 are
+the masks that change (``runs/fpe_top_eco2.rst``).
+
+* RTL: ``eco/eco2_rtl.patch`` after release 1.2's patches, synthesized at
+  7.5 ns into the reference netlist and proved equal to it. The change file
+  comes from ``scripts/eco2_changes.py`` and is applied by the metal-only
+  stage ``flow/metal_eco/1_reconnect.tcl``, which also runs release 1.4's
+  trial from its own change file; the trial left ``make signoff``.
+* Tests: nine new runs (``tb/README.rst``, Release 1.5) pass on the release's
+  RTL and routed netlist and fail on release 1.4's RTL and netlist and on the
+  sign-off fault; CI runs them (``check-eco2``).
+* Results of the working build's whole sign-off (SIGNOFF PASS, 33 checks):
+  setup +0.335 ns, hold +0.105 ns, 243.6 mW, flat timing +0.461 and
+  +0.102 ns, ck_core skew 0.107 ns and ck_fab 0.021 ns at the registers. The
+  release run from a clean checkout is ``runs/release_1_5.rst``.
+* The record also traces release 1.4's clock insertion growth to a change of
+  the placer's draw, and lists what stays open: the snapshot's reset at an
+  event edge, the whole-read check never seen to fail, two thin jitter seeds,
+  the lag floor run at 6.666 ns with seed 1, and the kit's extra decks.
 
 Release 1.4
 ===========

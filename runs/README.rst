@@ -561,6 +561,15 @@ and fixes.
      - 0
      - base top 264,313 um2
      - release_1_4
+   * - top, release 1.5 metal-only ECO on the base top (working build, second whole run)
+     - routed, SIGNOFF PASS (33)
+     - +0.335 (flat +0.461)
+     - 0
+     - +0.105 (flat +0.102)
+     - none (11 nets rerouted incrementally)
+     - 0
+     - 264,313 um2, no cell added, removed, resized or moved
+     - fpe_top_eco2
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.
