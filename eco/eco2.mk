@@ -131,7 +131,13 @@ $(ECO2_TOP_DIR)/fpe_top_spares.tsv: $(ECO2_TOP_DIR)/fpe_top.def $(ECO2_TOP_DIR)/
 .PHONY: eco2-views eco2-picture eco2-all
 eco2-views: $(ECO2_TOP_DIR)/fpe_top.lef $(ECO2_VIEW_DIR)/fpe_top.lef $(foreach corner,$(TOP_CORNERS),$(ECO2_TOP_DIR)/fpe_top_$(corner).lib)
 eco2-picture: $(ECO2_TOP_DIR)/fpe_top_routed.png $(ECO2_TOP_DIR)/fpe_top_spares.png
-eco2-all: eco2-equiv eco2-layout eco2-views eco2-picture $(ECO2_TOP_DIR)/fpe_top_spares.tsv
+eco2-all: eco2-equiv b2-top
+	$(MAKE) --no-print-directory eco2-build
+
+# The change reads the base's routed top, which the base's own make builds, so
+# its stages are made in a make of their own once the base stands
+.PHONY: eco2-build
+eco2-build: eco2-layout eco2-views eco2-picture $(ECO2_TOP_DIR)/fpe_top_spares.tsv
 
 # CI: the patches applied, the configuration's lock, design and bench, and the
 # new runs on the release's RTL and, where each must fail, on release 1.4's
@@ -243,7 +249,7 @@ ECO2_PATHS_PINS := "copy_load u_cdc/_444_/A copy_hold u_cdc/_446_/B list_overflo
 	second_stage spare_cdc_1_sdfrbp_1_1/D scan_into_first spare_cdc_1_sdfrbp_1_0/SCD \
 	scan_after_second u_cdc/status_copy_q\\[19\\]\$$_DFFE_PN0P_/SCD"
 .PHONY: eco2-paths
-eco2-paths: eco2-layout
+eco2-paths: eco2-all
 	@mkdir -p $(ECO2_PATHS_DIR)
 	@for layout in base2 eco2; do \
 	  if [ $$layout = base2 ]; then db=$(B2_TOP_DIR)/12_finish.odb; spef=$(B2_TOP_DIR)/fpe_top; \
