@@ -391,7 +391,32 @@ bench-eco2-fault:
 	done; \
 	test -z "$$passed" || { echo "not rejected on the fault:$$passed"; exit 1; }
 
-.PHONY: bench-eco2 bench-eco2-base bench-eco2-fault
+# A second fault on the patched sources: the copy cleared in two halves, the even bits at the
+# raw indication's edge and the odd bits at the synchronized one. Each run's first failure must
+# come from the checks that a read is whole (a count the job held, the copy as before), which the
+# faults above do not reach first
+ECO2_SPLIT_DIR    := $(ECO2_BENCH_DIR)/split
+ECO2_SPLIT_PATCH  := tests/faults/eco2_split_clear.patch
+ECO2_SPLIT_RUNS   := indication_core indication_fab
+ECO2_WHOLE_CHECKS := not a count the job held|INTERACTIONS [0-9a-f]+ at E-?[0-9]+, [0-9a-f]+ before|STATUS copy [0-9a-f]+ at E-?[0-9]+, [0-9a-f]+ before
+
+bench-eco2-split:
+	$(MAKE) --no-print-directory eco2-src
+	rm -rf $(ECO2_SPLIT_DIR) && mkdir -p $(ECO2_SPLIT_DIR) && cp -r $(ECO2_SRC) $(ECO2_SPLIT_DIR)/src
+	patch -p1 --no-backup-if-mismatch -s -d $(ECO2_SPLIT_DIR)/src < $(ECO2_SPLIT_PATCH)
+	! cmp -s $(ECO2_SRC)/rtl/fpe_cdc.sv $(ECO2_SPLIT_DIR)/src/rtl/fpe_cdc.sv
+	$(call eco2_build,$(ECO2_SPLIT_DIR),$(subst $(ECO2_SRC)/,$(ECO2_SPLIT_DIR)/src/,$(ECO2_RTL_FILES)),$(ECO2_SPLIT_DIR)/src/tb)
+	missed=""; \
+	for run in $(ECO2_SPLIT_RUNS); do \
+		log=$(ECO2_SPLIT_DIR)/$$run.log; \
+		$(ECO2_SPLIT_DIR)/obj/Vfpe_tb +test=$$run +period_ns=$(PERIOD_NS) | grep -v '^- ' > $$log 2>&1; \
+		first=`grep -m 1 '^BENCH FAIL' $$log`; echo "$$run on the split clear: $$first"; \
+		echo "$$first" | grep -Eq '$(ECO2_WHOLE_CHECKS)' && ! tail -n 1 $$log | grep -q 'BENCH PASS' \
+			|| { echo "run $$run: no whole-read check failed first on the split clear"; missed="$$missed $$run;"; }; \
+	done; \
+	test -z "$$missed" || { echo "not rejected by the whole-read checks:$$missed"; exit 1; }
+
+.PHONY: bench-eco2 bench-eco2-base bench-eco2-fault bench-eco2-split
 
 # The new runs on the changed top's routed netlist, with the tile's RTL and
 # the kit's cell and SRAM models, where each must pass, and on release 1.4's
