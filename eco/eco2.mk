@@ -145,7 +145,7 @@ ECO2_CI_SETUP := $(ECO2_SETUP) $(ECO2_SRC)/applied $(ECO2_RTL) $(BENCH_SRC) tool
 $(eval $(call content_stamp,check-eco2,$(ECO2_CI_SETUP),$(SIGNOFF_VERSION)))
 $(STAMPS)/check-eco2.pass: $(STAMPS)/check-eco2.md5
 	$(SIGNOFF) run signoff/fpe_top_eco2.toml --only lock,design,bench --out $(BUILD)/signoff_ci/eco2
-	$(MAKE) --no-print-directory -f tools/bench.mk bench-eco2 bench-eco2-base bench-eco2-fault
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-eco2 bench-eco2-base bench-eco2-fault bench-eco2-split
 	touch $@
 
 .PHONY: check-eco2 checks-eco2 signoff-eco2 handoff-1.5 signoff-release-1.5
