@@ -37,7 +37,7 @@ the masks that change (``runs/fpe_top_eco2.rst``).
   release run from a clean checkout is ``runs/release_1_5.rst``.
 * The record also traces release 1.4's clock insertion growth to a change of
   the placer's draw, and lists what stays open: the snapshot's reset at an
-  event edge, the whole-read check never seen to fail, two thin jitter seeds,
+  event edge, the whole-read check seen to fail only on a split clear, two thin jitter seeds,
   the lag floor run at 6.666 ns with seed 1, and the kit's extra decks.
 
 Release 1.4

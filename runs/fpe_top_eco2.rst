@@ -290,6 +290,12 @@ Tests
        trial
    * - the nine new runs on the sign-off fault (``bench-eco2-fault``)
      - all fail, with the same message
+   * - indication_core and indication_fab on a copy whose status copy clears
+       its even bits at the raw indication and its odd bits at the
+       synchronized one (``bench-eco2-split``, added after the release run's
+       commit, run in CI's ``check-eco2``)
+     - both fail first in the whole-read check: "INTERACTIONS 00000088 at
+       E2, not a count the job held after 000001c8"
    * - the nine new runs on the changed top's routed netlist, and on release
        1.4's (``bench-eco2-netlist``)
      - all pass on the change, all fail on release 1.4
@@ -377,8 +383,10 @@ What failed or went unchecked
 * The hazard of the snapshot's asynchronous reset at a status event at E1 or
   E2 stays open; a simulation without delays cannot show it, and the spread
   of that reset net was not reported.
-* The check for whole values in the new runs was never seen to fail, since
-  no simulation without delays can return a mix. The runs with jitter seeds 2
+* The check for whole values in the new runs is seen to fail only on the
+  split clear (``bench-eco2-split``), whose mix lasts whole cycles; a mix
+  made by a read ending at the clearing edge itself cannot show in a
+  simulation without delays. The runs with jitter seeds 2
   and 3 met exactly one trial with an event at E1 or E2, the minimum a run
   requires.
 * ``count_lag_floor +seed=1 +sync_jitter=1`` fails at 6.666 ns on release
