@@ -30,15 +30,21 @@ the masks that change (``runs/fpe_top_eco2.rst``).
   trial from its own change file; the trial left ``make signoff``.
 * Tests: nine new runs (``tb/README.rst``, Release 1.5) pass on the release's
   RTL and routed netlist and fail on release 1.4's RTL and netlist and on the
-  sign-off fault; CI runs them (``check-eco2``).
-* Results of the working build's whole sign-off (SIGNOFF PASS, 33 checks):
-  setup +0.335 ns, hold +0.105 ns, 243.6 mW, flat timing +0.461 and
-  +0.102 ns, ck_core skew 0.107 ns and ck_fab 0.021 ns at the registers. The
-  release run from a clean checkout is ``runs/release_1_5.rst``.
+  sign-off fault; two of them also fail, in the check that a read is whole,
+  on a copy whose clear is split in two halves. CI runs them
+  (``check-eco2``).
+* Results of the release run from a clean clone of ``c34fb08``
+  (``runs/release_1_5.rst``): ``make signoff`` exit 0, SIGNOFF PASS at
+  fpe_top-eco2 with 33 checks, setup +0.335 ns, hold +0.105 ns, 243.55 mW,
+  flat timing +0.461 and +0.102 ns, the hand-off SIGNED, and ``signoff run
+  --release`` passed; sign-off's clock skew 0.107 ns. ck_fab's skew of
+  0.021 ns at the registers comes from the working build
+  (``runs/fpe_top_eco2.rst``).
 * The record also traces release 1.4's clock insertion growth to a change of
   the placer's draw, and lists what stays open: the snapshot's reset at an
-  event edge, the whole-read check seen to fail only on a split clear, two thin jitter seeds,
-  the lag floor run at 6.666 ns with seed 1, and the kit's extra decks.
+  event edge, the whole-read check seen to fail only on a split clear, two
+  thin jitter seeds, the lag floor run at 6.666 ns with seed 1, and the kit's
+  extra decks.
 
 Release 1.4
 ===========

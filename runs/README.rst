@@ -570,6 +570,16 @@ and fixes.
      - 0
      - 264,313 um2, no cell added, removed, resized or moved
      - fpe_top_eco2
+   * - all levels, release 1.5 from a clean clone of c34fb08
+     - make signoff, exit 0 in 6,907 s: eight whole sign-offs PASS, own
+       checks and five hand-offs; signoff --release on fpe_top-eco2 PASS
+     - base top +0.334, ECO'd top +0.335 (flat +0.461)
+     - 0
+     - +0.105 (flat +0.102)
+     - none (11 nets rerouted incrementally)
+     - 0
+     - ECO'd top: XOR 299.07 um2 on Metal2 to Metal5 and Via1 to Via4
+     - release_1_5
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.
