@@ -416,7 +416,32 @@ bench-eco2-split:
 	done; \
 	test -z "$$missed" || { echo "not rejected by the whole-read checks:$$missed"; exit 1; }
 
-.PHONY: bench-eco2 bench-eco2-base bench-eco2-fault bench-eco2-split
+# A probe of the new runs' aim on release 1.5's RTL: each run with jitter seeds 4 to 43. It fails
+# where a run fails, and fails today (a listed miss): some draws meet no trial with a status event
+# at E1 or E2, which each run requires. Not part of CI.
+ECO2_SEEDS_DIR  := $(ECO2_BENCH_DIR)/seeds
+ECO2_SEED_RUNS  := indication_core indication_fab reset_minimum
+ECO2_SEEDS      := $(shell seq 4 43)
+
+bench-eco2-seeds:
+	$(MAKE) --no-print-directory eco2-src
+	$(call eco2_build,$(ECO2_SEEDS_DIR),$(ECO2_RTL_FILES),$(ECO2_SRC)/tb)
+	failed=0; \
+	for run in $(ECO2_SEED_RUNS); do \
+		for seed in $(ECO2_SEEDS); do \
+			log=$(ECO2_SEEDS_DIR)/$${run}_$$seed.log; \
+			$(ECO2_SEEDS_DIR)/obj/Vfpe_tb +test=$$run +seed=$$seed +sync_jitter=$$seed +period_ns=$(PERIOD_NS) \
+				| grep -v '^- ' > $$log 2>&1; \
+			tail -n 1 $$log | grep -qx 'BENCH PASS' \
+				|| { failed=$$((failed + 1)); echo "$$run seed $$seed: `grep -m 1 'BENCH FAIL' $$log`"; }; \
+		done; \
+		echo "$$run: least event trials `grep -h 'FIGURE indication_event_trials' $(ECO2_SEEDS_DIR)/$${run}_*.log \
+			| awk '{print $$3}' | sort -n | head -n 1`"; \
+	done; \
+	echo "bench-eco2-seeds: $$failed of `expr 3 \* $(words $(ECO2_SEEDS))` runs failed"; \
+	test $$failed -eq 0
+
+.PHONY: bench-eco2 bench-eco2-base bench-eco2-fault bench-eco2-split bench-eco2-seeds
 
 # The new runs on the changed top's routed netlist, with the tile's RTL and
 # the kit's cell and SRAM models, where each must pass, and on release 1.4's
