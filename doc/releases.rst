@@ -42,9 +42,10 @@ the masks that change (``runs/fpe_top_eco2.rst``).
   (``runs/fpe_top_eco2.rst``).
 * The record also traces release 1.4's clock insertion growth to a change of
   the placer's draw, and lists what stays open: the snapshot's reset at an
-  event edge, the whole-read check seen to fail only on a split clear, two
-  thin jitter seeds, the lag floor run at 6.666 ns with seed 1, and the kit's
-  extra decks.
+  event edge, the whole-read check seen to fail only on a split clear, the
+  new runs' aim, which misses an event trial in 6 of 120 other jitter draws
+  (``bench-eco2-seeds``, a listed miss), the lag floor run at 6.666 ns with
+  seed 1, and the kit's extra decks.
 
 Release 1.4
 ===========

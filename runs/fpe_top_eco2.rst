@@ -386,9 +386,14 @@ What failed or went unchecked
 * The check for whole values in the new runs is seen to fail only on the
   split clear (``bench-eco2-split``), whose mix lasts whole cycles; a mix
   made by a read ending at the clearing edge itself cannot show in a
-  simulation without delays. The runs with jitter seeds 2
-  and 3 met exactly one trial with an event at E1 or E2, the minimum a run
-  requires.
+  simulation without delays.
+* indication_fab and reset_minimum with jitter seeds 2 and 3 met exactly one
+  trial with an event at E1 or E2, the minimum a run requires. A probe after
+  the release run (``make -f tools/bench.mk bench-eco2-seeds``, the three
+  new runs with jitter seeds 4 to 43 on release 1.5's RTL) failed 6 of 120
+  runs, each with "no trial saw a status event at E1 or E2" (indication_fab
+  seed 33; reset_minimum seeds 11, 22, 25, 27, 40) and no other failure: the
+  runs' aim, not the design, misses. The probe stays as a listed miss.
 * ``count_lag_floor +seed=1 +sync_jitter=1`` fails at 6.666 ns on release
   1.5's RTL, because the new synchronizer shifts the jitter draws; release
   1.5 is built at 7.5 ns only.
