@@ -383,7 +383,7 @@ ck_fab edges, each flop of the 46-bit copy could take the old value or 0 at
 the edge after it rose.
 
 From release 1.5 the indication also passes through a two-flop ck_fab
-synchronizer, whose output we call the decision. The copy's clear, the status
+synchronizer, whose output is called the decision. The copy's clear, the status
 and overflow events and the CTRL and SCALE launch take the decision, so every
 bit of the copy switches at the same ck_fab edge. CTRL.ENABLE's clear and
 STATUS.CORE_RESET still take the indication itself, as before: each is a

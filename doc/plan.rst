@@ -1305,7 +1305,7 @@ edge after it rose, each flop of the copy could take the old value or 0, and a
 status event at that edge could load some flops and hold others. Release 1.5
 passes the indication through a two-flop ck_fab synchronizer behind the
 existing wrapper (``fpe_sync``), and the decisions of more than one flop take
-its output, which we call the decision. The RTL change is
+its output, which is called the decision. The RTL change is
 ``eco/eco2_rtl.patch``, applied after release 1.2's patches; the interface
 description gives the outcome of a read at each ck_fab edge (Core reset
 indication).

@@ -271,8 +271,8 @@ its finishing stage, against +0.35 and +0.05 ns before.
 Trials not kept
 ===============
 
-A trunk of our own, built first with its taps and then handed to the tree
-builder with ``-clk_nets``, came out worse. In one call with the tap's net
+A trunk built by the project's script, first with its taps and then handed
+to the tree builder with ``-clk_nets``, came out worse. In one call with the tap's net
 and the 34 gated nets, each net got a tree of its own and the branches were
 not balanced: at the slow corner, on placement estimates, the direct
 registers had 1.01 ns of latency and the gated ones up to 1.98 ns. In two

@@ -68,7 +68,7 @@ cumulative ratios (``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``,
 starts empty. From there on the router's repair at global route, the
 detailed router's antenna pass and the router's check count each tile input
 from its pin's own layer, with the pin's gate area and the rule's ratio,
-so no length limit of our own is needed. The tile's outputs keep their
+so no length limit of the project's own is needed. The tile's outputs keep their
 models: their drivers' diffusion is stated on a layer too, which only makes
 the router stricter than sign-off there. The tile's LEF is unchanged, and
 the top's abstract, written from the database with the restated gates, came

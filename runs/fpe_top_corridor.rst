@@ -13,7 +13,7 @@ Cause and fix
 =============
 
 The corridor carries the vertical wires of the corner region and the cells
-that serve the column from beside it. We counted the wires in the guides of
+that serve the column from beside it. The wires were counted in the guides of
 the first global route. Under B1, 438 nets cross the 250 um corridor: the
 selected read data (208), the ingest's record data on its way down to the
 slots (157), the target loader's words (36) and the rest. In the new corridor

@@ -315,11 +315,11 @@ Clock insertion of release 1.4's top
 
 Release 1.4's record left untraced why the top's clock insertion grew after
 the rise lane's mends (timing views 2.48 to 2.98 ns before, 2.90 to 3.67 ns
-after) and why setup fell from +0.567 to +0.334 ns. We rebuilt the base top
+after) and why setup fell from +0.567 to +0.334 ns. The base top was rebuilt
 to the global route after the tree with both mends off, each alone and both
 on, on the flow's placer draw and on draws 2 to 5 (the rebuild with both on
-is byte-identical to the released layout), and read the tree builder's logs
-and the timer's arrivals at stage 10, slow corner:
+is byte-identical to the released layout), and the tree builder's logs and
+the timer's arrivals were read at stage 10, slow corner:
 
 .. list-table::
    :header-rows: 1

@@ -22,7 +22,7 @@ Sign-off on the layout without the stage read, for every mode:
      u_list_buffer/g_bank[0].g_macro[3].u_sram/u_macro/A_DIN[30]
 
 The clock tree stage repairs hold to a margin of 0.15 ns on placement
-estimates. We timed this path at the fast corner on those estimates (the
+estimates. This path was timed at the fast corner on those estimates (the
 clock tree stage's database) and on the routed wires, extracted and scaled
 by 0.88 as at the finish:
 
