@@ -33,7 +33,7 @@ SIGNOFF_VERSION := $(call tool_version,$(SIGNOFF))
 define content_stamp
 $(STAMPS)/$(1).md5: $(2) FORCE
 	@mkdir -p $(STAMPS)
-	@{ md5sum $(2); echo "$(3)"; } > $$@.new
+	@{ find -H $(2) -type f | LC_ALL=C sort | xargs -r md5sum; echo "$(3)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
