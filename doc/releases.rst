@@ -45,7 +45,8 @@ the masks that change (``runs/fpe_top_eco2.rst``).
   event edge, the whole-read check seen to fail only on a split clear, the
   new runs' aim, which misses an event trial in 6 of 120 other jitter draws
   (``bench-eco2-seeds``, a listed miss), the lag floor run at 6.666 ns with
-  seed 1, and the kit's extra decks.
+  seed 1, and the kit's extra DRC rules (its antenna deck, run once by hand,
+  found no violation on release 1.4's top or on the change).
 
 Release 1.4
 ===========

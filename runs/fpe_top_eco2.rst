@@ -397,5 +397,8 @@ What failed or went unchecked
 * ``count_lag_floor +seed=1 +sync_jitter=1`` fails at 6.666 ns on release
   1.5's RTL, because the new synchronizer shifts the jitter draws; release
   1.5 is built at 7.5 ns only.
-* The kit's stricter antenna deck and extra DRC rules were not run on the
-  change.
+* The kit's extra DRC rules were not run on the change. The kit's antenna
+  deck ran once by hand after the release run, on the GDS of that run
+  (``run_drc.py --antenna_only --mp=4 --topcell=fpe_top``; the tiles and
+  SRAMs are merged in the GDS): no violation on the changed top (843 s,
+  5.2 GB) nor on release 1.4's (923 s). No make target runs it.

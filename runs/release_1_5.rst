@@ -47,6 +47,9 @@ whole run of release 1.5 and of release 1.4's release run.
 build with an out folder of its own (``build/signoff_release/fpe_top-eco2``),
 in 450 s: SIGNOFF PASS with the release bars, 33 checks. It notes that the
 kit's extra DRC rules were not run, since the release has over 10,000 cells.
+The kit's antenna deck, run by hand on this build's GDS of the changed top
+and of release 1.4's top (``run_drc.py --antenna_only``, tiles and SRAMs
+merged), reported no violation on either.
 ``make signoff-release-1.5`` runs the same command into sign-off's default
 folder.
 
