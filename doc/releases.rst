@@ -33,8 +33,9 @@ the masks that change (``runs/fpe_top_eco2.rst``).
   sign-off fault; two of them also fail, in the check that a read is whole,
   on a copy whose clear is split in two halves. CI runs them
   (``check-eco2``).
-* Results of the release run from a clean clone of ``c34fb08``
-  (``runs/release_1_5.rst``): ``make signoff`` exit 0, SIGNOFF PASS at
+* Results of the release run from a clean clone of ``bc63030``
+  (``runs/release_1_5.rst``; the run of ``c34fb08`` gave the same layouts
+  and figures): ``make signoff`` exit 0, SIGNOFF PASS at
   fpe_top-eco2 with 33 checks, setup +0.335 ns, hold +0.105 ns, 243.55 mW,
   flat timing +0.461 and +0.102 ns, the hand-off SIGNED, and ``signoff run
   --release`` passed; sign-off's clock skew 0.107 ns. ck_fab's skew of

@@ -570,9 +570,10 @@ and fixes.
      - 0
      - 264,313 um2, no cell added, removed, resized or moved
      - fpe_top_eco2
-   * - all levels, release 1.5 from a clean clone of c34fb08
-     - make signoff, exit 0 in 6,907 s: eight whole sign-offs PASS, own
-       checks and five hand-offs; signoff --release on fpe_top-eco2 PASS
+   * - all levels, release 1.5 from clean clones of c34fb08 and bc63030
+     - make signoff, exit 0 in 6,907 s and 6,540 s: eight whole sign-offs
+       PASS, own checks and five hand-offs; signoff --release on
+       fpe_top-eco2 PASS; layouts byte-identical between the two
      - base top +0.334, ECO'd top +0.335 (flat +0.461)
      - 0
      - +0.105 (flat +0.102)

@@ -6,15 +6,18 @@ Release 1.5 is a metal-only change of release 1.4's routed top
 (``fpe_top-eco2``, with release 1.4's tile): the status copy's clear, the
 status and overflow events and the CTRL and SCALE launch take the core's reset
 indication through a ck_fab synchronizer (``runs/fpe_top_eco2.rst``). Its
-patches, stage, scripts and configuration are in commit ``c34fb08``; later
-commits add a second bench fault (``bench-eco2-split``) and change documents
-and run records only.
+patches, stage, scripts and configuration are in commit ``c34fb08``. Later
+commits add a second bench fault (``bench-eco2-split``, in CI) and a probe
+outside CI (``bench-eco2-seeds``), make the content stamps read the files
+inside listed folders, and change documents and run records. The release
+run below is of ``bc63030``, which holds all of these but the last
+documents.
 
 Release run
 ===========
 
-``make -j3 signoff`` ran from a clean clone of ``c34fb08`` in a folder beside
-the locked limits, with an empty build folder: 6,907 s, exit 0. It rebuilt
+``make -j3 signoff`` ran from a clean clone of ``bc63030`` in a folder beside
+the locked limits, with an empty build folder: 6,540 s, exit 0. It rebuilt
 every level, release 1.4's base and release 1.5's change on it, and gave:
 
 * SIGNOFF PASS fpe_tile, 29 checks (49.34 mW, setup +0.468 ns, hold +0.105 ns)
@@ -25,7 +28,7 @@ every level, release 1.4's base and release 1.5's change on it, and gave:
 * SIGNOFF PASS fpe_tile_base2, 29 checks (49.09 mW, +0.562, +0.097 ns)
 * SIGNOFF PASS fpe_top_base2, 32 checks (243.54 mW, +0.334, +0.105 ns)
 * SIGNOFF PASS fpe_top-eco2, 33 checks (243.55 mW, +0.335 ns, +0.105 ns,
-  6,030 synthesized cells, 2.235 m of wire; frozen,
+  clock skew 0.107 ns, 6,030 synthesized cells, 2.235 m of wire; frozen,
   goals, faults and record included)
 
 then, one at a time, the own checks of every release, and for release 1.5
@@ -41,15 +44,18 @@ failing on release 1.4's, and the layer comparison: 40 layers, 32 the same,
 The five hand-offs ``build/handoff``, ``build/handoff_1_2``,
 ``build/handoff_150``, ``build/handoff_1_4`` and ``build/handoff_1_5`` were
 each SIGNED. Every figure above equals that of the working build's second
-whole run of release 1.5 and of release 1.4's release run.
+whole run of release 1.5, of the run of ``c34fb08`` below and of release
+1.4's release run; the changed top's DEF, netlist and GDS and the base's
+tile and top DEF are byte-identical to those of the run of ``c34fb08``.
 
 ``signoff run signoff/fpe_top_eco2.toml --release`` then ran in the same
 build with an out folder of its own (``build/signoff_release/fpe_top-eco2``),
-in 450 s: SIGNOFF PASS with the release bars, 33 checks. It notes that the
+in 412 s: SIGNOFF PASS with the release bars, 33 checks. It notes that the
 kit's extra DRC rules were not run, since the release has over 10,000 cells.
-The kit's antenna deck, run by hand on this build's GDS of the changed top
-and of release 1.4's top (``run_drc.py --antenna_only``, tiles and SRAMs
-merged), reported no violation on either.
+The kit's antenna deck (``run_drc.py --antenna_only``), run by hand on the
+GDS of the changed top and of release 1.4's top from the run of ``c34fb08``
+(byte-identical to this run's, tiles and SRAMs merged), reported no violation
+on either.
 ``make signoff-release-1.5`` runs the same command into sign-off's default
 folder.
 
@@ -60,15 +66,19 @@ Earlier runs
   the change's stages were rules of the top's make and read release 1.4's
   routed top before any make had built it. ``c34fb08`` makes them in a make
   of their own after the base's layout.
+* From a clean clone of ``c34fb08``, ``make -j3 signoff`` gave exit 0 in
+  6,907 s with the same eight SIGNOFF PASS, own checks and five SIGNED
+  hand-offs, and ``signoff run --release`` on fpe_top-eco2 passed (33
+  checks, 450 s).
 * An earlier clean run of ``c34fb08`` was cut off with the machine it ran
-  on, after SIGNOFF PASS at fpe_tile and fpe_top; the run above was started
-  afresh.
+  on, after SIGNOFF PASS at fpe_tile and fpe_top; the run of ``c34fb08``
+  above was started afresh.
 
 CI
 ==
 
 ``.ci/run`` on clean clones with an empty HOME and an empty build folder
-passed in 1,269 s (``c34fb08``, on the earlier machine) and 1,197 s
-(``e365885``, beside the release run above), with release 1.5's lock, design
-and bench, the new runs on release 1.5's and release 1.4's RTL, sign-off's
+passed in 1,269 s (``c34fb08``, on an earlier machine), 1,197 s
+(``e365885``, beside the run of ``c34fb08``) and 1,096 s (``bc63030``),
+with release 1.5's lock, design and bench, the new runs on release 1.5's and release 1.4's RTL, sign-off's
 fault and the split clear (``check-eco2``).
