@@ -48,7 +48,7 @@ whole run of release 1.5, of the run of ``c34fb08`` below and of release
 1.4's release run; the changed top's DEF, netlist and GDS and the base's
 tile and top DEF are byte-identical to those of the run of ``c34fb08``.
 
-``signoff run signoff/fpe_top_eco2.toml --release`` then ran in the same
+``signoff run signoff/fpe_top_eco2.toml --release`` (``runs/release_1_5_signoff.txt``) then ran in the same
 build with an out folder of its own (``build/signoff_release/fpe_top-eco2``),
 in 412 s: SIGNOFF PASS with the release bars, 33 checks. It notes that the
 kit's extra DRC rules were not run, since the release has over 10,000 cells.
