@@ -38,7 +38,12 @@ if {[llength $option(blackboxes)]} {
 # Constraints of the functional mode
 read_sdc -read_dir /opt/signoff $option(sdc)
 
-synthesize -stages $out/stages
+# Mapping effort: medium unless a level's make gives another
+set effort medium
+if {[info exists option(effort)]} {
+    set effort $option(effort)
+}
+synthesize -effort $effort -stages $out/stages
 
 # Reports
 report_results > $out/results.txt

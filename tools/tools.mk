@@ -27,9 +27,9 @@ CELL_LEF     := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SRAM_LEF     := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
 
 # Synthesis of one level
-# $(call synthesize,TOP,SDC,OUTDIR,BLACKBOXES,FILES,RESETS)
+# $(call synthesize,TOP,SDC,OUTDIR,BLACKBOXES,FILES,RESETS[,EFFORT])
 synthesize = $(SYNTH) tools/synth.tcl top=$(1) sdc=$(2) out=$(3) \
-	blackboxes="$(4)" resets="$(6)" threads=$(THREADS) \
+	blackboxes="$(4)" resets="$(6)" threads=$(THREADS) $(if $(7),effort=$(7)) \
 	libs="$(CELL_LIB) $(SRAM_LIB)" lefs="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
 	files="$(5)" > $(3)/synth.log 2>&1
 
