@@ -416,9 +416,9 @@ bench-eco2-split:
 	done; \
 	test -z "$$missed" || { echo "not rejected by the whole-read checks:$$missed"; exit 1; }
 
-# A probe of the new runs' aim on release 1.5's RTL: each run with jitter seeds 4 to 43. It fails
-# where a run fails, and fails today (a listed miss): some draws meet no trial with a status event
-# at E1 or E2, which each run requires. Not part of CI.
+# A probe of the new runs' aim on release 1.5's RTL: each run with jitter seeds 4 to 43, in CI
+# (check-eco2). It fails where a run fails, and gives per run the fewest event trials and the
+# most trials that any draw ran and needed until each kind was met.
 ECO2_SEEDS_DIR  := $(ECO2_BENCH_DIR)/seeds
 ECO2_SEED_RUNS  := indication_core indication_fab reset_minimum
 ECO2_SEEDS      := $(shell seq 4 43)
@@ -437,6 +437,12 @@ bench-eco2-seeds:
 		done; \
 		echo "$$run: least event trials `grep -h 'FIGURE indication_event_trials' $(ECO2_SEEDS_DIR)/$${run}_*.log \
 			| awk '{print $$3}' | sort -n | head -n 1`"; \
+		most=""; \
+		for figure in `grep -ho '^FIGURE trials_[a-z_]*' $(ECO2_SEEDS_DIR)/$${run}_*.log | cut -d ' ' -f 2 | sort -u`; do \
+			most="$$most $$figure `grep -h "^FIGURE $$figure " $(ECO2_SEEDS_DIR)/$${run}_*.log | awk '{print $$3}' \
+				| sort -n | tail -n 1`"; \
+		done; \
+		echo "$$run: most$$most"; \
 	done; \
 	echo "bench-eco2-seeds: $$failed of `expr 3 \* $(words $(ECO2_SEEDS))` runs failed"; \
 	test $$failed -eq 0
