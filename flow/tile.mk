@@ -14,7 +14,7 @@ TILE_PLACED := $(if $(TILE_SPARES),6s_spares,6_detail_place)
 
 TILE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(TILE_DIR) TILE_NETLIST=$(TILE_NETLIST) TILE_SDC=$(TILE_FLOW_SDC) \
 	LAYOUT_HOOK_DIR=$(LAYOUT_HOOK_DIR) TILE_PLACED_DB=$(TILE_DIR)/$(TILE_PLACED).odb TILE_SPARES=$(TILE_SPARES) \
-	TILE_SETTINGS=$(TILE_SETTINGS)
+	TILE_SETTINGS="$(TILE_SETTINGS)"
 
 # Each stage reads the database of the one before and reruns only when the
 # content stamp of its inputs changes. $(1) is the stage's script name.

@@ -12,8 +12,8 @@ source $::env(LAYOUT_HOOK_DIR)/extraction_rules.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # A later base sets some of this stage's values in a settings file
-if {$::env(TILE_SETTINGS) ne ""} {
-  source $::env(TILE_SETTINGS)
+foreach settings $::env(TILE_SETTINGS) {
+  source $settings
 }
 
 # port buffers

@@ -28,8 +28,10 @@ if {[info exists ::env(TILE_FAST_LIB)]} {
 namespace eval ::grade {
   variable setting
   array set setting {}
-  if {[info exists ::env(TOP_GRADE_SETTINGS)] && $::env(TOP_GRADE_SETTINGS) ne ""} {
-    source $::env(TOP_GRADE_SETTINGS)
+  if {[info exists ::env(TOP_GRADE_SETTINGS)]} {
+    foreach settings $::env(TOP_GRADE_SETTINGS) {
+      source $settings
+    }
   }
 }
 proc setting {name value} {
