@@ -64,6 +64,9 @@ ifndef B2_LAYOUT
 include eco/eco2.mk
 endif
 
+# Release 1.6: the third 133 MHz base, inside the utilization windows
+include flow/base3.mk
+
 TILE_FLOW_DEF     ?= $(BUILD)/fpe_tile/6_detail_place.def
 TILE_FLOW_NETLIST ?= $(BUILD)/fpe_tile/6_detail_place.v
 TILE_EARLY        ?= $(TILE_FLOW_DEF)
@@ -167,7 +170,7 @@ stage-logs-bad:
 # 150 MHz grade's configuration, design, bench, tile to its views, top to placement and constraints,
 # and the same for the second 133 MHz base, with the spare list's faulty cases;
 # last release 1.5's configuration, design and bench, with its new runs on the
-# release's RTL, on release 1.4's and on the sign-off fault.
+# release's RTL, on release 1.4's, on the sign-off fault and with 40 more jitter seeds.
 ci: check-tile check-top synth-tile synth-top $(FLOW_CI_TARGETS) stage-logs equiv-tile-placed early-tile early-top \
 	xcheck scan-tile scan-top delay-line-bench check-eco1 check-150 early-150 check-base2 early-base2 spare-list-bad route-overflow-bad \
 	check-eco2

@@ -1,0 +1,1 @@
+# fpe_tile, third base: settings beside the second base's

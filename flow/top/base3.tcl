@@ -1,0 +1,1 @@
+# fpe_top, third base: settings beside the second base's
