@@ -451,6 +451,48 @@ after CTRL.ENABLE has reached it, which takes a launch after the decision has
 fallen, so every change after a reset shows within the bounds of Status
 copies.
 
+Status snapshot through a core reset (release 1.6)
+--------------------------------------------------
+
+From release 1.6 the core's status snapshot has no reset. It is loaded only
+at the launch of a status round, together with the request toggle, and a core
+reset stops every load from t0 on, so the snapshot holds the value that the
+last round before t0 launched. A status event at E1 or E2, which comes from
+that round, therefore loads a whole snapshot that the core held before t0,
+and no longer a cleared one. The reset never reaches the snapshot's flops, so
+the mixed read of release 1.5 at E1 cannot occur.
+
+.. list-table:: Reads after rst_core_n alone is asserted, release 1.6
+   :header-rows: 1
+
+   * - data phase ends at
+     - INTERACTIONS, BUSY, BANK0, BANK1, LIST_LEN
+     - STATUS.CORE_RESET
+   * - E1
+     - the copy as it was before t0
+     - 1, or 0 if t0 falls within the edge's setup time
+   * - E2 or E3
+     - the copy before t0, or the snapshot of the round in flight at t0 after
+       a status event at E1 or E2
+     - 1
+   * - E4
+     - 0, or what E3 read if the decision is late
+     - 1
+   * - E5 and later, while the core is in reset
+     - 0
+     - 1
+
+Every value that a read returns is therefore either 0 or a status that the
+core held at the launch of a round, whole. The snapshot of the round in
+flight is the newest such status, one round newer than the copy before t0.
+
+The first status round after the last release starts one ck_core edge later
+than in release 1.5: the core's first edge out of reset sets the flop that
+allows launches, and the round is launched at the second edge, with its
+snapshot. A round launched while the core was in reset is not possible, so a
+snapshot that the copy loads after the release is always the core's state
+after the reset.
+
 In scan mode both reset synchronizers are bypassed, the indication follows the
 reset ports at once, and the decision follows it two ck_fab edges later.
 
