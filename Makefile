@@ -77,7 +77,7 @@ FLOW_ALL_TARGETS  ?= tile-route tile-views tile-picture top-final top-abstract t
 .PHONY: all ci signoff checks-routed synth-tile synth-top equiv-tile equiv-top equiv-tile-placed bench \
 	check-tile check-top early-tile early-top signoff-tile signoff-top signoff-grade delay-line-bench FORCE
 
-all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-tile early-top eco1-all g150-all b2-all eco2-all
+all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-tile early-top eco1-all g150-all b2-all eco2-all b3-all
 
 # Synthesis
 synth-tile: $(TILE_NET)
@@ -173,7 +173,7 @@ stage-logs-bad:
 # release's RTL, on release 1.4's, on the sign-off fault and with 40 more jitter seeds.
 ci: check-tile check-top synth-tile synth-top $(FLOW_CI_TARGETS) stage-logs equiv-tile-placed early-tile early-top \
 	xcheck scan-tile scan-top delay-line-bench check-eco1 check-150 early-150 check-base2 early-base2 spare-list-bad route-overflow-bad \
-	check-eco2
+	check-eco2 check-base3 early-base3
 
 # The delay line's unit bench, and its runs on two faulty copies of the line
 delay-line-bench:
@@ -197,6 +197,7 @@ signoff-grade: signoff-eco1
 	$(MAKE) --no-print-directory signoff-150
 	$(MAKE) --no-print-directory signoff-base2
 	$(MAKE) --no-print-directory signoff-eco2
+	$(MAKE) --no-print-directory signoff-base3
 
 # The hand-offs are gathered only from layouts that have just signed off:
 # release 1.1's both levels, release 1.2's ECO'd top with release 1.1's tile,
@@ -206,12 +207,13 @@ signoff-grade: signoff-eco1
 # at a time: the placed and the routed scan checks share one folder.
 signoff: signoff-grade
 	$(MAKE) --no-print-directory -j1 checks checks-routed flat-timing checks-eco1 checks-150 lef-compare-150 checks-base2 \
-	  checks-eco2
+	  checks-eco2 checks-base3
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory handoff-150
 	$(MAKE) --no-print-directory handoff-1.4
 	$(MAKE) --no-print-directory handoff-1.5
+	$(MAKE) --no-print-directory handoff-1.6
 
 # Scan shift of the routed netlists of both levels; make signoff runs it
 # once every level is signed off

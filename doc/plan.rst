@@ -1445,3 +1445,112 @@ slack check times all of them at the fast corner, and the cluster's delay
 cells stand by if one misses. The longest new wire, from the x8 buffer to the
 moved pins, keeps over 7 ns of setup slack at the slow corner, since ck_fab
 runs at 10 ns.
+
+Third 133 MHz base (release 1.6)
+================================
+
+Release 1.6 lays release 1.5's function out afresh at 7.5 ns, with release
+1.4's spare mix, counts and clusters, so that both levels return to their
+utilization windows on the frozen outlines. The levels are ``fpe_tile_base3``
+and ``fpe_top_base3``. The sources are release 1.5's with one patch
+(``eco/base3_rtl.patch``), made by ``make b3-src``. The top's outline, pins and
+pin order are release 1.2's, held by sign-off's frozen table as in release
+1.4.
+
+Area recovery
+-------------
+
+At the floorplan the tile's utilization is its synthesized cells, with every
+flop counted as the scan flop that replaces it (63.5 um2 against 49.0 um2),
+over the frozen core of 1,110,957 um2. Release 1.4's tile had 502,337 um2 of
+synthesized cells and 4,717 flops, 570,940 um2 at the floorplan (51.39%). The
+flops take 300,000 um2 of the routed tile. The five delay lines of release
+1.1 hold 1,168 of the flops, and their read multiplexers, entry clock gates
+and pointers add 17,000 um2 of logic. Placement adds 16,500 um2 of repair
+buffers and sizing, the spares 7,925 um2, and the clock tree, hold repair and
+routing another 25,000 um2; none of these count at the floorplan.
+
+The top's utilization after placement is 54.3% in release 1.4, with 227,003
+um2 of cells: 170,000 um2 of scan flops (2,671), 24,000 um2 of logic, 14,000
+um2 of tie cells and 17,400 um2 of repair buffers and inverters. Synthesis
+gives 160,057 um2 before the scan swap, so placement adds 28,000 um2. Of the
+tie cells, 1,648 drive the SRAMs' tied pins (BIST inputs, write mask and
+delay select), one cell a pin, 11,960 um2. The rest of the ties hold the
+RESET_B pins of the top's flops without reset.
+
+Each change below was measured on its own before the next was chosen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - level
+     - gain
+     - cost
+   * - synthesis maps at high effort
+     - tile
+     - 12,777 um2 (502,337 to 489,560 um2, 51.39% to 50.24%)
+     - none at the ports; the tile's slack after routing is +0.748 ns
+   * - the displacement lines do not store exponent bit 6
+     - tile
+     - 51 flops and 3,122 um2 (to 486,438 um2, 49.89%)
+     - none; 51 fewer flops clock each cycle
+   * - synthesis maps at high effort
+     - top
+     - none (6,042 cells either way)
+     - 
+   * - the SRAMs' tied pins share tie cells
+     - top
+     - none; the placement repair puts back a buffer behind each shared
+       tie (1,392 ties removed, 1,419 buffers added, 54.4%)
+     - 
+   * - the placer keeps no repair of its own
+     - top
+     - none; the repair after placement adds more (54.5%)
+     - 
+   * - sizing recovered after the setup repair, to 0.5 ns
+     - top
+     - 1,596 um2
+     - -0.747 ns of setup and fanout misses after routing, so rejected
+
+A displacement is the difference of two 32-bit positions in 16.16 fixed
+point, so its magnitude stays below 2^32 units of 2^-16. Its BF16 exponent is
+therefore 0 or lies in 111 to 143, and in that range exponent bit 6 equals bit
+5. The three lines that carry the displacement to stages 2, 8 and 18 store 15
+bits of each axis, and the tile restores bit 6 from bit 5 where it reads. The
+function does not change: every value that the lines can hold reads back
+unchanged. The registers of those lines are no longer those of release 1.5,
+so the equivalence check proves the base's netlist against the base's RTL
+only; a comparison bench runs the base's tile beside release 1.5's from drawn
+start states (tb/README.rst).
+
+The tile meets its window with both changes (49.89% at the floorplan). The top
+still misses its window after three attempts in the layout: 54.4% after
+placement with release 1.5's function. What holds it is the scan flops (75% of
+its cells), one tie cell for each tied SRAM pin, which the placement repair
+keeps for pins of blocks, and the buffers on the broadcast's and the write
+data's long wires. The next step is in the RTL: the read data's capture flops
+per bank (416) could become one set per channel behind a bank multiplexer,
+about 9,400 um2, which needs the read's timing and the channel fences worked
+again. It was not tried.
+
+Sign-off holds both levels to their windows through a goal on cell_area_um2,
+which counts the routed cells. The goal is the window's cell area plus what
+release 1.4 gained from that point to its sign-off: for the tile 561,033 um2
+(50.5% of the core) plus 41,750 um2, 602,800 um2; for the top 221,668 um2
+(54.0% of the top's area, less the SRAMs) plus 37,307 um2, 259,000 um2.
+
+Status snapshot through a core reset
+------------------------------------
+
+Release 1.5 left one hazard: the core's status snapshot was reset
+asynchronously, so a status event at E1 or E2 could load a snapshot that the
+reset was clearing, some bits old and some 0. In release 1.6 the snapshot has
+no reset and loads only at a round's launch. A flop reset with the core
+allows launches one edge after the reset releases, so that the reset net
+itself never reaches a data pin: a first revision that gated the load with
+the reset net directly moved the reset tree's delay onto the rst_fab_n
+recovery paths, which then missed by 1.32 ns after the tree. A status event
+at E1 or E2 now loads the round in flight whole. The reads by edge and the
+first round after the release stand in the interface (Status snapshot through
+a core reset).

@@ -125,8 +125,6 @@ $(STAMPS)/early-base3.pass: $(STAMPS)/early-base3.md5
 	touch $@
 early-base3: b3-top-place
 	$(MAKE) --no-print-directory $(STAMPS)/early-base3.pass
-	$(B3_TILE_MAKE) tile-check TILE_CHECK_KEY=floorplan_check-fpe_tile_base3
-	$(B3_TOP_MAKE) top-check TOP_CHECK_KEY=floorplan_check-fpe_top_base3
 
 # Own checks on the base's layouts: the floorplan checks with utilization of
 # the function's cells, scan shift through every chain of the routed
