@@ -478,3 +478,82 @@ bench-eco2-netlist:
 	$(call eco2_netlist_runs,$(ECO2_BENCH_DIR)/netlist_base,$(ECO2_BASE_NETLIST),FAIL)
 
 .PHONY: bench-eco2-netlist
+
+# Release 1.6: tile comparison
+# The base's tile (build/base3/src, make b3-src) against release 1.5's tile RTL of rtl/, whose
+# modules are copied with the suffix _release15, side by side on the same inputs: every output
+# port at every cycle, from resets and from drawn start states, in func, capture and shift.
+# The fault restores exponent bit 6 from bit 4 instead of bit 5 and must fail.
+TILE_COMPARE_DIR   := $(BENCH_DIR)/tile_compare
+TILE_COMPARE_OLD   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpe_tile.json"))["files"]))')
+TILE_COMPARE_NEW   := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpe_tile_base3.json"))["files"]))')
+TILE_COMPARE_COPY  := $(addprefix $(TILE_COMPARE_DIR)/release15/,$(notdir $(TILE_COMPARE_OLD)))
+TILE_COMPARE_RUNS  := 1-both 2-both 3-both 4-random 5-reset
+TILE_COMPARE_SIM = $(SIM) sim $(BENCH_CELLS) $(TILE_COMPARE_COPY) tb/fpe_tile_compare_tb.sv --top fpe_tile_compare_tb \
+	--timescale 1ns/1ps --threads $(THREADS) +define+FUNCTIONAL -nospecify +segments=40 +cycles=1500
+TILE_COMPARE_FAULT := s/value\[16\*axis+13\] = stored\[16\*axis+12\];/value[16*axis+13] = stored[16*axis+11];/
+
+tile-compare-copy:
+	$(MAKE) --no-print-directory b3-src
+	rm -rf $(TILE_COMPARE_DIR)/release15 && mkdir -p $(TILE_COMPARE_DIR)/release15
+	for file in $(TILE_COMPARE_OLD); do \
+		sed -E 's/\<(fpe_[a-z0-9_]+)\>/\1_release15/g' $$file > $(TILE_COMPARE_DIR)/release15/`basename $$file` || exit 1; \
+	done
+	test `grep -c '^module fpe_[a-z0-9_]*_release15\>' $(TILE_COMPARE_COPY) | grep -c ':1$$'` -eq $(words $(TILE_COMPARE_OLD)) \
+		|| { echo "release 1.5 copy: a module not renamed"; exit 1; }
+
+bench-tile-compare: tile-compare-copy
+	failed=""; \
+	for run in $(TILE_COMPARE_RUNS); do \
+		log=$(TILE_COMPARE_DIR)/$$run.log; \
+		$(TILE_COMPARE_SIM) $(TILE_COMPARE_NEW) +seed=$${run%-*} +start=$${run#*-} > $$log 2>&1; \
+		grep '^COMPARE' $$log; echo "run $$run: `tail -n 1 $$log`"; \
+		grep -q '^COMPARE port mismatches 0,' $$log && tail -n 1 $$log | grep -qx 'BENCH PASS' \
+			|| failed="$$failed $$run"; \
+	done; \
+	test -z "$$failed" || { echo "tile comparison failed:$$failed"; exit 1; }
+
+bench-tile-compare-bad: tile-compare-copy
+	mkdir -p $(TILE_COMPARE_DIR)/bad
+	sed '$(TILE_COMPARE_FAULT)' build/base3/src/rtl/fpe_tile.sv > $(TILE_COMPARE_DIR)/bad/fpe_tile.sv
+	! cmp -s build/base3/src/rtl/fpe_tile.sv $(TILE_COMPARE_DIR)/bad/fpe_tile.sv || { echo "fault not made"; exit 1; }
+	$(TILE_COMPARE_SIM) $(subst build/base3/src/rtl/fpe_tile.sv,$(TILE_COMPARE_DIR)/bad/fpe_tile.sv,$(TILE_COMPARE_NEW)) \
+		+seed=1 +start=both > $(TILE_COMPARE_DIR)/bad/run.log 2>&1; \
+	grep -m 1 'BENCH FAIL.*ports differ' $(TILE_COMPARE_DIR)/bad/run.log; grep '^COMPARE port' $(TILE_COMPARE_DIR)/bad/run.log; \
+	tail -n 1 $(TILE_COMPARE_DIR)/bad/run.log; \
+	grep -q 'BENCH FAIL.*ports differ' $(TILE_COMPARE_DIR)/bad/run.log \
+		&& tail -n 1 $(TILE_COMPARE_DIR)/bad/run.log | grep -q '^BENCH FAIL' || { echo "fault not caught at the ports"; exit 1; }
+
+# The displacement line alone: the base's line with bit 6 of each axis left out against release
+# 1.5's line, at the three depths of the tile, restored at the output; and a copy of the base's
+# line whose STORED is read one bit off, which must fail at every depth
+LINE_COMPARE_RUNS  := 1-1 1-2 6-1 6-2 10-1 10-2
+LINE_COMPARE_SIM = $(SIM) sim $(BENCH_CELLS) build/base3/src/rtl/fpe_clock_gate.sv \
+	$(TILE_COMPARE_DIR)/release15/fpe_clock_gate.sv $(TILE_COMPARE_DIR)/release15/fpe_delay_line.sv \
+	tb/fpe_delay_line_compare_tb.sv --top fpe_delay_line_compare_tb --timescale 1ns/1ps --threads $(THREADS) \
+	+define+FUNCTIONAL -nospecify
+LINE_COMPARE_FAULT := s/STORED\[position\]/STORED[(position + 1) % WIDTH]/g
+
+bench-line-compare: tile-compare-copy
+	failed=""; \
+	for run in $(LINE_COMPARE_RUNS); do \
+		log=$(TILE_COMPARE_DIR)/line_$$run.log; \
+		$(LINE_COMPARE_SIM) build/base3/src/rtl/fpe_delay_line.sv -G DEPTH=$${run%-*} +seed=$${run#*-} > $$log 2>&1; \
+		grep '^COMPARE' $$log; \
+		grep -q '^COMPARE line DEPTH=' $$log && tail -n 1 $$log | grep -qx 'BENCH PASS' || failed="$$failed $$run"; \
+	done; \
+	test -z "$$failed" || { echo "line comparison failed:$$failed"; exit 1; }
+
+bench-line-compare-bad: tile-compare-copy
+	mkdir -p $(TILE_COMPARE_DIR)/line_bad
+	sed '$(LINE_COMPARE_FAULT)' build/base3/src/rtl/fpe_delay_line.sv > $(TILE_COMPARE_DIR)/line_bad/fpe_delay_line.sv
+	! cmp -s build/base3/src/rtl/fpe_delay_line.sv $(TILE_COMPARE_DIR)/line_bad/fpe_delay_line.sv \
+		|| { echo "fault not made"; exit 1; }
+	for depth in 1 6 10; do \
+		log=$(TILE_COMPARE_DIR)/line_bad/$$depth.log; \
+		$(LINE_COMPARE_SIM) $(TILE_COMPARE_DIR)/line_bad/fpe_delay_line.sv -G DEPTH=$$depth +seed=1 > $$log 2>&1; \
+		echo "DEPTH $$depth: `grep -m 1 'BENCH FAIL' $$log`"; \
+		tail -n 1 $$log | grep -q '^BENCH FAIL' || { echo "fault not caught at DEPTH $$depth"; exit 1; }; \
+	done
+
+.PHONY: tile-compare-copy bench-tile-compare bench-tile-compare-bad bench-line-compare bench-line-compare-bad
