@@ -557,3 +557,62 @@ bench-line-compare-bad: tile-compare-copy
 	done
 
 .PHONY: tile-compare-copy bench-tile-compare bench-tile-compare-bad bench-line-compare bench-line-compare-bad
+
+# Release 1.6: broadcast comparison
+# The base's broadcast (build/base3/src, make b3-src) against release 1.5's (build/eco2/src, make
+# eco2-src), whose modules are copied with the suffix _release15, side by side on the same inputs:
+# every output port at every cycle, from resets and from drawn start states, in func and with
+# scan_en toggled at random. The faults take the capture multiplexer's select from read_bank, and
+# enable channel 2's capture gate one cycle late; each must fail.
+BROADCAST_COMPARE_DIR   := $(BENCH_DIR)/broadcast_compare
+BROADCAST_COMPARE_OLD   := build/eco2/src/rtl/fpe_broadcast.sv build/eco2/src/rtl/fpe_clock_gate.sv
+BROADCAST_COMPARE_NEW   := build/base3/src/rtl/fpe_broadcast.sv
+BROADCAST_COMPARE_COPY  := $(addprefix $(BROADCAST_COMPARE_DIR)/release15/,$(notdir $(BROADCAST_COMPARE_OLD)))
+BROADCAST_COMPARE_RUNS  := 1-both 2-both 3-both 4-random 5-reset
+BROADCAST_COMPARE_SIM = $(SIM) sim $(BENCH_CELLS) build/base3/src/rtl/fpe_clock_gate.sv $(BROADCAST_COMPARE_COPY) \
+	tb/fpe_broadcast_compare_tb.sv --top fpe_broadcast_compare_tb --timescale 1ns/1ps --threads $(THREADS) \
+	+define+FUNCTIONAL -nospecify +segments=40 +cycles=1500
+BROADCAST_COMPARE_FAULTS := select late
+BROADCAST_COMPARE_FAULT_select := s/assign read_data = output_bank_q ?/assign read_data = read_bank ?/
+BROADCAST_COMPARE_FAULT_late   := s/\.enable  (output_valid_q),/.enable  (channel == 2 ? capture_valid_q : output_valid_q),/
+
+broadcast-compare-copy:
+	$(MAKE) --no-print-directory b3-src eco2-src
+	rm -rf $(BROADCAST_COMPARE_DIR)/release15 && mkdir -p $(BROADCAST_COMPARE_DIR)/release15
+	for file in $(BROADCAST_COMPARE_OLD); do \
+		sed -E 's/\<(fpe_[a-z0-9_]+)\>/\1_release15/g' $$file > $(BROADCAST_COMPARE_DIR)/release15/`basename $$file` || exit 1; \
+	done
+	test `grep -c '^module fpe_[a-z0-9_]*_release15\>' $(BROADCAST_COMPARE_COPY) | grep -c ':1$$'` \
+		-eq $(words $(BROADCAST_COMPARE_OLD)) || { echo "release 1.5 copy: a module not renamed"; exit 1; }
+	grep -q 'capture1_q' $(BROADCAST_COMPARE_DIR)/release15/fpe_broadcast.sv \
+		&& ! grep -q 'capture1_q' $(BROADCAST_COMPARE_NEW) || { echo "broadcast sources not the two releases"; exit 1; }
+
+bench-broadcast-compare: broadcast-compare-copy
+	failed=""; \
+	for run in $(BROADCAST_COMPARE_RUNS); do \
+		log=$(BROADCAST_COMPARE_DIR)/$$run.log; \
+		$(BROADCAST_COMPARE_SIM) $(BROADCAST_COMPARE_NEW) +seed=$${run%-*} +start=$${run#*-} > $$log 2>&1; \
+		grep '^COMPARE' $$log; echo "run $$run: `tail -n 1 $$log`"; \
+		grep -q '^COMPARE port mismatches 0,' $$log && tail -n 1 $$log | grep -qx 'BENCH PASS' \
+			|| failed="$$failed $$run"; \
+	done; \
+	test -z "$$failed" || { echo "broadcast comparison failed:$$failed"; exit 1; }
+
+bench-broadcast-compare-bad: broadcast-compare-copy
+	for fault in $(BROADCAST_COMPARE_FAULTS); do \
+		mkdir -p $(BROADCAST_COMPARE_DIR)/bad/$$fault; \
+		case $$fault in \
+			select) expression='$(BROADCAST_COMPARE_FAULT_select)' ;; \
+			late) expression='$(BROADCAST_COMPARE_FAULT_late)' ;; \
+		esac; \
+		sed "$$expression" $(BROADCAST_COMPARE_NEW) > $(BROADCAST_COMPARE_DIR)/bad/$$fault/fpe_broadcast.sv; \
+		! cmp -s $(BROADCAST_COMPARE_NEW) $(BROADCAST_COMPARE_DIR)/bad/$$fault/fpe_broadcast.sv \
+			|| { echo "fault $$fault not made"; exit 1; }; \
+		log=$(BROADCAST_COMPARE_DIR)/bad/$$fault/run.log; \
+		$(BROADCAST_COMPARE_SIM) $(BROADCAST_COMPARE_DIR)/bad/$$fault/fpe_broadcast.sv +seed=1 +start=both > $$log 2>&1; \
+		echo "fault $$fault: `grep -m 1 'BENCH FAIL.*_data:' $$log`"; grep '^COMPARE port' $$log; tail -n 1 $$log; \
+		grep -q 'BENCH FAIL.*_data:' $$log && ! grep -q '^COMPARE port mismatches 0,' $$log \
+			&& tail -n 1 $$log | grep -q '^BENCH FAIL' || { echo "fault $$fault not caught at the ports"; exit 1; }; \
+	done
+
+.PHONY: broadcast-compare-copy bench-broadcast-compare bench-broadcast-compare-bad
