@@ -1512,6 +1512,12 @@ Each change below was measured on its own before the next was chosen.
      - top
      - 1,596 um2
      - -0.747 ns of setup and fanout misses after routing, so rejected
+   * - one set of capture flops per channel, behind a bank multiplexer
+     - top
+     - 208 flops and 13,496 um2 placed (228,335 to 214,839 um2, 54.4% to
+       53.6%)
+     - a multiplexer on the read path (+0.81 ns of slack before); one
+       clock gate per channel
 
 A displacement is the difference of two 32-bit positions in 16.16 fixed
 point, so its magnitude stays below 2^32 units of 2^-16. Its BF16 exponent is
@@ -1525,20 +1531,29 @@ only; a comparison bench runs the base's tile beside release 1.5's from drawn
 start states (tb/README.rst).
 
 The tile meets its window with both changes (49.89% at the floorplan). The top
-still misses its window after three attempts in the layout: 54.4% after
-placement with release 1.5's function. What holds it is the scan flops (75% of
-its cells), one tie cell for each tied SRAM pin, which the placement repair
-keeps for pins of blocks, and the buffers on the broadcast's and the write
-data's long wires. The next step is in the RTL: the read data's capture flops
-per bank (416) could become one set per channel behind a bank multiplexer,
-about 9,400 um2, which needs the read's timing and the channel fences worked
-again. It was not tried.
+did not move in three attempts in the layout, which showed what holds it: the
+scan flops (75% of its cells), one tie cell for each tied SRAM pin, which the
+placement repair keeps for pins of blocks, and the buffers on the broadcast's
+and the write data's long wires. Its flops had to go. Release 1.5 captures
+each bank's read data in a set of 208 flops of its own, and B1 selects the
+bank. Only one bank is read at a time, so one set serves both, behind a
+multiplexer between each pair's two macros. The two macros of a pair face
+each other across the channel, so that bit i of both banks stands at the same
+x, 68 um apart, and the multiplexer adds about 0.3 ns to a path that had
+0.81 ns to spare at the slow corner. B1 then registers the captured node as
+it is. Every load of B1 with a valid node takes the same value as in release
+1.5; the registers differ, so a comparison bench stands in for the proof
+(tb/README.rst). Each channel's 64 flops have their own clock gate in the
+channel, which is the mend that release 1.5's record names for the top's
+clock insertion (Clock tree below). The top then stands at 53.6% after
+placement.
 
 Sign-off holds both levels to their windows through a goal on cell_area_um2,
 which counts the routed cells. The goal is the window's cell area plus what
 release 1.4 gained from that point to its sign-off: for the tile 561,033 um2
 (50.5% of the core) plus 41,750 um2, 602,800 um2; for the top 221,668 um2
 (54.0% of the top's area, less the SRAMs) plus 37,307 um2, 259,000 um2.
+The base's levels come to 594,730 um2 and 251,460 um2.
 
 Status snapshot through a core reset
 ------------------------------------

@@ -1,6 +1,121 @@
+diff -ru a/rtl/fpe_broadcast.sv b/rtl/fpe_broadcast.sv
+--- a/rtl/fpe_broadcast.sv	2026-12-25 05:19:31.866821277 +0000
++++ b/rtl/fpe_broadcast.sv	2026-12-25 05:41:55.240141858 +0000
+@@ -1,8 +1,9 @@
+ // Node broadcast from the list buffer to the tiles. The SRAM outputs are
+-// captured in flops beside each bank, because the macros' clock-to-output
+-// leaves no time for more. The next stage selects the bank (B1, near the
+-// SRAMs), and one more stage per arm (B2) drives the tiles, so every tile sees
+-// the same latency. The B2 stage also tells the target loader when the tiles
++// captured in the channel between each pair's two banks, one set of flops
++// behind a bank multiplexer, since the macros' clock-to-output leaves time for
++// little more. The next stage (B1, near the SRAMs) registers the node again,
++// and one more stage per arm (B2) drives the tiles, so every tile sees the
++// same latency. The B2 stage also tells the target loader when the tiles
+ // have taken their shadow targets.
+ //
+ // Release 1.2: each node carries its pass's last tile index through the
+@@ -37,11 +38,10 @@
+   logic         output_first_q;
+   logic         output_last_q;
+   logic         capture_valid_q;
+-  logic         capture_bank_q;
+   logic         capture_first_q;
+   logic         capture_last_q;
+-  logic [207:0] capture0_q;
+-  logic [207:0] capture1_q;
++  logic [207:0] read_data;
++  logic [207:0] capture_q;
+   logic         select_valid_q;
+   logic         select_first_q;
+   logic         select_last_q;
+@@ -50,8 +50,7 @@
+   logic [1:0]   arm_first_q;
+   logic [1:0]   arm_last_q;
+   logic         shadow_release_q;
+-  logic         capture0_clock;
+-  logic         capture1_clock;
++  logic [3:0]   capture_clock;
+   logic         select_clock;
+   logic [TILE_BITS-1:0] read_last_tile_q;
+   logic [TILE_BITS-1:0] output_last_tile_q;
+@@ -93,44 +92,41 @@
+     end
+   end
+ 
+-  // Capture beside each bank
+-  fpe_clock_gate u_capture0_gate (
+-    .clk_in  (ck_core),
+-    .enable  (output_valid_q & ~output_bank_q),
+-    .scan_en (scan_en),
+-    .clk_out (capture0_clock)
+-  );
+-
+-  always_ff @(posedge capture0_clock) begin
+-    capture0_q <= bank0_data;
+-  end
++  // Capture in each pair's channel
++  // Only one bank is read at a time, so one set of flops serves both. Each
++  // channel's 64 bits have a clock gate of their own, which stands with them
++  // in the channel.
++  assign read_data = output_bank_q ? bank1_data : bank0_data;
++
++  for (genvar channel = 0; channel < 4; channel++) begin : g_capture
++    localparam int LOW = 64 * channel;
++    localparam int HIGH = (channel == 3) ? 207 : 64 * channel + 63;
++
++    fpe_clock_gate u_capture_gate (
++      .clk_in  (ck_core),
++      .enable  (output_valid_q),
++      .scan_en (scan_en),
++      .clk_out (capture_clock[channel])
++    );
+ 
+-  fpe_clock_gate u_capture1_gate (
+-    .clk_in  (ck_core),
+-    .enable  (output_valid_q & output_bank_q),
+-    .scan_en (scan_en),
+-    .clk_out (capture1_clock)
+-  );
+-
+-  always_ff @(posedge capture1_clock) begin
+-    capture1_q <= bank1_data;
++    always_ff @(posedge capture_clock[channel]) begin
++      capture_q[HIGH:LOW] <= read_data[HIGH:LOW];
++    end
+   end
+ 
+   always_ff @(posedge ck_core or negedge rst_n) begin
+     if (!rst_n) begin
+       capture_valid_q <= 1'b0;
+-      capture_bank_q <= 1'b0;
+       capture_first_q <= 1'b0;
+       capture_last_q <= 1'b0;
+     end else begin
+       capture_valid_q <= output_valid_q;
+-      capture_bank_q <= output_bank_q;
+       capture_first_q <= output_first_q;
+       capture_last_q <= output_last_q;
+     end
+   end
+ 
+-  // B1: bank select
++  // B1
+   fpe_clock_gate u_select_gate (
+     .clk_in  (ck_core),
+     .enable  (capture_valid_q),
+@@ -139,7 +135,7 @@
+   );
+ 
+   always_ff @(posedge select_clock) begin
+-    select_data_q <= capture_bank_q ? capture1_q : capture0_q;
++    select_data_q <= capture_q;
+   end
+ 
+   always_ff @(posedge ck_core or negedge rst_n) begin
 diff -ru a/rtl/fpe_cdc.sv b/rtl/fpe_cdc.sv
 --- a/rtl/fpe_cdc.sv	2026-12-25 05:19:31.868121786 +0000
-+++ b/rtl/fpe_cdc.sv	2026-12-25 05:33:28.755701229 +0000
++++ b/rtl/fpe_cdc.sv	2026-12-25 05:41:55.082214604 +0000
 @@ -54,6 +54,8 @@
    logic        config_event;
    logic        core_enable_q;
@@ -43,7 +158,7 @@ diff -ru a/rtl/fpe_cdc.sv b/rtl/fpe_cdc.sv
    end
 diff -ru a/rtl/fpe_delay_line.sv b/rtl/fpe_delay_line.sv
 --- a/rtl/fpe_delay_line.sv	2026-12-25 05:19:31.867264438 +0000
-+++ b/rtl/fpe_delay_line.sv	2026-12-25 05:33:28.758174658 +0000
++++ b/rtl/fpe_delay_line.sv	2026-12-25 05:41:55.081081028 +0000
 @@ -13,9 +13,14 @@
  //
  // The write pointer counts every ck_core edge out of reset. Its reset value
@@ -114,7 +229,7 @@ diff -ru a/rtl/fpe_delay_line.sv b/rtl/fpe_delay_line.sv
  
 diff -ru a/rtl/fpe_tile.sv b/rtl/fpe_tile.sv
 --- a/rtl/fpe_tile.sv	2026-12-25 05:19:31.868069097 +0000
-+++ b/rtl/fpe_tile.sv	2026-12-25 05:33:28.758289923 +0000
++++ b/rtl/fpe_tile.sv	2026-12-25 05:41:55.082157747 +0000
 @@ -26,6 +26,11 @@
  
    localparam int LAST_STAGE = 24;

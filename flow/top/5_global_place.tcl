@@ -206,19 +206,35 @@ fence b1 $b1 $b1_box
 # beside the column free of their cells for the read data rising to B1.
 set edge_band [grid_down [expr {$sram_channel / 3}] $row_height]
 set channel_top [expr {$column_top - $sram_height}]
-set all_captures [registers_matching {^u_broadcast/capture[01]_q\[}]
+# With setting capture_per_channel, one set of capture flops per channel
+# takes either bank through a multiplexer; it stands along the upper macro's
+# pins with the multiplexers and the channel's clock gate.
+set per_channel [setting capture_per_channel 0]
+if {$per_channel} {
+  set all_captures [registers_matching {^u_broadcast/capture_q\[}]
+} else {
+  set all_captures [registers_matching {^u_broadcast/capture[01]_q\[}]
+}
 for {set slice 0} {$slice < 4} {incr slice} {
   set channel_bottom [expr {$channel_top - $sram_channel}]
   foreach bank {0 1} {
     set captures {}
     foreach inst $all_captures {
-      regexp {capture([01])_q\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> capture_bank bit
+      if {$per_channel} {
+        regexp {capture_q\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> bit
+        set capture_bank 0
+      } else {
+        regexp {capture([01])_q\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> capture_bank bit
+      }
       if {$bit / 64 == $slice && $capture_bank == $bank} {
         lappend captures $inst
       }
     }
     set read $captures
-    if {$bank == 0} {
+    if {$bank == 0 && $per_channel} {
+      set read [concat $read [logic_between -from [lmap inst $captures {$inst findITerm D}]]]
+      lappend read [$block findInst "u_broadcast/g_capture\\\[$slice\\\].u_capture_gate/u_gate"]
+    } elseif {$bank == 0} {
       set read [concat $read [logic_between -to [lmap inst $captures {$inst findITerm Q}]]]
     }
     foreach iterm [slice_pins $slice A_* $bank] {
