@@ -457,9 +457,9 @@ Status snapshot through a core reset (release 1.6)
 From release 1.6 the core's status snapshot has no reset. It is loaded only
 at the launch of a status round, together with the request toggle, and a core
 reset stops every load from t0 on, so the snapshot holds the value that the
-last round before t0 launched. A status event at E1 or E2, which comes from
-that round, therefore loads a whole snapshot that the core held before t0,
-and no longer a cleared one. The reset never reaches the snapshot's flops, so
+last round before t0 launched. A status event at E1 or E2, or at E3 when the decision is late,
+comes from that round and therefore loads a whole snapshot that the core
+held before t0, and no longer a cleared one. The reset never reaches the snapshot's flops, so
 the mixed read of release 1.5 at E1 cannot occur.
 
 .. list-table:: Reads after rst_core_n alone is asserted, release 1.6
@@ -476,7 +476,8 @@ the mixed read of release 1.5 at E1 cannot occur.
        a status event at E1 or E2
      - 1
    * - E4
-     - 0, or what E3 read if the decision is late
+     - 0, or, if the decision is late, what E3 read or the snapshot of the
+       round in flight after a status event at E3
      - 1
    * - E5 and later, while the core is in reset
      - 0
