@@ -38,6 +38,19 @@ fpe_tile_base2,setup_slack_ns,0.561751
 fpe_tile_base2,synth_cells,33468
 fpe_tile_base2,timed_endpoints,30807
 fpe_tile_base2,wire_length_um,1.53481e+06
+fpe_tile_base3,bench_workload_span_cycles,3072
+fpe_tile_base3,cell_area_um2,594733
+fpe_tile_base3,core_area_um2,1.11096e+06
+fpe_tile_base3,die_area_um2,1.12254e+06
+fpe_tile_base3,excepted_endpoints,0
+fpe_tile_base3,exceptions,6
+fpe_tile_base3,hold_slack_ns,0.086433
+fpe_tile_base3,period_ns,7.5
+fpe_tile_base3,power_mw,48.2583
+fpe_tile_base3,setup_slack_ns,0.341964
+fpe_tile_base3,synth_cells,31835
+fpe_tile_base3,timed_endpoints,30501
+fpe_tile_base3,wire_length_um,1.51578e+06
 fpe_top,bench_backpressure_held_cycles,600
 fpe_top,bench_cycles,4278
 fpe_top,bench_interactions_per_tile_cycle,1
