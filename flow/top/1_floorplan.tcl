@@ -119,7 +119,7 @@ set strip_corner [expr {$corner_wires / $tracks_per_um / $route_fill}]
 set vertical_tracks_per_um 3.0
 set read_wires 208
 set corridor_wires 420
-set rise_lane 60.0
+set rise_lane [setting rise_lane 60.0]
 set corridor_density [setting corridor_density 0.70]
 set corner_least [expr {$column_height + $strip_corner - $strip}]
 set corridor_cell_width [expr {$corridor_cells / $corridor_density / $corner_least}]
