@@ -616,3 +616,118 @@ bench-broadcast-compare-bad: broadcast-compare-copy
 	done
 
 .PHONY: broadcast-compare-copy bench-broadcast-compare bench-broadcast-compare-bad
+# Release 1.6
+#
+# The status snapshot held through a core reset, on the base's sources (make b3-src). The copy
+# of tb/ under build/base3/src/tb holds release 1.5's indication runs changed to release 1.6's
+# outcome and the new run snapshot_hold. Every run must pass on the base's RTL, and every new or
+# changed run must fail on release 1.5's RTL. PERIOD_NS=6.666 runs them at the 150 MHz grade,
+# with logs of their own.
+BASE3_SRC          := build/base3/src
+BASE3_BENCH_DIR    := $(BENCH_DIR)/base3$(if $(filter-out 7.5,$(PERIOD_NS)),_$(PERIOD_NS))
+BASE3_RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpe_top_base3.json"))["files"]))')
+BASE3_BENCH_FILES  := $(subst $(ECO2_SRC)/,$(BASE3_SRC)/,$(ECO2_BENCH_FILES))
+BASE3_NEW_RUNS     := snapshot_hold "snapshot_hold +seed=2 +sync_jitter=2" "snapshot_hold +seed=3 +sync_jitter=3"
+BASE3_CHANGED_RUNS := $(ECO2_NEW_RUNS) $(BASE3_NEW_RUNS)
+BASE3_BENCH_RUNS   := $(BASE3_CHANGED_RUNS) $(ECO1_BENCH_RUNS)
+
+# $(call base3_build,DIR,RTL FILES)
+base3_build = mkdir -p $(1) && $(SIM) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL \
+	+define+FPE_SYNC_JITTER -j $(THREADS) --top-module fpe_tb -I$(BASE3_SRC)/tb $(BENCH_CELLS) $(2) $(ECO1_KIT_SRAM) \
+	$(BASE3_BENCH_FILES) -Mdir $(1)/obj > $(1)/build.log 2>&1 || { tail -n 20 $(1)/build.log; exit 1; }
+
+# $(call base3_runs,DIR,RUNS,EXPECTED,WHERE): each run's last line, and a list of the runs not as expected
+base3_runs = wrong=""; \
+	for run in $(2); do \
+		log=$(1)/$$(echo "$$run" | tr ' =+' '__-').log; start=$$(date +%s%N); \
+		$(1)/obj/Vfpe_tb +test=$$run +period_ns=$(PERIOD_NS) | grep -v '^- ' > $$log 2>&1; \
+		elapsed=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+		if [ $(3) = PASS ]; then \
+			echo "$$run$(4): `tail -n 1 $$log` ($$elapsed ms)"; \
+			tail -n 1 $$log | grep -qx 'BENCH PASS' || wrong="$$wrong $$run;"; \
+		else \
+			echo "$$run$(4) ($$elapsed ms): `grep -m 1 '^BENCH FAIL' $$log`"; \
+			grep -q '^BENCH FAIL' $$log && ! tail -n 1 $$log | grep -q 'BENCH PASS' || wrong="$$wrong $$run;"; \
+		fi; \
+	done; \
+	test -z "$$wrong" || { echo "not BENCH $(3)$(4):$$wrong"; exit 1; }
+
+bench-base3:
+	$(MAKE) --no-print-directory b3-src
+	$(call base3_build,$(BASE3_BENCH_DIR)/good,$(BASE3_RTL_FILES))
+	$(call base3_runs,$(BASE3_BENCH_DIR)/good,$(BASE3_BENCH_RUNS),PASS,)
+
+# The new and changed runs on release 1.5's RTL, where the read after a status event at E1 or E2 is 0
+bench-base3-old:
+	$(MAKE) --no-print-directory b3-src eco2-src
+	$(call base3_build,$(BASE3_BENCH_DIR)/old,$(ECO2_RTL_FILES))
+	$(call base3_runs,$(BASE3_BENCH_DIR)/old,$(BASE3_CHANGED_RUNS),FAIL, on release 1.5)
+
+# Faulty copies of the base's RTL, each made by sed, which snapshot_hold must reject: the copy's
+# INTERACTIONS bits 31:8 kept from the copy before each load (a mixed read), the copy not cleared
+# while the core is in reset, and the count kept over a reset (a stale count after the release)
+BASE3_FAULTS := mix hold count
+
+BASE3_FAULT_mix_FILE := fpe_cdc
+BASE3_FAULT_mix_SED  := s/status_copy_q <= status_snapshot_q;/status_copy_q <= {status_copy_q[45:22], status_snapshot_q[21:0]};/
+
+BASE3_FAULT_hold_FILE := fpe_cdc
+BASE3_FAULT_hold_SED  := s/end else if (core_in_reset_sync) begin/end else if (1'b0) begin/
+
+BASE3_FAULT_count_FILE := fpe_broadcast
+BASE3_FAULT_count_SED  := s/interactions_q <= 32'd0;/interactions_q <= interactions_q;/
+
+BASE3_BAD_DIR := $(BASE3_BENCH_DIR)/bad
+
+bench-base3-bad:
+	$(MAKE) --no-print-directory b3-src
+	$(MAKE) --no-print-directory -f tools/bench.mk $(addprefix bench-base3-bad-,$(BASE3_FAULTS))
+
+bench-base3-bad-%:
+	@mkdir -p $(BASE3_BAD_DIR)/$*
+	sed "$(BASE3_FAULT_$*_SED)" $(BASE3_SRC)/rtl/$(BASE3_FAULT_$*_FILE).sv > $(BASE3_BAD_DIR)/$*/$(BASE3_FAULT_$*_FILE).sv
+	! cmp -s $(BASE3_SRC)/rtl/$(BASE3_FAULT_$*_FILE).sv $(BASE3_BAD_DIR)/$*/$(BASE3_FAULT_$*_FILE).sv \
+		|| { echo "fault $* not made"; exit 1; }
+	$(call base3_build,$(BASE3_BAD_DIR)/$*,$(subst $(BASE3_SRC)/rtl/$(BASE3_FAULT_$*_FILE).sv,$(BASE3_BAD_DIR)/$*/$(BASE3_FAULT_$*_FILE).sv,$(BASE3_RTL_FILES)))
+	$(call base3_runs,$(BASE3_BAD_DIR)/$*,snapshot_hold,FAIL, on fault $*)
+
+# The probe of bench-eco2-seeds on the base's RTL and bench: each indication run with jitter seeds 4 to 43
+BASE3_SEEDS_DIR := $(BASE3_BENCH_DIR)/seeds
+
+bench-base3-seeds:
+	$(MAKE) --no-print-directory b3-src
+	$(call base3_build,$(BASE3_SEEDS_DIR),$(BASE3_RTL_FILES))
+	failed=0; \
+	for run in $(ECO2_SEED_RUNS); do \
+		for seed in $(ECO2_SEEDS); do \
+			log=$(BASE3_SEEDS_DIR)/$${run}_$$seed.log; \
+			$(BASE3_SEEDS_DIR)/obj/Vfpe_tb +test=$$run +seed=$$seed +sync_jitter=$$seed +period_ns=$(PERIOD_NS) \
+				| grep -v '^- ' > $$log 2>&1; \
+			tail -n 1 $$log | grep -qx 'BENCH PASS' \
+				|| { failed=$$((failed + 1)); echo "$$run seed $$seed: `grep -m 1 'BENCH FAIL' $$log`"; }; \
+		done; \
+		echo "$$run: least event trials `grep -h 'FIGURE indication_event_trials' $(BASE3_SEEDS_DIR)/$${run}_*.log \
+			| awk '{print $$3}' | sort -n | head -n 1`"; \
+		most=""; \
+		for figure in `grep -ho '^FIGURE trials_[a-z_]*' $(BASE3_SEEDS_DIR)/$${run}_*.log | cut -d ' ' -f 2 | sort -u`; do \
+			most="$$most $$figure `grep -h "^FIGURE $$figure " $(BASE3_SEEDS_DIR)/$${run}_*.log | awk '{print $$3}' \
+				| sort -n | tail -n 1`"; \
+		done; \
+		echo "$$run: most$$most"; \
+	done; \
+	echo "bench-base3-seeds: $$failed of `expr $(words $(ECO2_SEED_RUNS)) \* $(words $(ECO2_SEEDS))` runs failed"; \
+	test $$failed -eq 0
+
+# The new and changed runs on the base's routed netlists, top and tile, with the kit's cell and
+# SRAM models, where each must pass. The netlists hold the synchronizers as plain flops, so the
+# late-resolution model does not act there.
+BASE3_NETLIST      ?= build/fpe_top_base3/fpe_top.v
+BASE3_TILE_NETLIST ?= build/fpe_tile_base3/fpe_tile.v
+
+bench-base3-netlist:
+	$(MAKE) --no-print-directory b3-src
+	for netlist in $(BASE3_NETLIST) $(BASE3_TILE_NETLIST); do test -s $$netlist || { echo "missing netlist $$netlist"; exit 1; }; done
+	$(call base3_build,$(BASE3_BENCH_DIR)/netlist,$(ECO2_CELL_MODELS) $(BASE3_NETLIST) $(BASE3_TILE_NETLIST))
+	$(call base3_runs,$(BASE3_BENCH_DIR)/netlist,$(BASE3_CHANGED_RUNS),PASS, on $(BASE3_NETLIST))
+
+.PHONY: bench-base3 bench-base3-old bench-base3-bad bench-base3-seeds bench-base3-netlist
