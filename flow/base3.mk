@@ -110,10 +110,13 @@ B3_SETUP := signoff/fpe_tile_base3.toml signoff/fpe_top_base3.toml signoff/fpe_t
 	designs/fpe_tile_base3.json designs/fpe_top_base3.json $(wildcard signoff/pending tb/pending)
 
 .PHONY: check-base3 early-base3 checks-base3 signoff-base3 handoff-1.6 signoff-release-1.6
-$(eval $(call content_stamp,check-base3,$(B3_SETUP) $(B3_SRC)/applied $(B3_TILE_RTL) $(B3_TOP_RTL) $(BENCH_SRC),$(SIGNOFF_VERSION)))
+$(eval $(call content_stamp,check-base3,$(B3_SETUP) $(B3_PATCHES) $(B3_TILE_RTL) $(B3_TOP_RTL) $(BENCH_SRC) tools/bench.mk,$(SIGNOFF_VERSION)))
 $(STAMPS)/check-base3.pass: $(STAMPS)/check-base3.md5
 	$(SIGNOFF) run signoff/fpe_tile_base3.toml --only lock,design,bench --out $(BUILD)/signoff_ci/tile_base3
 	$(SIGNOFF) run signoff/fpe_top_base3.toml --only lock,design,bench --out $(BUILD)/signoff_ci/top_base3
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-base3 bench-base3-old bench-base3-bad bench-base3-seeds \
+	  bench-tile-compare bench-tile-compare-bad bench-line-compare bench-line-compare-bad \
+	  bench-broadcast-compare bench-broadcast-compare-bad
 	touch $@
 check-base3: $(STAMPS)/check-base3.pass
 
@@ -129,8 +132,8 @@ early-base3: b3-top-place
 # Own checks on the base's layouts: the floorplan checks with utilization of
 # the function's cells, scan shift through every chain of the routed
 # netlists, unknown outputs after reset, flat timing in every mode at both
-# corners, the top's abstract against release 1.2's, the spare lists and
-# global-route overflow
+# corners, the top's abstract against release 1.2's, the spare lists,
+# global-route overflow and the base's bench runs on the routed netlists
 B3_CHECKS := $(BUILD)/checks_base3
 checks-base3: b3-top
 	$(B3_TILE_MAKE) tile-check TILE_CHECK_KEY=floorplan_check-fpe_tile_base3
@@ -150,6 +153,7 @@ checks-base3: b3-top
 	$(MAKE) --no-print-directory lef-compare-150 LEF_COMPARE_DIR=$(B3_CHECKS)/lef_compare LEF_COMPARE_GRADE=$(B3_TOP_DIR)/fpe_top.lef
 	$(MAKE) --no-print-directory $(B3_TILE_DIR)/fpe_tile_spares.tsv $(B3_TOP_DIR)/fpe_top_spares.tsv
 	$(MAKE) --no-print-directory route-overflow-base3
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-base3-netlist
 
 # Whole sign-off of the base, tile first
 signoff-base3: b3-all

@@ -74,9 +74,9 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] tells a transfer; no register bit lies above bit 8, so the upper write data bits are ignored"
 
-# Release 1.2's and 1.5's own runs on the base's copy of the bench: the
-# interaction counter, the special operands at every tile and the core's
-# reset indication
+# Release 1.2's and 1.5's own runs on the base's copy of the bench, with
+# the reset indication's runs changed for the snapshot that holds through a
+# core reset, and the run of that snapshot
 [[extra_bench]]
 top = "fpe_tb"
 files = ["build/base3/src/model/fpe_model_pkg.sv", "build/base3/src/tb/fpe_tb_pkg.sv", "build/base3/src/tb/fpe_tb.sv"]
@@ -86,6 +86,7 @@ timescale = "1ns/1ps"
 plusargs = ["+test=indication_core", "+test=indication_core +seed=2 +sync_jitter=2", "+test=indication_core +seed=3 +sync_jitter=3",
             "+test=indication_fab", "+test=indication_fab +seed=2 +sync_jitter=2", "+test=indication_fab +seed=3 +sync_jitter=3",
             "+test=reset_minimum", "+test=reset_minimum +seed=2 +sync_jitter=2", "+test=reset_minimum +seed=3 +sync_jitter=3",
+            "+test=snapshot_hold", "+test=snapshot_hold +seed=2 +sync_jitter=2", "+test=snapshot_hold +seed=3 +sync_jitter=3",
             "+test=count_workload", "+test=count_random +seed=3", "+test=count_core_reset", "+test=count_fab_reset",
             "+test=count_lag", "+test=count_lag +seed=2 +sync_jitter=2", "+test=count_core_reset +seed=3 +sync_jitter=3",
             "+test=tile_specials"]
