@@ -761,3 +761,107 @@ synchronizer without a reset is the only choice that keeps it).
      - Scan shift through every chain passes on the changed netlist, which
        fails if a flop does not shift.
      - ``make checks-eco2`` (scan-top on the routed netlist)
+
+Release 1.6: the third base
+===========================
+
+The plan's section on release 1.6 went through a review against the
+requirements, the plan and the interface alone, with worked arithmetic and no
+tool run (a throwaway script checked the exponent claim at every boundary
+2^k +- 2 and on 200,000 random magnitudes). It found sound: the tile's core
+and the top's area, the scan flop's 14.5 um2, the 51 removed flops, the
+percentages, the claim that exponent bit 6 equals bit 5 for every
+displacement (0 or 111 to 143), the pipeline's lack of stalls, the select's
+timing against the read data, B1's agreement with release 1.5 on every valid
+node, and the snapshot's reads from E1 to E5 with a late decision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - severity
+     - resolution
+     - test or run
+   * - 71
+     - The top's window and the stage where it is judged were not stated; at
+       the floorplan release 1.4's top stood at 52.7%, inside it.
+     - major
+     - The plan states both windows and their stages (the tile at the
+       floorplan, the top after placement) and the aim of 53.5%, which the
+       base misses by 0.1 point.
+     - Floorplan checks of both base levels (``make checks-base3``)
+   * - 72
+     - The cell_area_um2 goals were ceilings on routed area and could pass a
+       level outside its window.
+     - major
+     - The goals have both edges, and the plan says they stand in for the
+       windows, which the floorplan checks judge on both sides. A level
+       whose growth after the floorplan differs from release 1.4's could
+       still pass a goal and miss its window; the checks would show it.
+     - Sign-off's goals check; ``make checks-base3``
+   * - 73
+     - The tile's figures did not add up from 14.5 um2 a flop (570,734 against
+       570,940 um2); the growth to sign-off was given as 25,000 um2.
+     - minor
+     - The figures are the floorplan check's (the swap uses some larger scan
+       flops); the growth is 17,300 um2 to 612,690 um2.
+     - Floorplan check of release 1.4's tile
+   * - 74
+     - "51 fewer flops clock each cycle" was wrong for rings.
+     - minor
+     - 15 fewer: the written entries and the output registers.
+     - Reading the plan; sign-off's power (48.26 mW against 49.09 mW)
+   * - 75
+     - Comparison benches from drawn states of release 1.5 would fail on
+       states that the base cannot hold.
+     - minor
+     - The benches draw only states that the base can reach (bit 6 equal to
+       bit 5; release 1.5's other capture set drawn freely since it is not
+       read) and also run from resets.
+     - ``bench-tile-compare``, ``bench-line-compare``,
+       ``bench-broadcast-compare`` and their faulty copies
+   * - 76
+     - The bank select's timing at a change of bank was not given.
+     - minor
+     - The plan gives the select (output_bank_q, registered with the read)
+       and its timing.
+     - Locked bench and release 1.2's runs (lists of 1 to 256 nodes
+       alternating banks); the broadcast comparison's faulty copy with the
+       select from read_bank fails
+   * - 77
+     - The bank multiplexers' data inputs cannot be tested by scan.
+     - minor
+     - Stated in the plan; no coverage figure was computed.
+     - None (listed)
+   * - 78
+     - The per-channel gates' enable, load and effect on insertion were not
+       given.
+     - minor
+     - The plan gives the enable (output_valid_q) and loads (64, 64, 64,
+       16); insertion, skew and tree power on five draws stand in the run
+       record.
+     - Scratch draws 2 to 5, sign-off's clocks and power
+   * - 79
+     - A reset asserted within the reset tree's delay before a launch edge
+       can load a snapshot from partly cleared sources.
+     - minor
+     - The plan shows that such a snapshot is never copied: its event comes
+       at E4 or later, under the decision, and the next launch reloads it.
+     - None by simulation (a zero-delay run cannot place t0 there); argument
+       in the plan
+   * - 80
+     - The interface's row on reads during a reset and its speed grades
+       paragraph did not match release 1.6.
+     - minor
+     - Both now point to the release 1.5 and 1.6 sections; the 150 MHz grade
+       keeps release 1.2's RTL.
+     - Reading the interface
+   * - 81
+     - Figures of the release 1.6 section named no run, and "three attempts"
+       stood beside four rows.
+     - minor
+     - The section names the run record; the text counts synthesis apart
+       from the three layout attempts.
+     - Reading the plan

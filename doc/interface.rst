@@ -97,8 +97,11 @@ Ports
 Speed grades
 ============
 
-The engine is built in two speed grades from the same RTL. Both have the same
-ports, pins and function, cycle for cycle, and ck_fab at 10 ns.
+The engine is built in two speed grades from release 1.2's RTL. Both have the
+same ports, pins and function, cycle for cycle, and ck_fab at 10 ns. The
+133 MHz releases 1.5 and 1.6 change the function where the interface says so
+(Core reset indication, Status snapshot through a core reset); the 150 MHz
+grade does not carry those changes.
 
 .. list-table::
    :header-rows: 1
@@ -553,8 +556,9 @@ Where requests meet
      - During rst_fab_n the slave is held in reset and its read data are 0. While the
        core is in reset, whichever reset holds it, the copy register itself is
        cleared and held at 0, so a read returns 0 (but see the row on the
-       indication's first edge); the counter itself is 0 from the reset's
-       assertion.
+       indication's first edge, and from release 1.5 Core reset indication
+       and Status snapshot through a core reset for the first edges); the
+       counter itself is 0 from the reset's assertion.
    * - A read of INTERACTIONS, BUSY, BANK0, BANK1 or LIST_LEN whose data
        phase ends at the first ck_fab edge after the core's reset indication
        rises (releases 1.2 to 1.4; release 1.2 states this for all the copies)

@@ -522,7 +522,8 @@ the tile takes the pass's last node.
 The accumulate loop is a parallel-prefix adder. The 256x64 macro's
 clock-to-DOUT is 5.2 to 5.4 ns at the slow corner, which leaves about 1.3 ns
 for the wire and the capture flop. The capture flops sit within 100 um of the
-DOUT pins, and the bank select waits for the next stage. The broadcast carries
+DOUT pins, and the bank select waits for the next stage (from release 1.6 a
+multiplexer before one set of capture flops, Third 133 MHz base). The broadcast carries
 208 bits plus valid, first and last. It is registered once near the SRAMs (B1)
 and once for each pair of tiles in the strip (B2), and then at each tile's
 input, so every tile sees the same latency and no hop is longer than about
@@ -1452,10 +1453,19 @@ Third 133 MHz base (release 1.6)
 Release 1.6 lays release 1.5's function out afresh at 7.5 ns, with release
 1.4's spare mix, counts and clusters, so that both levels return to their
 utilization windows on the frozen outlines. The levels are ``fpe_tile_base3``
-and ``fpe_top_base3``. The sources are release 1.5's with one patch
-(``eco/base3_rtl.patch``), made by ``make b3-src``. The top's outline, pins and
+and ``fpe_top_base3``. The sources are release 1.5's with the base's patches
+(``eco/base3_*.patch``), made by ``make b3-src``. The top's outline, pins and
 pin order are release 1.2's, held by sign-off's frozen table as in release
-1.4.
+1.4. The figures below come from the layouts and runs in the run record
+``base_3``.
+
+The windows are the specification's starting utilizations. The tile's is
+50% within 0.5 point at the floorplan, measured by the tile's floorplan
+check. The top's is 52% within 2 points, judged after placement, where
+the top's cells first include the tie cells of the SRAMs and the placement's
+repair (release 1.4's top stood at 52.7% at the floorplan and 54.3% after
+placement); the aim is 53.5%, so that the top does not sit at the window's
+edge.
 
 Area recovery
 -------------
@@ -1463,12 +1473,15 @@ Area recovery
 At the floorplan the tile's utilization is its synthesized cells, with every
 flop counted as the scan flop that replaces it (63.5 um2 against 49.0 um2),
 over the frozen core of 1,110,957 um2. Release 1.4's tile had 502,337 um2 of
-synthesized cells and 4,717 flops, 570,940 um2 at the floorplan (51.39%). The
+synthesized cells and 4,717 flops, 570,940 um2 at the floorplan by the
+floorplan check (51.39%, where 14.5 um2 a flop gives 570,734 um2; the swap
+uses a few larger scan flops). The
 flops take 300,000 um2 of the routed tile. The five delay lines of release
 1.1 hold 1,168 of the flops, and their read multiplexers, entry clock gates
 and pointers add 17,000 um2 of logic. Placement adds 16,500 um2 of repair
 buffers and sizing, the spares 7,925 um2, and the clock tree, hold repair and
-routing another 25,000 um2; none of these count at the floorplan.
+routing another 17,300 um2 (612,690 um2 at sign-off); none of these count at
+the floorplan.
 
 The top's utilization after placement is 54.3% in release 1.4, with 227,003
 um2 of cells: 170,000 um2 of scan flops (2,671), 24,000 um2 of logic, 14,000
@@ -1494,7 +1507,8 @@ Each change below was measured on its own before the next was chosen.
    * - the displacement lines do not store exponent bit 6
      - tile
      - 51 flops and 3,122 um2 (to 486,438 um2, 49.89%)
-     - none; 51 fewer flops clock each cycle
+     - none; 15 fewer flops clock each cycle (the written entries and the
+       output registers)
    * - synthesis maps at high effort
      - top
      - none (6,042 cells either way)
@@ -1527,33 +1541,49 @@ bits of each axis, and the tile restores bit 6 from bit 5 where it reads. The
 function does not change: every value that the lines can hold reads back
 unchanged. The registers of those lines are no longer those of release 1.5,
 so the equivalence check proves the base's netlist against the base's RTL
-only; a comparison bench runs the base's tile beside release 1.5's from drawn
-start states (tb/README.rst).
+only; a comparison bench runs the base's tile beside release 1.5's from reset
+and from drawn start states that the tile can reach, with each line's bit 6
+drawn equal to its bit 5 (tb/README.rst).
 
-The tile meets its window with both changes (49.89% at the floorplan). The top
-did not move in three attempts in the layout, which showed what holds it: the
+The tile meets its window with both changes (49.89% at the floorplan);
+synthesis alone brought it inside (50.24%), and the displacement lines bring
+it to the aim. The top did not move with synthesis nor in three attempts in
+the layout, which showed what holds it: the
 scan flops (75% of its cells), one tie cell for each tied SRAM pin, which the
 placement repair keeps for pins of blocks, and the buffers on the broadcast's
 and the write data's long wires. Its flops had to go. Release 1.5 captures
 each bank's read data in a set of 208 flops of its own, and B1 selects the
 bank. Only one bank is read at a time, so one set serves both, behind a
-multiplexer between each pair's two macros. The two macros of a pair face
+multiplexer between each pair's two macros. The multiplexer's select is the
+bank of the read, registered at the edge that issues it (output_bank_q), so
+that it stands about 2 ns before the read data, also when one list's last
+read of one bank is followed by the next list's first read of the other. The two macros of a pair face
 each other across the channel, so that bit i of both banks stands at the same
 x, 68 um apart, and the multiplexer adds about 0.3 ns to a path that had
 0.81 ns to spare at the slow corner. B1 then registers the captured node as
 it is. Every load of B1 with a valid node takes the same value as in release
 1.5; the registers differ, so a comparison bench stands in for the proof
-(tb/README.rst). Each channel's 64 flops have their own clock gate in the
-channel, which is the mend that release 1.5's record names for the top's
-clock insertion (Clock tree below). The top then stands at 53.6% after
-placement.
+(tb/README.rst). Each channel's flops (64, 64, 64 and 16, since the last
+macro carries bits 192 to 207) have their own clock gate in the channel,
+enabled by the registered read valid (output_valid_q), which is the mend
+that release 1.5's record names for the top's clock insertion; its effect on
+five placer draws stands in the run record. The top then stands at 53.6%
+after placement, 0.1 point over the aim (2,100 um2). The multiplexers sit
+between the SRAM outputs, which scan cannot set, and the capture flops, so
+their data inputs are not tested by scan, where release 1.5's bank select
+stood between scan flops; no test-coverage figure was computed.
 
-Sign-off holds both levels to their windows through a goal on cell_area_um2,
-which counts the routed cells. The goal is the window's cell area plus what
-release 1.4 gained from that point to its sign-off: for the tile 561,033 um2
-(50.5% of the core) plus 41,750 um2, 602,800 um2; for the top 221,668 um2
-(54.0% of the top's area, less the SRAMs) plus 37,307 um2, 259,000 um2.
-The base's levels come to 594,730 um2 and 251,460 um2.
+The floorplan checks judge the windows on both sides. Sign-off holds the
+routed levels near them through goals on cell_area_um2, which counts the
+routed cells, so they are a stand-in and not the window itself: each bound
+is a window's edge plus what release 1.4 gained from that point to its
+sign-off. For the tile that is 41,750 um2 over 561,033 um2 (50.5% of the
+core) and 549,924 um2 (49.5%), 591,700 to 602,800 um2; for the top 37,307 um2
+over 221,668 um2 (54.0% of the top's area, less the SRAMs) and 150,031 um2
+(50%), 187,300 to 259,000 um2. The base's levels come to 594,733 um2 and
+251,460 um2. A level whose growth after the floorplan differs from release
+1.4's by more than the window's margin could pass the goal and miss its
+window, which the floorplan checks would show.
 
 Status snapshot through a core reset
 ------------------------------------
@@ -1562,10 +1592,20 @@ Release 1.5 left one hazard: the core's status snapshot was reset
 asynchronously, so a status event at E1 or E2 could load a snapshot that the
 reset was clearing, some bits old and some 0. In release 1.6 the snapshot has
 no reset and loads only at a round's launch. A flop reset with the core
-allows launches one edge after the reset releases, so that the reset net
-itself never reaches a data pin: a first revision that gated the load with
-the reset net directly moved the reset tree's delay onto the rst_fab_n
-recovery paths, which then missed by 1.32 ns after the tree. A status event
-at E1 or E2 now loads the round in flight whole. The reads by edge and the
+(status_running_q) allows launches one edge after the reset releases, so that
+the reset net itself never reaches a data pin. A first revision that gated
+the load with the reset net directly made that net a data net too; the
+repair then buffered it for the snapshot's enables, and the rst_fab_n
+recovery paths through it missed by 1.32 ns after the tree (run record
+base_3). A status event at E1 or E2, or at E3 when the decision is late, now
+loads the round in flight whole.
+
+A reset asserted within the reset tree's delay (about 1 ns) before a launch
+edge can still let that launch load a snapshot from sources that the reset
+has partly cleared. That snapshot is never copied: its request toggle changes
+after t0, so its event arrives at E4 at the earliest, when the decision
+stands, and the first launch after the release loads the snapshot anew. A
+simulation without delays cannot show this case; it rests on the argument
+here. The reads by edge and the
 first round after the release stand in the interface (Status snapshot through
 a core reset).

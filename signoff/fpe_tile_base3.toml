@@ -71,9 +71,11 @@ reason = "the tile's reset arrives already switched by the top's scan-mode mux, 
 figure = "power_mw"
 max = 50.0
 
-# Cell area of the routed tile: the utilization window's 50.5% of the frozen
-# core at the floorplan (561,033 um2), plus the 41,750 um2 that release 1.4's
-# tile gained from the floorplan to its sign-off (the plan, Area recovery)
+# Cell area of the routed tile: the utilization window's edges, 49.5% and
+# 50.5% of the frozen core at the floorplan (549,924 and 561,033 um2), plus
+# the 41,750 um2 that release 1.4's tile gained from the floorplan to its
+# sign-off (the plan, Area recovery)
 [[goal]]
 figure = "cell_area_um2"
+min = 591700
 max = 602800

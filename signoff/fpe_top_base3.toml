@@ -104,9 +104,11 @@ start = "build/fpe_top_eco1/fpe_top.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the third base keeps release 1.2's abstract, so chip integration exchanges only the GDS"
 
-# Cell area of the routed top: the utilization window's 54.0% after placement
-# (221,668 um2 of cells beside the SRAMs), plus the 37,307 um2 that release
-# 1.4's top gained from placement to its sign-off (the plan, Area recovery)
+# Cell area of the routed top: the utilization window's edges, 50% and 54.0%
+# after placement (150,031 and 221,668 um2 of cells beside the SRAMs), plus
+# the 37,307 um2 that release 1.4's top gained from placement to its sign-off
+# (the plan, Area recovery)
 [[goal]]
 figure = "cell_area_um2"
+min = 187300
 max = 259000
