@@ -781,9 +781,9 @@ node, and the snapshot's reads from E1 to E5 with a late decision.
 
    * - #
      - Failing case
-     - severity
-     - resolution
-     - test or run
+     - Severity
+     - Fix
+     - Covered by
    * - 71
      - The top's window and the stage where it is judged were not stated; at
        the floorplan release 1.4's top stood at 52.7%, inside it.
