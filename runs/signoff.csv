@@ -186,3 +186,30 @@ fpe_top_base2,setup_slack_ns,0.333782
 fpe_top_base2,synth_cells,6020
 fpe_top_base2,timed_endpoints,21992
 fpe_top_base2,wire_length_um,2.23461e+06
+fpe_top_base3,bench_backpressure_held_cycles,600
+fpe_top_base3,bench_cycles,4278
+fpe_top_base3,bench_interactions_per_tile_cycle,1
+fpe_top_base3,bench_interactions_per_tile_cycle_backpressure,0.8884
+fpe_top_base3,bench_list_ovf_race_clear_delay,1
+fpe_top_base3,bench_list_ovf_race_event_slot,776
+fpe_top_base3,bench_ovf_race_clear_delay,1
+fpe_top_base3,bench_ovf_race_event_slot,32
+fpe_top_base3,bench_reset_cross_iterations,276
+fpe_top_base3,bench_settings_transfer_ns,90
+fpe_top_base3,bench_staged_records,3
+fpe_top_base3,bench_status_lag_max_ns,100.1
+fpe_top_base3,bench_status_lag_min_ns,47.6
+fpe_top_base3,bench_workload_span_cycles,3072
+fpe_top_base3,cell_area_um2,252047
+fpe_top_base3,core_area_um2,3.80303e+06
+fpe_top_base3,die_area_um2,8.43359e+06
+fpe_top_base3,excepted_endpoints,392
+fpe_top_base3,exceptions,28
+fpe_top_base3,hold_slack_ns,0.110801
+fpe_top_base3,max_delays_ns,7.5
+fpe_top_base3,period_ns,7.5
+fpe_top_base3,power_mw,240.383
+fpe_top_base3,setup_slack_ns,0.607567
+fpe_top_base3,synth_cells,5807
+fpe_top_base3,timed_endpoints,20711
+fpe_top_base3,wire_length_um,2.20071e+06
