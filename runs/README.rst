@@ -581,6 +581,60 @@ and fixes.
      - 0
      - ECO'd top: XOR 299.07 um2 on Metal2 to Metal5 and Via1 to Via4
      - release_1_5
+   * - tile, release 1.6 base, synthesis at high effort only (working build)
+     - floorplan check
+     - +0.748 (stage estimate after routing, with both tile changes)
+     -
+     -
+     - none
+     -
+     - 50.24% at the floorplan (51.39% before)
+     - base_3
+   * - tile, release 1.6 base, displacement lines without exponent bit 6 (working build)
+     - routed, SIGNOFF PASS (28)
+     - +0.342
+     - 0
+     - +0.086
+     - none
+     - 0
+     - 49.89% at the floorplan, 594,733 um2 routed
+     - base_3, fpe_tile_base3_signoff.txt
+   * - top, release 1.6, snapshot load gated by the reset net (working build)
+     - hold repair stopped: setup broken
+     - -1.32 after the tree (rst_fab_n recovery)
+     -
+     -
+     - 0 and 3 tracks
+     -
+     - 54.4% placed
+     - base_3
+   * - top, release 1.6, shared SRAM ties; placer without repair; sizing recovered (three layouts)
+     - placement, placement, routed
+     - sizing recovered: -0.747 after routing
+     -
+     -
+     -
+     -
+     - 54.4%, 54.5%, 54.3% placed
+     - base_3
+   * - top, release 1.6, one capture set per channel (working build)
+     - routed
+     - +1.489 (stage estimate)
+     -
+     - +0.219 (stage estimate)
+     - 1 track, 2 after the tree
+     -
+     - 53.6% placed
+     - base_3
+   * - top, release 1.6, rise lane one gcell wider (working build)
+     - routed, SIGNOFF PASS (31)
+     - +0.608 (flat +0.367)
+     - 0
+     - +0.111 (flat +0.084)
+     - none, 2 tracks after the tree (listed)
+     - 0
+     - 53.6% placed, 252,047 um2 routed
+     - base_3, fpe_top_base3_signoff.txt
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.
