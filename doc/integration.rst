@@ -11,6 +11,32 @@ clock and reset, and scan on the long outer edge. Every figure below names the
 run that gave it. Sign-off runs are those recorded in ``runs/`` at the commit
 given in the hand-off's manifest.
 
+Release 1.6
+===========
+
+Release 1.6 is a third base of the 133 MHz engine: release 1.5's function,
+with the status snapshot held through a core reset, laid out afresh with
+spare cells at both levels and inside both utilization windows. For chip
+integration the GDS, the timing views and one register outcome change:
+
+* The outline, pin names, layers and pin shapes are release 1.2's. Sign-off
+  holds the ports, pins, pin order and outline frozen against release 1.2's
+  routed top, and the base's top LEF matches release 1.2's pin for pin (327
+  pins and 658 shapes, ``make checks-base3``).
+* Port budgets, clocks, resets and the register map are unchanged. After a
+  core reset a status read at the second to fourth ck_fab edge can return the
+  status of the round in flight, whole, where release 1.5 returned 0, and the
+  first status round after the release starts one ck_core edge later
+  (``doc/interface.rst``, Status snapshot through a core reset).
+* The top's clock insertion is longer: the high end of ck_core's clock tree
+  paths in the views is 3.95 ns slow, 2.50 ns typical and 1.68 ns fast
+  (release 1.4 and 1.5: 3.67, 2.34 and 1.57 ns), and ck_fab's is 0.75, 0.50
+  and 0.35 ns (0.97, 0.63 and 0.44 ns). The chip's trees must balance to the
+  base's views.
+* The tile's scan chains hold 51 fewer flops and the top's 208 fewer; the
+  scan descriptions in the hand-off (``make handoff-1.6``) give the lengths.
+* The spare lists of both levels come with the hand-off, as in release 1.4.
+
 Release 1.5
 ===========
 
