@@ -86,7 +86,7 @@ bench-delay-line-bad:
 	done
 
 bench: $(addprefix bench-,$(BENCH_RUNS)) bench-random-seed2 $(addprefix bench-,$(JITTER_RUNS) $(START_RUNS)) bench-tile \
-	bench-delay-line
+	bench-delay-line bench-eco2-seeds bench-base3-seeds
 
 # The same bench built as sign-off builds it
 BENCH_VERILATOR_DIR := $(BENCH_DIR)/verilator
