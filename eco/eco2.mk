@@ -139,15 +139,15 @@ eco2-all: eco2-equiv b2-top
 .PHONY: eco2-build
 eco2-build: eco2-layout eco2-views eco2-picture $(ECO2_TOP_DIR)/fpe_top_spares.tsv
 
-# CI: the patches applied, the configuration's lock, design and bench, the
-# new runs on the release's RTL and, where each must fail, on release 1.4's,
-# and the new runs with jitter seeds 4 to 43
+# CI: the patches applied, the configuration's lock, design and bench, and
+# the new runs on the release's RTL and, where each must fail, on release
+# 1.4's; the runs with jitter seeds 4 to 43 stand in the project's bench
+# target
 ECO2_CI_SETUP := $(ECO2_SETUP) $(ECO2_SRC)/applied $(ECO2_PATCHES) $(ECO2_RTL) $(BENCH_SRC) tools/bench.mk
 $(eval $(call content_stamp,check-eco2,$(ECO2_CI_SETUP),$(SIGNOFF_VERSION)))
 $(STAMPS)/check-eco2.pass: $(STAMPS)/check-eco2.md5
 	$(SIGNOFF) run signoff/fpe_top_eco2.toml --only lock,design,bench --out $(BUILD)/signoff_ci/eco2
-	$(MAKE) --no-print-directory -f tools/bench.mk bench-eco2 bench-eco2-base bench-eco2-fault bench-eco2-split \
-	  bench-eco2-seeds
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-eco2 bench-eco2-base bench-eco2-fault bench-eco2-split
 	touch $@
 
 .PHONY: check-eco2 checks-eco2 signoff-eco2 handoff-1.5 signoff-release-1.5

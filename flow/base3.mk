@@ -114,7 +114,7 @@ $(eval $(call content_stamp,check-base3,$(B3_SETUP) $(B3_PATCHES) $(B3_TILE_RTL)
 $(STAMPS)/check-base3.pass: $(STAMPS)/check-base3.md5
 	$(SIGNOFF) run signoff/fpe_tile_base3.toml --only lock,design,bench --out $(BUILD)/signoff_ci/tile_base3
 	$(SIGNOFF) run signoff/fpe_top_base3.toml --only lock,design,bench --out $(BUILD)/signoff_ci/top_base3
-	$(MAKE) --no-print-directory -f tools/bench.mk bench-base3 bench-base3-old bench-base3-bad bench-base3-seeds \
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-base3 bench-base3-old bench-base3-bad \
 	  bench-tile-compare bench-tile-compare-bad bench-line-compare bench-line-compare-bad \
 	  bench-broadcast-compare bench-broadcast-compare-bad
 	touch $@
