@@ -153,11 +153,10 @@ $(STAMPS)/early-top.pass: $(STAMPS)/early-top.md5
 
 # Constraints that match nothing, in the logs of the layout stages that CI runs
 STAGE_LOGS = $(wildcard $(BUILD)/fpe_tile/logs/[0-9]*_*.log $(BUILD)/fpe_tile/logs/views_*.log $(BUILD)/fpe_top/logs/[0-9]*_*.log \
-	$(BUILD)/fpe_tile_base2/logs/[0-9]*_*.log $(BUILD)/fpe_tile_base2/logs/views_*.log $(BUILD)/fpe_top_base2/logs/[0-9]*_*.log \
 	$(BUILD)/fpe_tile_base3/logs/[0-9]*_*.log $(BUILD)/fpe_tile_base3/logs/views_*.log $(BUILD)/fpe_top_base3/logs/[0-9]*_*.log)
 
 .PHONY: stage-logs stage-logs-bad
-stage-logs: $(FLOW_CI_TARGETS) b2-top-place b3-top-place
+stage-logs: $(FLOW_CI_TARGETS) b3-top-place
 	bash tools/check_stage_logs.sh $(STAGE_LOGS)
 
 stage-logs-bad:
@@ -167,14 +166,14 @@ stage-logs-bad:
 # Order: configuration, bench and mutants, synthesis, the tile's layout to its views and the top's to
 # global route with their floorplan checks, equivalence of the placed tile, the constraints of both
 # levels, and the own checks of unknown outputs and scan chains; then release 1.2's ECO checks, the
-# 150 MHz grade's configuration, design and bench, the second 133 MHz base's configuration, design,
-# bench, tile to its views, top to placement and constraints, with the spare list's faulty cases;
-# release 1.5's configuration, design and bench, with its new runs on the release's RTL, on release
-# 1.4's and on the sign-off fault; last the third base's, as for the second, with its runs, faults and
-# comparison benches. The grade's layout left CI at release 1.6 to keep it near 20 minutes, and the
-# probes over 40 jitter seeds run in the bench target.
+# 150 MHz grade's and the second 133 MHz base's configuration, design and bench, with the spare
+# list's faulty cases; release 1.5's configuration, design and bench, with its new runs on the
+# release's RTL, on release 1.4's and on the sign-off fault; last the third base's configuration,
+# design, bench, tile to its views, top to placement and constraints, with its runs, faults and
+# comparison benches. The layouts of the grade and of the second base left CI at release 1.6 to
+# keep it within 20 minutes, and the probes over 40 jitter seeds run in the bench target.
 ci: check-tile check-top synth-tile synth-top $(FLOW_CI_TARGETS) stage-logs equiv-tile-placed early-tile early-top \
-	xcheck scan-tile scan-top delay-line-bench check-eco1 check-150 check-base2 early-base2 spare-list-bad route-overflow-bad \
+	xcheck scan-tile scan-top delay-line-bench check-eco1 check-150 check-base2 spare-list-bad route-overflow-bad \
 	check-eco2 check-base3 early-base3
 
 # The delay line's unit bench, and its runs on two faulty copies of the line

@@ -170,9 +170,9 @@ route-overflow-base2: b2-top
 	    --status $$status
 
 # The check must fail on a log without the router's final table, and on a
-# table with an unparsed row
-route-overflow-bad: b2-tile
-	@mkdir -p $(B2_CHECKS)
-	! python3 scripts/route_overflow.py --log stage=$(B2_TILE_DIR)/logs/7_cts.log
-	sed '/Final congestion report/,/^Total/{s/^Metal3 .*/Metal3 garbled/}' $(B2_TILE_DIR)/logs/8_global_route.log >$(B2_CHECKS)/garbled_route.log
-	! python3 scripts/route_overflow.py --log stage=$(B2_CHECKS)/garbled_route.log
+# table with an unparsed row; it reads the newest base's tile logs
+route-overflow-bad: b3-tile
+	@mkdir -p $(B3_CHECKS)
+	! python3 scripts/route_overflow.py --log stage=$(B3_TILE_DIR)/logs/7_cts.log
+	sed '/Final congestion report/,/^Total/{s/^Metal3 .*/Metal3 garbled/}' $(B3_TILE_DIR)/logs/8_global_route.log >$(B3_CHECKS)/garbled_route.log
+	! python3 scripts/route_overflow.py --log stage=$(B3_CHECKS)/garbled_route.log
