@@ -9,6 +9,49 @@ changed its tile in place. Each section below gives what a release changed,
 its results and the runs that made them, newest first. The targets against
 the measured figures of every release stand in the README.
 
+Release 1.6
+===========
+
+Release 1.6 is a third base of the 133 MHz engine, ``fpe_tile_base3`` and
+``fpe_top_base3``: release 1.5's function laid out afresh with release 1.4's
+spare plan, with both levels inside their utilization windows (tile 49.89% at
+the floorplan, top 53.6% after placement, against 51.39% and 54.3% in release
+1.4), and with the mends that releases 1.4 and 1.5 left for a later base
+(``doc/plan.rst``, Third 133 MHz base; ``runs/base_3.rst``).
+
+* RTL (``eco/base3_rtl.patch`` after release 1.5's patches): the displacement
+  lines no longer store exponent bit 6, which equals bit 5 for every
+  displacement (51 flops); the broadcast captures the SRAM read data in one set
+  of flops per channel behind a bank multiplexer, with a clock gate per
+  channel (208 flops); the status snapshot holds through a core reset, so a
+  status event on the reset's first edges loads the round in flight whole.
+  Synthesis maps both levels at high effort, and both netlists are proved
+  equal to the base's RTL; comparison benches stand in for a proof against
+  release 1.5 where registers were restructured.
+* Layout: release 1.4's settings, and the rise lane one gcell wider with the
+  corridor's fences at 78%. Three layout attempts at the top's area (shared
+  SRAM ties, no repair in the placer, sizing recovered) gained nothing and
+  stay in the record.
+* Tests: release 1.5's indication runs go on until each kind of trial is met
+  (120 of 120 draws pass on release 1.5's RTL and on the base's); the base's
+  copy of them holds the new outcome, with the new run ``snapshot_hold``; CI
+  runs them, the runs on release 1.5's RTL and on planted faults, and the
+  comparison benches (``check-base3``); the probes run in ``make bench``. CI
+  no longer lays out the 150 MHz grade or the second base.
+* Sign-off in the working build: fpe_tile_base3 SIGNOFF PASS (28 checks,
+  +0.342 and +0.086 ns, 48.26 mW), fpe_top_base3 SIGNOFF PASS (31 checks,
+  +0.608 and +0.111 ns, 240.38 mW), goals on cell_area_um2 at the windows'
+  figures. The release run from a clean clone of ``69ada54``
+  (``runs/release_1_6.rst``): ``make signoff`` exit 0 in 7,417 s with ten
+  whole sign-offs PASS (the base's tile with 29 checks and top with 32, each
+  with its record check), own checks and six hand-offs SIGNED, and ``signoff
+  run --release`` passed on both base levels; the layouts are byte-identical
+  to the working build's.
+* Open: 2 tracks of global-route overflow after the top's clock tree on the
+  flow's draw (listed), the top's clock insertion and register skew (0.148 ns)
+  above release 1.4's, untraced, and the scan blind spot at the bank
+  multiplexers.
+
 Release 1.5
 ===========
 

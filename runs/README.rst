@@ -635,6 +635,17 @@ and fixes.
      - 0
      - 53.6% placed, 252,047 um2 routed
      - base_3, fpe_top_base3_signoff.txt
+   * - all levels, release 1.6 from a clean clone of 69ada54
+     - make signoff, exit 0 in 7,417 s: ten whole sign-offs PASS, own checks
+       and six hand-offs; signoff --release on both base levels PASS;
+       base layouts byte-identical to the working build's
+     - base tile +0.342, base top +0.608 (flat +0.367)
+     - 0
+     - +0.086, +0.111 (flat +0.101)
+     - none before the tree, 2 tracks after it (listed)
+     - 0
+     - tile 49.89% at the floorplan, top 53.6% placed
+     - release_1_6, release_1_6_signoff.txt
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.

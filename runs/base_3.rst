@@ -245,9 +245,9 @@ the logic fell with B1's old bank select. This split was not traced further.
 The top's own 45.7 mW of release 1.2 against 47.2 mW of release 1.4 was not
 traced either.
 
-Flat timing with both levels' extracted wires (``make checks-base3``): func
-+0.367 ns setup at the slow corner, +0.084 ns hold at the fast corner, and the
-same in capture; shift +5.798 ns.
+Flat timing with both levels' extracted wires (``make checks-base3`` in the
+release run): func +0.367 ns setup at the slow corner, +0.101 ns hold at the
+fast corner, and the same in capture; shift +5.748 and +0.102 ns.
 
 Clock insertion, skew and overflow on five draws
 ================================================
@@ -341,7 +341,9 @@ status event at E1 or E2, fail on the base's RTL as they should; the base's
 copy of them (``eco/base3_tb.patch``) expects the round in flight whole, and
 the new run ``snapshot_hold`` checks it exactly. Release 1.5's runs now go
 on until each kind of trial is met, and the probe over seeds 4 to 43 passes
-120 of 120 on release 1.5's RTL (it failed 6 before).
+120 of 120 on release 1.5's RTL (it failed 6 before); the base's probe
+(``bench-base3-seeds``) also passes 120 of 120. Both run in ``make bench``
+(after the release run, in the working build: 0 of 120 failed each).
 
 What failed or went unchecked
 =============================
