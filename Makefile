@@ -173,7 +173,7 @@ stage-logs-bad:
 # comparison benches. The layouts of the grade and of the second base left CI at release 1.6 to
 # keep it within 20 minutes, and the probes over 40 jitter seeds run in the bench target.
 ci: check-tile check-top synth-tile synth-top $(FLOW_CI_TARGETS) stage-logs equiv-tile-placed early-tile early-top \
-	xcheck scan-tile scan-top delay-line-bench check-eco1 check-150 check-base2 spare-list-bad route-overflow-bad \
+	xcheck scan-tile scan-top delay-line-bench check-eco1 check-150 check-base2 spare-list-bad route-overflow-bad listed-misses-bad \
 	check-eco2 check-base3 early-base3
 
 # The delay line's unit bench, and its runs on two faulty copies of the line

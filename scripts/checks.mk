@@ -463,3 +463,46 @@ spare-list-bad:
 	@! cmp -s $(SPARE_CASES)/good.def $(SPARE_BAD_DIR)/unparsed.def || { echo "spare-list-bad: no component to spoil"; exit 1; }
 	@$(call spare_rejects,unparsed,$(SPARE_BAD_DIR)/unparsed.def,2,^FAIL input: .*cannot parse COMPONENTS line)
 	@echo "spare-list-bad: PASS, every faulty case rejected"
+
+# Reports that the listed misses must reject, each against its row in a
+# pending list of the cases: figures worse than their bounds on both
+# floorplan checks and on the route overflow, a tile figure under the window
+# that the row lists a miss over, a FAIL line without a figure, a row without
+# a bound, and a bound on gcell edges for a line that counts none. Reports at
+# the listed figures must pass first.
+LISTED_CASES   := tests/cases
+LISTED_BAD_DIR := $(CHECKS_DIR)/listed_misses_bad
+listed_misses  = python3 scripts/listed_misses.py --status 1 --pending $(LISTED_CASES)/listed_misses_$(or $(4),pending) \
+	--key $(3) --report $(LISTED_CASES)/listed_misses_$(2).txt >$(LISTED_BAD_DIR)/$(1).txt 2>&1
+
+# $(call listed_passes,NAME,CASE,KEY)
+listed_passes = $(listed_misses) \
+	  || { cat $(LISTED_BAD_DIR)/$(1).txt; echo "listed-misses-bad $(1): FAIL, the listed figure is rejected"; exit 1; }; \
+	grep -h '^LISTED MISS' $(LISTED_BAD_DIR)/$(1).txt; echo "listed-misses-bad $(1): passes as it must"
+
+# $(call listed_rejects,NAME,CASE,KEY,PENDING,LINE)
+listed_rejects = status=0; $(listed_misses) || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q '$(5)' $(LISTED_BAD_DIR)/$(1).txt; then \
+	  cat $(LISTED_BAD_DIR)/$(1).txt; echo "listed-misses-bad $(1): FAIL, not rejected as it must be (exit code $$status)"; exit 1; \
+	fi; \
+	grep -m 2 '$(5)' $(LISTED_BAD_DIR)/$(1).txt; echo "listed-misses-bad $(1): rejected with exit code $$status"
+
+.PHONY: listed-misses-bad
+listed-misses-bad:
+	@$(call require_files,listed-misses-bad,$(addprefix $(LISTED_CASES)/listed_misses_,pending unbounded_pending \
+	  $(addsuffix .txt,tile_listed tile_worse tile_under top_listed top_worse overflow_listed overflow_edges_listed \
+	  overflow_worse overflow_unparsed)))
+	@rm -rf $(LISTED_BAD_DIR) && mkdir -p $(LISTED_BAD_DIR)
+	@$(call listed_passes,tile_listed,tile_listed,floorplan_check-fpe_tile)
+	@$(call listed_passes,top_listed,top_listed,floorplan_check-fpe_top_150)
+	@$(call listed_passes,overflow_listed,overflow_listed,route_overflow-fpe_top_base3)
+	@$(call listed_passes,overflow_edges_listed,overflow_edges_listed,route_overflow-fpe_top_base2)
+
+	@$(call listed_rejects,tile_worse,tile_worse,floorplan_check-fpe_tile,,^FAIL listed misses: utilization: 51.52%.* worse than the bound of at most 51.37%)
+	@$(call listed_rejects,tile_under,tile_under,floorplan_check-fpe_tile,,^FAIL listed misses: utilization: 49.31%.* under the target of 50.0%)
+	@$(call listed_rejects,top_worse,top_worse,floorplan_check-fpe_top_150,,^FAIL listed misses: utilization: 54.6%.* worse than the bound of at most 54.4%)
+	@$(call listed_rejects,overflow_worse,overflow_worse,route_overflow-fpe_top_base3,,^FAIL listed misses: top_tree: 412 tracks of overflow on 388 gcell edges.* worse than the bound of at most 2 tracks)
+	@$(call listed_rejects,overflow_unparsed,overflow_unparsed,route_overflow-fpe_top_base3,,^FAIL listed misses: top_tree: no overflow figure in its FAIL line)
+	@$(call listed_rejects,unbounded,overflow_listed,route_overflow-fpe_top_base3,unbounded_pending,^FAIL listed misses: top_tree: its row opens with no bound)
+	@$(call listed_rejects,edges_uncounted,overflow_listed,route_overflow-fpe_top_base2,,^FAIL listed misses: top_tree: 2 tracks of overflow.* counts no gcell edges for the bound of at most 2 tracks on 2 gcell edges)
+	@echo "listed-misses-bad: PASS, every listed figure passes and every faulty case is rejected"
