@@ -67,6 +67,9 @@ endif
 # Release 1.6: the third 133 MHz base, inside the utilization windows
 include flow/base3.mk
 
+# Release 1.7: the clean stop, both tops laid out afresh
+include flow/r17.mk
+
 TILE_FLOW_DEF     ?= $(BUILD)/fpe_tile/6_detail_place.def
 TILE_FLOW_NETLIST ?= $(BUILD)/fpe_tile/6_detail_place.v
 TILE_EARLY        ?= $(TILE_FLOW_DEF)

@@ -1,0 +1,103 @@
+# fpe_top_150_r17: the engine's top partition of release 1.7 at 150 MHz, the
+# grade's function with the clean stop, laid out afresh at 6.666 ns beside the
+# grade's tile; the limits stand in the locked file
+include = "signoff/fpe_top_150.limits.toml"
+design = "designs/fpe_top_150_r17.json"
+
+[files]
+synth = "build/fpe_top_150_r17/synth/fpe_top.v"
+def = "build/fpe_top_150_r17/fpe_top.def"
+gds = "build/fpe_top_150_r17/fpe_top.gds"
+
+# Macros
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "fpe_tile"
+lef = "build/fpe_tile_150/fpe_tile.lef"
+gds = "build/fpe_tile_150/fpe_tile.gds"
+lib = { slow = "build/fpe_tile_150/fpe_tile_slow.lib", typical = "build/fpe_tile_150/fpe_tile_typ.lib", fast = "build/fpe_tile_150/fpe_tile_fast.lib" }
+report = "build/signoff/fpe_tile_150/report.json"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fpe_top_150_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fpe_top_150_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/fpe_top_150_capture.sdc"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "rst_core_n reaches ck_core only at the core's reset synchronizer, released after two ck_core edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_cdc/u_core_reset/stage_q*"]
+modes = ["func"]
+reason = "rst_fab_n is an input of ck_fab, released synchronously to it, and reaches ck_core only at the core's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc/u_core_reset/stage_q*"]
+reason = "the core's reset reaches ck_fab only at the indicator's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc/config_request_q*", "u_cdc/config_reference_q*", "u_cdc/status_request_q*", "u_cdc/status_reference_q*", "u_cdc/overflow_toggle_q*"]
+reason = "request, acknowledge and overflow toggles, each into a three-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc/config_snapshot_q*", "u_cdc/status_snapshot_q*"]
+reason = "each snapshot is held from its request toggle until the acknowledge returns, and is taken only on the synchronized request"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] tells a transfer; no register bit lies above bit 8, so the upper write data bits are ignored"
+
+# Release 1.2's own runs and the clean stop's on a patched copy of the bench: the interaction counter and the
+# special operands at every tile. The lag floor run, which tells the grades' lower bounds
+# apart, needs the synchronizers' late resolution, which sign-off's netlists and mutant
+# builds leave out, so it runs in the project's own bench at both periods (tools/bench.mk).
+[[extra_bench]]
+top = "fpe_tb"
+files = ["build/r17_150/src/model/fpe_model_pkg.sv", "build/r17_150/src/tb/fpe_tb_pkg.sv", "build/r17_150/src/tb/fpe_tb.sv"]
+inc = ["build/r17_150/src/tb"]
+defines = ["FPE_SYNC_JITTER"]
+timescale = "1ns/1ps"
+plusargs = ["+test=count_workload", "+test=count_random +seed=3", "+test=count_core_reset", "+test=count_fab_reset",
+            "+test=count_lag", "+test=count_lag +seed=2 +sync_jitter=2", "+test=count_core_reset +seed=3 +sync_jitter=3",
+            "+test=tile_specials"]
+
+# Power of the grade: the energy of an interaction at most 3% above release
+# 1.2's, at the typical corner on the sustained workload run at 6.666 ns
+[[goal]]
+figure = "power_mw"
+max = 284.0
+
+# Chip integration changes only the GDS: ports, pins, pin order and outline
+# are the grade's routed top's
+[frozen]
+start = "build/fpe_top_150/fpe_top.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.7 keeps the grade's abstract, so chip integration exchanges only the GDS"
