@@ -161,7 +161,7 @@
 +  end
 +
 +  // No wrap of the pairing count
-+  assert property (@(posedge ck_core) disable iff (!core_rst_n) pairing_q inside {[-4'sd7 : 4'sd6]});
++  assert property (@(posedge ck_core) disable iff (!core_rst_n) pairing_q >= -4'sd7 && pairing_q <= 4'sd6);
 +
    // Passes
    fpe_sequencer u_sequencer (

@@ -86,6 +86,8 @@ inc = ["build/r17_150/src/tb"]
 defines = ["FPE_SYNC_JITTER"]
 timescale = "1ns/1ps"
 plusargs = ["+test=count_workload", "+test=count_random +seed=3", "+test=count_core_reset", "+test=count_fab_reset",
+            "+test=stop_nodes_ahead", "+test=stop_nodes_ahead +seed=2 +sync_jitter=2", "+test=stop_nodes_ahead +seed=3 +sync_jitter=3",
+            "+test=stop_targets_ahead", "+test=stop_targets_ahead +seed=2 +sync_jitter=2", "+test=stop_targets_ahead +seed=3 +sync_jitter=3",
             "+test=count_lag", "+test=count_lag +seed=2 +sync_jitter=2", "+test=count_core_reset +seed=3 +sync_jitter=3",
             "+test=tile_specials"]
 

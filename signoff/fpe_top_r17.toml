@@ -84,6 +84,8 @@ inc = ["build/r17/src/tb"]
 defines = ["FPE_SYNC_JITTER"]
 timescale = "1ns/1ps"
 plusargs = ["+test=indication_core", "+test=indication_core +seed=2 +sync_jitter=2", "+test=indication_core +seed=3 +sync_jitter=3",
+            "+test=stop_nodes_ahead", "+test=stop_nodes_ahead +seed=2 +sync_jitter=2", "+test=stop_nodes_ahead +seed=3 +sync_jitter=3",
+            "+test=stop_targets_ahead", "+test=stop_targets_ahead +seed=2 +sync_jitter=2", "+test=stop_targets_ahead +seed=3 +sync_jitter=3",
             "+test=indication_fab", "+test=indication_fab +seed=2 +sync_jitter=2", "+test=indication_fab +seed=3 +sync_jitter=3",
             "+test=reset_minimum", "+test=reset_minimum +seed=2 +sync_jitter=2", "+test=reset_minimum +seed=3 +sync_jitter=3",
             "+test=snapshot_hold", "+test=snapshot_hold +seed=2 +sync_jitter=2", "+test=snapshot_hold +seed=3 +sync_jitter=3",
