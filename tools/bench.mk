@@ -731,3 +731,82 @@ bench-base3-netlist:
 	$(call base3_runs,$(BASE3_BENCH_DIR)/netlist,$(BASE3_CHANGED_RUNS),PASS, on $(BASE3_NETLIST))
 
 .PHONY: bench-base3 bench-base3-old bench-base3-bad bench-base3-seeds bench-base3-netlist
+
+# Release 1.7: the clean stop, on the release's sources of both speed grades (make r17-src). The
+# copies of tb/ under build/r17/src/tb and build/r17_150/src/tb hold the clean stop's runs with
+# a stream ahead. Every run of the level must pass on the release's RTL, and the new runs must
+# fail on the RTL before the mend and on faulty copies of it. The 133 MHz sources run at 7.5 ns
+# and the grade's at 6.666 ns.
+R17_SRC         := build/r17/src
+R17_150_SRC     := build/r17_150/src
+R17_BENCH_DIR   := $(BENCH_DIR)/r17
+R17_RTL_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpe_top_r17.json"))["files"]))')
+R17_150_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/fpe_top_150_r17.json"))["files"]))')
+R17_NEW_RUNS    := stop_nodes_ahead "stop_nodes_ahead +seed=2 +sync_jitter=2" "stop_nodes_ahead +seed=3 +sync_jitter=3" \
+	stop_targets_ahead "stop_targets_ahead +seed=2 +sync_jitter=2" "stop_targets_ahead +seed=3 +sync_jitter=3"
+R17_LEVEL_RUNS  = $(shell python3 -c 'import json, sys, tomllib; \
+	d = json.load(open(sys.argv[1])); t = tomllib.load(open(sys.argv[2], "rb")); \
+	print(" ".join(chr(34) + p.replace("+test=", "", 1) + chr(34) for p in d["bench"]["plusargs"] + t["extra_bench"][0]["plusargs"]))' $(1) $(2))
+
+# $(call r17_build,DIR,SOURCES,RTL FILES)
+r17_build = mkdir -p $(1) && $(SIM) verilate --binary --timing -Wno-fatal --timescale 1ns/1ps +define+FUNCTIONAL \
+	+define+FPE_SYNC_JITTER -j $(THREADS) --top-module fpe_tb -I$(2)/tb $(BENCH_CELLS) $(3) $(ECO1_KIT_SRAM) \
+	$(2)/model/fpe_model_pkg.sv $(2)/tb/fpe_tb_pkg.sv $(2)/tb/fpe_tb.sv -Mdir $(1)/obj > $(1)/build.log 2>&1 \
+	|| { tail -n 20 $(1)/build.log; exit 1; }
+
+# $(call r17_runs,DIR,RUNS,EXPECTED,WHERE,PERIOD)
+r17_runs = $(subst +period_ns=$(PERIOD_NS),+period_ns=$(5),$(call base3_runs,$(1),$(2),$(3),$(4)))
+
+bench-r17:
+	$(MAKE) --no-print-directory r17-src
+	$(call r17_build,$(R17_BENCH_DIR)/good,$(R17_SRC),$(R17_RTL_FILES))
+	$(call r17_runs,$(R17_BENCH_DIR)/good,$(call R17_LEVEL_RUNS,designs/fpe_top_r17.json,signoff/fpe_top_r17.toml),PASS,,7.5)
+	$(call r17_build,$(R17_BENCH_DIR)/good_150,$(R17_150_SRC),$(R17_150_RTL_FILES))
+	$(call r17_runs,$(R17_BENCH_DIR)/good_150,$(call R17_LEVEL_RUNS,designs/fpe_top_150_r17.json,signoff/fpe_top_150_r17.toml),PASS, at 6.666 ns,6.666)
+
+# The new runs on the RTL before the mend, release 1.6's and the grade's, where a stream ahead hangs the stop
+bench-r17-old:
+	$(MAKE) --no-print-directory r17-src
+	$(call r17_build,$(R17_BENCH_DIR)/old,$(R17_SRC),$(subst $(R17_SRC)/,$(BASE3_SRC)/,$(R17_RTL_FILES)))
+	$(call r17_runs,$(R17_BENCH_DIR)/old,$(R17_NEW_RUNS),FAIL, on release 1.6,7.5)
+	$(call r17_build,$(R17_BENCH_DIR)/old_150,$(R17_150_SRC),$(subst $(R17_150_SRC)/,$(ECO1_SRC)/,$(R17_150_RTL_FILES)))
+	$(call r17_runs,$(R17_BENCH_DIR)/old_150,$(R17_NEW_RUNS),FAIL, on the grade at 6.666 ns,6.666)
+
+# Faulty copies of the release's top, each made by sed: the target port never held open for a
+# waiting list, which stop_nodes_ahead must reject, and the node port never held open for a
+# waiting group, which stop_targets_ahead must reject
+R17_FAULTS := lists groups
+
+R17_FAULT_lists_SED  := s/assign list_waiting = pairing_q > 4'sd0;/assign list_waiting = 1'b0;/
+R17_FAULT_lists_RUNS := stop_nodes_ahead
+R17_FAULT_groups_SED  := s/assign group_waiting = pairing_q < 4'sd0;/assign group_waiting = 1'b0;/
+R17_FAULT_groups_RUNS := stop_targets_ahead
+
+bench-r17-bad:
+	$(MAKE) --no-print-directory r17-src
+	$(MAKE) --no-print-directory -f tools/bench.mk $(addprefix bench-r17-bad-,$(R17_FAULTS))
+
+bench-r17-bad-%:
+	@mkdir -p $(R17_BENCH_DIR)/bad/$*
+	sed "$(R17_FAULT_$*_SED)" $(R17_SRC)/rtl/fpe_top.sv > $(R17_BENCH_DIR)/bad/$*/fpe_top.sv
+	! cmp -s $(R17_SRC)/rtl/fpe_top.sv $(R17_BENCH_DIR)/bad/$*/fpe_top.sv || { echo "fault $* not made"; exit 1; }
+	$(call r17_build,$(R17_BENCH_DIR)/bad/$*,$(R17_SRC),$(subst $(R17_SRC)/rtl/fpe_top.sv,$(R17_BENCH_DIR)/bad/$*/fpe_top.sv,$(R17_RTL_FILES)))
+	$(call r17_runs,$(R17_BENCH_DIR)/bad/$*,$(R17_FAULT_$*_RUNS),FAIL, on fault $*,7.5)
+
+# The new runs on the routed netlists of both tops with their configurations' tiles, with the
+# kit's cell and SRAM models
+R17_NETLIST          ?= build/fpe_top_r17/fpe_top.v
+R17_TILE_NETLIST     ?= build/fpe_tile_base3/fpe_tile.v
+R17_150_NETLIST      ?= build/fpe_top_150_r17/fpe_top.v
+R17_150_TILE_NETLIST ?= build/fpe_tile_150/fpe_tile.v
+
+bench-r17-netlist:
+	$(MAKE) --no-print-directory r17-src
+	for netlist in $(R17_NETLIST) $(R17_TILE_NETLIST) $(R17_150_NETLIST) $(R17_150_TILE_NETLIST); do \
+		test -s $$netlist || { echo "missing netlist $$netlist"; exit 1; }; done
+	$(call r17_build,$(R17_BENCH_DIR)/netlist,$(R17_SRC),$(ECO2_CELL_MODELS) $(R17_NETLIST) $(R17_TILE_NETLIST))
+	$(call r17_runs,$(R17_BENCH_DIR)/netlist,$(R17_NEW_RUNS),PASS, on $(R17_NETLIST),7.5)
+	$(call r17_build,$(R17_BENCH_DIR)/netlist_150,$(R17_150_SRC),$(ECO2_CELL_MODELS) $(R17_150_NETLIST) $(R17_150_TILE_NETLIST))
+	$(call r17_runs,$(R17_BENCH_DIR)/netlist_150,$(R17_NEW_RUNS),PASS, on $(R17_150_NETLIST) at 6.666 ns,6.666)
+
+.PHONY: bench-r17 bench-r17-old bench-r17-bad bench-r17-netlist
