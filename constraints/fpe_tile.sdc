@@ -38,7 +38,7 @@ if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     # Layout: scan_en is left free so that the shift paths are timed and repaired at the functional period.
-    # The reset bypass of the test modes is timed in the sign-off modes.
+    # The tile has no reset bypass. The top's bypass of the test modes is untimed in every sign-off mode.
     set_case_analysis 0 [get_ports scan_mode]
     # scan_en is held constant in every sign-off mode, so no path from it needs a period
     set_false_path -from [get_ports scan_en]

@@ -41,7 +41,7 @@ if {$sdc_mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     # Layout: scan_en is left free so that the shift paths are timed and repaired at the functional period.
-    # The reset bypass of the test modes is timed in the sign-off modes.
+    # scan_mode at 0 leaves the reset bypass of the test modes untimed here, as in every sign-off mode.
     set_case_analysis 0 [get_ports scan_mode]
     # scan_en is held constant in every sign-off mode, so no path from it needs a period
     set_false_path -from [get_ports scan_en]
@@ -111,13 +111,16 @@ set_input_delay {*}$fab_edge -max $scan_budget -add_delay $scan_controls
 set_input_delay {*}$fab_edge -min 0.0 -add_delay $scan_controls
 
 # Asynchronous resets
-# rst_core_n may change at any time. It reaches only the core's reset synchronizer in func, and every
-# ck_core reset pin in the test modes, so its delay is bounded and its hold left out.
+# No mode times the reset ports through the scan-mode bypass to the reset pins, because the test modes
+# hold both ports at 1 and func does not select the bypass. A tester must assert and release a reset in
+# test mode with both clocks stopped.
+# rst_core_n may change at any time. In func it reaches only the core's reset synchronizer, so its delay
+# is bounded and its hold left out.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # Hold of rst_core_n is not timed, as the port is asynchronous
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_fab_n is a ck_fab input, but it also resets the core: through the core's reset synchronizer in func,
-# and every ck_core reset pin in the test modes. Those paths cross into ck_core and are bounded.
+# rst_fab_n is a ck_fab input, but it also resets the core through the core's reset synchronizer. That
+# path crosses into ck_core and is bounded.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_fab_n] -to [get_clocks ck_core]
 # The crossing of rst_fab_n into ck_core has no hold relation
 set_false_path -hold -from [get_ports rst_fab_n] -to [get_clocks ck_core]

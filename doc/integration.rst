@@ -349,20 +349,29 @@ crossings and the asynchronous resets:
      - exception
      - reason
    * - rst_core_n, and rst_fab_n into ck_core
-     - reset synchronizers, and every ck_core reset pin in the test modes
-     - max delay 7.5 ns, no hold
+     - the core's reset synchronizer, in the functional mode
+     - max delay of one ck_core period, no hold
      - the ports are asynchronous to ck_core
+   * - rst_core_n, rst_fab_n
+     - every reset pin, through the scan-mode bypass
+     - untimed in every sign-off mode
+     - the test modes hold both ports inactive, and the functional mode does
+       not select the bypass. In test mode a reset must be asserted and
+       released with both clocks stopped, as the project's scan check does
+       for each port alone in shift. That check simulates without cell
+       delays, so no time from the release to the next clock edge is
+       checked either.
    * - the core's reset synchronizer
      - the reset pins of the indicator synchronizer in ck_fab
-     - max delay 7.5 ns, no hold
+     - max delay of one ck_core period, no hold
      - the reset is asynchronous to ck_fab
    * - request and acknowledge toggles, overflow toggles
      - the first stage of their synchronizers
-     - max delay 7.5 ns, no hold
+     - max delay of one ck_core period, no hold
      - the toggles cross between the asynchronous clocks
    * - CTRL and SCALE snapshot, status snapshot
      - their capture registers in the other domain
-     - max delay 7.5 ns, no hold
+     - max delay of one ck_core period, no hold
      - each snapshot is held from its request until the acknowledge returns
    * - scan_en
      - everything
@@ -381,7 +390,11 @@ later group is written between groups, and again the next group waits for
 SYNC_PENDING to clear. After a reset in mid-traffic both stream sources must
 restart at a list and group boundary before ENABLE is set again, since the
 engine has discarded every partial list and group. To stop cleanly, software
-writes 0 to ENABLE, and each stream closes at its next boundary.
+writes 0 to ENABLE. The node stream then closes at its first list boundary
+at which every accepted group has its list, and the target stream at its
+first group boundary at which every accepted list has its group. The accepted
+work completes. The sources must go on offering their lists and groups up to
+those boundaries, because the accepted work waits for them.
 
 Hand-off views
 ==============

@@ -158,6 +158,32 @@ it is stated. The table below gives each one's value at both grades.
      - 5·T_core + 10·T_fab
      - 137.5 ns
      - 133.33 ns
+   * - STATUS.SYNC_PENDING reads 0 in every read ending at or after this
+       after the last CTRL or SCALE write
+     - 10·T_core + 10·T_fab
+     - 175 ns
+     - 166.66 ns
+   * - OVF shows an overflow in every read ending at or after this after
+       its result beat moves
+     - 6·T_fab
+     - 60 ns
+     - 60 ns
+   * - STATUS.LIST_OVF shows a list overflow in every read ending at or
+       after this after LIST_LEN takes the list's length
+     - T_core + 6·T_fab
+     - 67.5 ns
+     - 66.666 ns
+   * - OVF may miss an overflow whose result beat moves less than this
+       before rst_core_n is asserted
+     - 3·T_fab from release 1.5, 5·T_fab before it and in the 150 MHz grade
+     - 30 ns (50 ns up to release 1.4)
+     - 50 ns
+   * - STATUS.LIST_OVF may miss a list overflow whose length LIST_LEN takes
+       less than this before rst_core_n is asserted
+     - T_core + 3·T_fab from release 1.5, T_core + 5·T_fab before it and in
+       the 150 MHz grade
+     - 37.5 ns (57.5 ns up to release 1.4)
+     - 56.666 ns
    * - INTERACTIONS wraps at the full rate after
      - 2^30 ck_core cycles
      - 8.05 s
@@ -183,18 +209,22 @@ Node ingest
 -----------
 
 Four beats make one node and a list ends with ``node_last``. ``node_ready`` is
-low while the core is in reset and while CTRL.ENABLE is 0, except that a list
-in progress when ENABLE is written to 0 completes. With both banks holding
-lists that wait for their groups, ``node_ready`` stays high until the staging
-buffer is full and then falls.
+low while the core is in reset. While CTRL.ENABLE is 0 it is high only within
+a list and at a list boundary at which an accepted group waits for its list,
+so a list in progress completes and the lists that accepted groups wait for
+are still taken (Where requests meet). With both banks holding lists that
+wait for their groups, ``node_ready`` stays high until the staging buffer is
+full and then falls.
 
 Targets
 -------
 
 Two beats make one target and a group ends with ``tgt_last``. ``tgt_ready``
-is low while the core is in reset and while CTRL.ENABLE is 0, except that a
-group in progress when ENABLE is written to 0 completes. The SCALE that the
-core holds when a group's first target is accepted serves the whole group.
+is low while the core is in reset. While CTRL.ENABLE is 0 it is high only
+within a group and at a group boundary at which an accepted list waits for its
+group, so a group in progress completes and the groups that accepted lists
+wait for are still taken (Where requests meet). The SCALE that the core holds
+when a group's first target is accepted serves the whole group.
 
 Results
 -------
@@ -214,8 +244,10 @@ other size or alignment gets a two-cycle ERROR response and changes nothing.
 Addresses 0x18 and 0x1C read as zero and ignore writes; so did 0x14 up to
 release 1.1. IDLE and BUSY transfers get a zero-wait OKAY.
 
-The slave takes an address phase in the first cycle after ``rst_fab_n`` is
-released.
+``rst_fab_n`` is the slave's reset. While it is low the slave drives
+``ahb_hreadyout`` high, ``ahb_hresp`` OKAY and read data 0, and takes no
+address phase. The slave takes an address phase in the first cycle after
+``rst_fab_n`` is released.
 
 Registers
 =========
@@ -246,7 +278,7 @@ Registers
      - 8:0
      - RO
      - 0
-     - nodes kept of the last complete list (1 to 256)
+     - nodes kept of the last list written into a bank (1 to 256)
    * - 0x0C
      - STATUS
      - 0
@@ -264,13 +296,15 @@ Registers
      - 3:2, 5:4
      - RO
      - 0
-     - BANK0, BANK1: 0 empty, 1 filling, 2 full, 3 replaying
+     - BANK0, BANK1: 0 empty, 1 filling, 2 full, 3 replaying. After either
+       reset the first list fills BANK0, and lists then alternate.
    * -
      -
      - 6
      - RO
      - 0
-     - SYNC_PENDING: a CTRL or SCALE write has not yet reached the core
+     - SYNC_PENDING: a CTRL or SCALE write has not yet been acknowledged by
+       the core
    * -
      -
      - 8
@@ -300,6 +334,48 @@ each of them one more edge to resolve. That is at most 3·T_core + 3·T_fab,
 and since T_core is shorter than T_fab at both grades, six ck_fab cycles cover
 it. In scan mode both synchronizers are bypassed, so CORE_RESET follows the
 reset ports at once.
+
+SYNC_PENDING reads 0 in every read ending 10·T_core + 10·T_fab or more after
+the last CTRL or SCALE write, so software that waits for it before a group
+waits at most that long. A write is launched at the ck_fab edge after its data
+phase or, while the round before it still runs, at the edge after that round's
+acknowledge arrives. That round may have been launched at the write's own
+edge, without it. A round in which every synchronizer takes its extra edge
+lasts up to 5·T_core + 4·T_fab: up to T_core to the first ck_core edge, four
+ck_core edges through the request synchronizer and the acknowledge flop, up to
+T_fab to the first ck_fab edge, and three ck_fab edges through the acknowledge
+synchronizer. Two rounds, the launch edge and the read's data phase make up
+the bound. For a write made while STATUS.CORE_RESET reads 1, and whenever the
+core is reset before the bound has passed, the same bound counts from the fall
+of STATUS.CORE_RESET. The launch then comes at most four ck_fab edges after
+that fall, and the minimum reset length leaves no earlier round in flight.
+
+OVF shows an overflow in every read ending 6·T_fab or more after the result
+beat that carries it moves, and STATUS.LIST_OVF shows a list overflow in every
+read ending T_core + 6·T_fab or more after LIST_LEN takes that list's length
+(Status copies). A component's overflow toggle changes one ck_core edge after
+the beat enters the result port's register, which is at or before the edge at
+which the beat moves, and the list overflow toggle changes one ck_core edge
+after LIST_LEN does. A toggle then takes up to T_fab to the first ck_fab edge
+and three more ck_fab edges through its synchronizer with the extra edge. The
+sticky bit is set at the next edge, and a read ending one edge later returns
+it.
+
+A core reset can stop an overflow on this path. The core's toggles return to
+0 at t0, the assertion of rst_core_n, and the ck_fab side takes no overflow
+event once its mask has risen (Core reset indication). By the count above, a
+toggle that changes at an instant t1 sets its sticky bit at the fifth ck_fab
+edge after t1 at the latest. In the 150 MHz grade, and in the 133 MHz engine
+up to release 1.4, the indication masks the events from t0. The bit is then
+sure to be set when t1 lies 5·T_fab or more before t0, since the fifth edge
+after t1 comes before t0. From release 1.5 the decision masks them, and a
+bit can still be set at E2. The fifth edge after t1 is the second edge after
+t1 + 3·T_fab, so it comes at or before E2 whenever t1 lies 3·T_fab or more
+before t0. Each window is reached when the toggle's synchronizer takes its
+extra edge and, from release 1.5, the decision takes none. A result
+overflow's toggle changes at or before the edge at which its beat moves, and
+a list overflow's toggle T_core after LIST_LEN takes the list's length, which
+gives the figures in Where requests meet.
 
 Status copies
 -------------
@@ -336,19 +412,18 @@ The bench checks both bounds at either period (Testbench, Release 1.2).
 The lower bound is reached when the snapshot that holds the change is taken
 at E + T_core just before a ck_fab edge. When the acknowledge resolves in its
 nominal cycle, the snapshot falls on the fourth ck_core edge after the ck_fab
-edge that returned it, 3·T_core to 4·T_core later. At 7.5 ns that is 22.5 to
-30 ns, which can end just before a ck_fab edge. At 6.666 ns it is 20 to
-26.664 ns, at least 3.336 ns before the next ck_fab edge, so the first read
-with the change ends 50.0 ns or more after E. Only an acknowledge that takes
-its extra edge brings it down to the bound. The upper bound needs every
-synchronizer to take its extra edge.
+edge that returned it, more than 3·T_core and at most 4·T_core later. At both
+grades that span holds instants just before a ck_fab edge, so the bound can be
+reached. The upper bound needs every synchronizer to take its extra edge.
 
 The core changes this state at these edges:
 
 * BUSY rises at the edge at which an idle core accepts a beat on either
-  stream, and falls at the edge at which the last result beat moves.
-* LIST_LEN takes a list's length two ck_core edges after the edge at which
-  the list's last beat is accepted, when a bank is free to fill.
+  stream, and falls at the edge at which the last result beat moves while no
+  list or target is left in the core.
+* LIST_LEN takes a list's length at the edge at which its last record enters
+  a bank (or, in a list of more than 256 nodes, is dropped), two ck_core edges
+  after its last beat is accepted when a bank is free to fill.
 * INTERACTIONS (release 1.2) rises at each ck_core edge at which the
   broadcast's last stage takes a node of a pass for the tiles, by the number
   of targets in that pass (1 to NUM_TILES). That edge is the one after which
@@ -436,8 +511,8 @@ status or overflow toggle that the reset itself causes (the core's request and
 overflow toggles return to 0 at t0) passes a three-flop synchronizer, so it
 shows as an event at E4 at the earliest, when the decision stands even if it
 resolved late. A CTRL or SCALE write that was waiting at t0 may still be
-launched at E1 or E2; the core, being in reset, drops that snapshot, as for a
-snapshot in flight.
+launched at E1 or E2, or at E3 when the decision is late. The core, being in
+reset, drops that snapshot, as for a snapshot in flight.
 
 After the last release, the core leaves reset two ck_core edges later (three
 if its synchronizer resolves late), the indication falls two or three ck_fab
@@ -512,9 +587,16 @@ Where requests meet
      - The running group keeps the SCALE it started with. The new value serves
        the first group whose first target is accepted after SYNC_PENDING has
        cleared. A group started while SYNC_PENDING is 1 may use either value.
-   * - CTRL.ENABLE written to 0 in mid-list or mid-group
-     - The node stream closes after the list's last beat, the target stream
-       after the group's last target. Accepted work completes.
+   * - CTRL.ENABLE written to 0
+     - The node stream closes at its first list boundary at which every
+       accepted group has its list, and the target stream at its first group
+       boundary at which every accepted list has its group. A list is
+       accepted when its first beat is accepted, and a group when its first
+       target's first beat is accepted. Accepted work completes. The core
+       registers its count of lists started less groups started, so a port
+       that must answer a start on the other stream opens one ck_core cycle
+       after that start is accepted. Releases before 1.7 close each stream
+       at its own boundary.
    * - Overflow event in the same ck_fab cycle as a write of 1 to its OVF or
        LIST_OVF bit
      - The bit stays set: the event wins over the clear.
@@ -531,7 +613,15 @@ Where requests meet
        CTRL.ENABLE.
    * - rst_core_n alone while an overflow toggle is set
      - OVF does not change: the ck_fab side takes the new toggle level as its
-       reference.
+       reference. An overflow whose result beat moves, or a list overflow
+       whose length LIST_LEN takes, less than 3·T_fab or T_core + 3·T_fab
+       before rst_core_n is asserted may be missing from OVF or
+       STATUS.LIST_OVF. These are the figures of the 133 MHz engine from
+       release 1.5. In the 150 MHz grade, and up to release 1.4, they are
+       5·T_fab and T_core + 5·T_fab (Registers). ``res_ovf`` still carries a
+       result overflow. OVF can also show an overflow whose result beat the
+       reset discards before it moves, because the toggle changes one ck_core
+       edge after the beat enters the result port's register.
    * - rst_fab_n alone
      - All registers return to their reset values and the core discards its
        state. No false OVF or LIST_OVF bit is raised afterwards.
@@ -542,11 +632,18 @@ Where requests meet
      - It completes normally; STATUS.CORE_RESET may still read 1 for up to
        six ck_fab cycles.
    * - CTRL or SCALE written while the core is in reset
-     - CTRL.ENABLE stays 0 and reads back 0. SCALE keeps the written value
-       and reaches the core after the reset, with SYNC_PENDING set until then.
+     - CTRL.ENABLE stays 0 and reads back 0, and SCALE keeps the written
+       value. A write whose data phase ends once the decision stands (Core
+       reset indication) reaches the core after the reset, with SYNC_PENDING
+       set until then. The 150 MHz grade has no decision, and there every
+       write made in reset does so.
    * - A CTRL or SCALE snapshot in flight when the core is reset
-     - It is dropped; the core's copies return to 0, and the next write sends
-       a new snapshot.
+     - It is dropped but acknowledged, so SYNC_PENDING clears. The core's
+       copies return to 0, and the next write sends a new snapshot. From
+       release 1.5 a write whose data phase ends before the decision stands
+       (at E1, or at E2 when the decision is late) can be dropped the same
+       way. No group can use a stale SCALE, because the CTRL write that sets
+       ENABLE after the reset sends SCALE with it.
    * - A reset asserted and released with a clock stopped throughout
      - This is shorter than the minimum length, which counts edges of both
        clocks. A false OVF or LIST_OVF bit can follow, because the ck_fab side

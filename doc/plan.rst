@@ -29,7 +29,7 @@ across a bank swap.
 
 Ingest takes four 64-bit beats per node, so a list fills in 4N cycles while the
 other bank replays for ceil(G/NUM_TILES)·N cycles. Ingest keeps pace when
-ceil(G/NUM_TILES) is at least 4, which is G of 16 or more. A pass returns three
+ceil(G/NUM_TILES) is at least 4, which is G of 13 or more. A pass returns three
 result beats for each of its targets. Each tile has two result slots, and a pass
 starts only when a slot is free for its results, so results never stall a pass
 while ``res_ready`` is high and N is at least the latency from the SRAM read to
@@ -347,9 +347,16 @@ While the core is in reset, ``node_ready``, ``tgt_ready`` and ``res_valid``
 are low, and the AHB-Lite side still answers (unless it is in reset itself),
 with STATUS.CORE_RESET at 1. After either reset the streams stay closed until
 software has restarted both sources at a list and group boundary and set
-CTRL.ENABLE again. Writing 0 to CTRL.ENABLE closes the node stream after the
-current list's last beat and the target stream after the current group's last
-target. Results of accepted targets are still delivered.
+CTRL.ENABLE again.
+
+Writing 0 to CTRL.ENABLE closes the node stream at its first list boundary
+at which every accepted group has its list, and the target stream at its first
+group boundary at which every accepted list has its group. Accepted work
+completes. The core counts the lists started less the groups started. While
+the node stream is behind, its port is open at list boundaries, and while the
+target stream is behind, its port is open at group boundaries, so the stream
+that is behind still delivers the list or group that the accepted work waits
+for.
 
 Both halves of every handshake stay idle while either domain is in reset. The
 ck_fab side sees the core's reset through an asynchronous-assert reset
@@ -1362,8 +1369,9 @@ construction and software times its accesses by them.
    * - CTRL and SCALE launch
      - the request toggle, the dirty flag and the 9-bit snapshot decided
        apart, so a write could be dropped with no request sent
-     - the decision, all of them at one edge; a launch at E1 or E2 sends a
-       snapshot that the core, being in reset, drops anyway
+     - the decision, all of them at one edge; a launch at E1 or E2, or at E3
+       when the decision is late, sends a snapshot that the core, being in
+       reset, drops anyway
    * - ENABLE clear
      - a single flop's decision
      - unchanged: a single flop, cleared while STATUS.CORE_RESET reads 1

@@ -853,9 +853,9 @@
 +  // 0.834 ns apart, so a bound taken from the other grade fails either the
 +  // bound itself or this window.
 +  //
-+  // Run it with +sync_jitter. When every synchronizer resolves on time, a
-+  // snapshot is taken on the fourth ck_core edge after a ck_fab edge, which
-+  // at 6.666 ns keeps every first read at least 3.3 ns above the bound.
++  // Run it with +sync_jitter. The bound can be reached with every synchronizer
++  // on time as well, but without the jitter model the run at 6.666 ns has not
++  // come within the window.
 +
 +  localparam int LAG_FLOOR_TRIALS = 200;
 +  localparam real LAG_FLOOR_WINDOW_NS = 0.5;
