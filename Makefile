@@ -80,7 +80,7 @@ FLOW_ALL_TARGETS  ?= tile-route tile-views tile-picture top-final top-abstract t
 .PHONY: all ci signoff checks-routed synth-tile synth-top equiv-tile equiv-top equiv-tile-placed bench \
 	check-tile check-top early-tile early-top signoff-tile signoff-top signoff-grade delay-line-bench FORCE
 
-all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-tile early-top eco1-all g150-all b2-all eco2-all b3-all
+all: synth-tile synth-top equiv-tile equiv-top bench $(FLOW_ALL_TARGETS) early-tile early-top eco1-all g150-all b2-all eco2-all b3-all r17-all
 
 # Synthesis
 synth-tile: $(TILE_NET)
@@ -156,10 +156,10 @@ $(STAMPS)/early-top.pass: $(STAMPS)/early-top.md5
 
 # Constraints that match nothing, in the logs of the layout stages that CI runs
 STAGE_LOGS = $(wildcard $(BUILD)/fpe_tile/logs/[0-9]*_*.log $(BUILD)/fpe_tile/logs/views_*.log $(BUILD)/fpe_top/logs/[0-9]*_*.log \
-	$(BUILD)/fpe_tile_base3/logs/[0-9]*_*.log $(BUILD)/fpe_tile_base3/logs/views_*.log $(BUILD)/fpe_top_base3/logs/[0-9]*_*.log)
+	$(BUILD)/fpe_tile_base3/logs/[0-9]*_*.log $(BUILD)/fpe_tile_base3/logs/views_*.log $(BUILD)/fpe_top_r17/logs/[0-9]*_*.log)
 
 .PHONY: stage-logs stage-logs-bad
-stage-logs: $(FLOW_CI_TARGETS) b3-top-place
+stage-logs: $(FLOW_CI_TARGETS) r17-top-place
 	bash tools/check_stage_logs.sh $(STAGE_LOGS)
 
 stage-logs-bad:
@@ -171,13 +171,16 @@ stage-logs-bad:
 # levels, and the own checks of unknown outputs and scan chains; then release 1.2's ECO checks, the
 # 150 MHz grade's and the second 133 MHz base's configuration, design and bench, with the spare
 # list's faulty cases; release 1.5's configuration, design and bench, with its new runs on the
-# release's RTL, on release 1.4's and on the sign-off fault; last the third base's configuration,
-# design, bench, tile to its views, top to placement and constraints, with its runs, faults and
-# comparison benches. The layouts of the grade and of the second base left CI at release 1.6 to
-# keep it within 20 minutes, and the probes over 40 jitter seeds run in the bench target.
+# release's RTL, on release 1.4's and on the sign-off fault; the third base's configuration,
+# design, bench, with its runs, faults and comparison benches; last release 1.7's configuration,
+# design and bench of both tops, with the clean stop's runs on the RTL before the mend and on
+# faults, and the third base's tile to its views and release 1.7's 133 MHz top to placement with
+# the constraints of both. The layouts of the grade and of the second base left CI at release 1.6
+# to keep it near 20 minutes, release 1.6's top placement at release 1.7, and the probes over 40
+# jitter seeds run in the bench target.
 ci: check-tile check-top synth-tile synth-top $(FLOW_CI_TARGETS) stage-logs equiv-tile-placed early-tile early-top \
 	xcheck scan-tile scan-top delay-line-bench check-eco1 check-150 check-base2 spare-list-bad route-overflow-bad listed-misses-bad \
-	check-eco2 check-base3 early-base3
+	check-eco2 check-base3 check-r17 early-r17
 
 # The delay line's unit bench, and its runs on two faulty copies of the line
 delay-line-bench:
@@ -195,13 +198,14 @@ signoff-eco1: signoff-top eco1-all eco1-except-check
 	$(SIGNOFF) run signoff/fpe_top_eco1.toml
 
 # The 150 MHz grade's levels sign off after release 1.2's ECO, the second
-# base's after the grade's, and release 1.5's metal-only change of the base's
-# top last
+# base's after the grade's, then release 1.5's metal-only change of the base's
+# top, the third base and last release 1.7's two tops
 signoff-grade: signoff-eco1
 	$(MAKE) --no-print-directory signoff-150
 	$(MAKE) --no-print-directory signoff-base2
 	$(MAKE) --no-print-directory signoff-eco2
 	$(MAKE) --no-print-directory signoff-base3
+	$(MAKE) --no-print-directory signoff-r17
 
 # The hand-offs are gathered only from layouts that have just signed off:
 # release 1.1's both levels, release 1.2's ECO'd top with release 1.1's tile,
@@ -211,13 +215,14 @@ signoff-grade: signoff-eco1
 # at a time: the placed and the routed scan checks share one folder.
 signoff: signoff-grade
 	$(MAKE) --no-print-directory -j1 checks checks-routed flat-timing checks-eco1 checks-150 lef-compare-150 checks-base2 \
-	  checks-eco2 checks-base3
+	  checks-eco2 checks-base3 checks-r17
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-1.2
 	$(MAKE) --no-print-directory handoff-150
 	$(MAKE) --no-print-directory handoff-1.4
 	$(MAKE) --no-print-directory handoff-1.5
 	$(MAKE) --no-print-directory handoff-1.6
+	$(MAKE) --no-print-directory handoff-1.7
 
 # Scan shift of the routed netlists of both levels; make signoff runs it
 # once every level is signed off

@@ -118,8 +118,8 @@ $(R17_TOP_DIR)/fpe_top_spares.tsv: $(R17_TOP_DIR)/fpe_top.def scripts/spare_list
 
 # Sign-off configuration, design and bench of both tops, the clean stop's
 # runs on the release's RTL, on the configurations' RTL before it and on
-# faulty copies, and the 133 MHz top's constraints against the limits on its
-# placed layout (CI)
+# faulty copies, and the constraints of the 133 MHz top and its tile against
+# the limits on their placed layouts (CI)
 R17_SETUP := signoff/fpe_top_r17.toml signoff/fpe_top_150_r17.toml signoff/fpe_top.limits.toml signoff/fpe_top_150.limits.toml \
 	designs/fpe_top_r17.json designs/fpe_top_150_r17.json $(wildcard signoff/pending tb/pending)
 
@@ -132,9 +132,10 @@ $(STAMPS)/check-r17.pass: $(STAMPS)/check-r17.md5
 	touch $@
 check-r17: $(STAMPS)/check-r17.pass
 
-$(eval $(call content_stamp,early-r17,$(R17_TOP_DIR)/7s_spares.def $(R17_SETUP) $(TOP_SDC) \
-  $(B3_TILE_DIR)/fpe_tile.lef $(B3_TILE_DIR)/fpe_tile_slow.lib,$(SIGNOFF_VERSION)))
+$(eval $(call content_stamp,early-r17,$(B3_TILE_DIR)/6s_spares.def $(R17_TOP_DIR)/7s_spares.def $(R17_SETUP) $(B3_SETUP) \
+  $(TILE_SDC) $(TOP_SDC) $(B3_TILE_DIR)/fpe_tile.lef $(B3_TILE_DIR)/fpe_tile_slow.lib,$(SIGNOFF_VERSION)))
 $(STAMPS)/early-r17.pass: $(STAMPS)/early-r17.md5
+	$(SIGNOFF) run signoff/fpe_tile_base3.toml --early $(B3_TILE_DIR)/6s_spares.def --out $(BUILD)/signoff_ci/tile_base3_early
 	$(SIGNOFF) run signoff/fpe_top_r17.toml --early $(R17_TOP_DIR)/7s_spares.def --out $(BUILD)/signoff_ci/top_r17_early
 	touch $@
 early-r17: r17-top-place
