@@ -11,6 +11,29 @@ clock and reset, and scan on the long outer edge. Every figure below names the
 run that gave it. Sign-off runs are those recorded in ``runs/`` at the commit
 given in the hand-off's manifest.
 
+Release 1.7
+===========
+
+Release 1.7 mends the clean stop at both speed grades: with CTRL.ENABLE
+written to 0, the port of the stream that is behind stays open until the
+accepted work has its partners (Software sequence). Each grade's top is laid
+out afresh beside its own tile, which does not change: ``fpe_top_r17`` with
+release 1.6's tile at 133 MHz and ``fpe_top_150_r17`` with release 1.3's tile
+at 150 MHz. For chip integration only the top's GDS, netlist and timing views
+change:
+
+* Sign-off holds the ports, pins, pin order and outline of ``fpe_top_r17``
+  frozen against release 1.6's routed top and those of ``fpe_top_150_r17``
+  against the grade's, and both LEF abstracts match release 1.2's pin for pin
+  (327 pins and 658 shapes, ``make checks-r17``).
+* Port budgets, clocks, resets and the register map are unchanged. At the
+  slow corner the top's port registers see a mean ck_core insertion of
+  3.3 ns at 133 MHz and 2.71 ns in the grade (sign-off's clock check), and
+  the chip's trees must balance to release 1.7's views.
+* The hand-offs are ``make handoff-1.7``: ``build/handoff_1_7`` at 133 MHz,
+  with the spare lists of both levels, and ``build/handoff_150_1_7`` at
+  150 MHz.
+
 Release 1.6
 ===========
 

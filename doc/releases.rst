@@ -3,11 +3,50 @@ Releases
 ========
 
 Every release of the engine keeps the frozen outline and the pin names of the
-one before. Releases 1.1 to 1.5 build and sign off side by side from one
+one before. Releases 1.1 to 1.7 build and sign off side by side from one
 checkout, while release 1.0 builds only from its own commit, since release 1.1
 changed its tile in place. Each section below gives what a release changed,
 its results and the runs that made them, newest first. The targets against
 the measured figures of every release stand in the README.
+
+Release 1.7
+===========
+
+Release 1.7 mends the clean stop at both speed grades. Writing 0 to
+CTRL.ENABLE used to close each stream at its own boundary, so a stream that
+ran ahead of the other left its accepted lists or groups without partners and
+the engine hung with BUSY at 1. The core now counts lists started less groups
+started, and the port of the stream that is behind stays open at its boundary
+until the accepted work has its partners (``doc/interface.rst``, Where
+requests meet; ``runs/release_1_7.rst``).
+
+* RTL: ``eco/r17_rtl.patch`` after release 1.6's patches for the 133 MHz top
+  and after release 1.2's for the grade's (23 and 28 cells, 4 registers
+  each). Both netlists are proved equal to the release's RTL. The tiles do not
+  change.
+* Layout: both tops laid out afresh, ``fpe_top_r17`` beside release 1.6's
+  tile and ``fpe_top_150_r17`` beside release 1.3's, with ports, pins, pin
+  order and outline frozen against release 1.6's top and the grade's. The
+  133 MHz top's rise lane is one more gcell wider (74.4 um), which clears its
+  first global route. After the tree the global route keeps 3 and 5 tracks,
+  listed with their bounds.
+* Tests: ``stop_nodes_ahead`` and ``stop_targets_ahead`` in both tops' extra
+  benches fail on the RTL before the mend and on two planted faults, and pass
+  on the release's RTL and routed netlists (``check-r17`` in CI,
+  ``checks-r17`` in ``make signoff``).
+* Checks: the listed-miss check holds each listed figure to the bound that
+  opens its row in ``signoff/pending``, and fails on a worse figure.
+* Documents: the interface's register timing (SYNC_PENDING, LIST_LEN, BUSY,
+  OVF and LIST_OVF near a core reset, the first bank, AHB-Lite in reset), the
+  period-dependent figures in the Speed grades table, and the reset ports'
+  paths through the scan-mode bypass, which no mode times (integration notes,
+  Timing exceptions).
+
+Figures, at 133 MHz and at 150 MHz: top setup +0.526 and +0.038 ns, hold
++0.088 and +0.103 ns, power 240.8 and 273.7 mW with the tiles, flat timing
++0.367 / +0.102 and +0.207 / +0.101 ns. Open: the grade top's thin setup
+slack on its scan_in ports, the after-tree overflow of both tops, and the
+cases that the clean stop's runs do not drive (README, Weaknesses).
 
 Release 1.6
 ===========
@@ -348,8 +387,9 @@ Listed in ``signoff/pending``
 These are all misses of the project's own checks, which sign-off leaves to the
 project.
 
-* The tile's utilization at the floorplan is 51.37%, outside the floorplan
-  check's window of 50 +- 0.5%. The delay-line rings of release 1.1 add
+* The tile's utilization at the floorplan is 51.39% in the current build
+  (51.37% in release 1.1's run), outside the floorplan check's window of
+  50 +- 0.5%. The delay-line rings of release 1.1 add
   17,600 um2 of cells to the frozen outline, which stays as it is. The check
   keeps its window, and ``make tile-check`` passes only while the miss is
   listed.
@@ -363,9 +403,28 @@ project.
   221,105 um2 on the same outline.
 * The second base's tile is at 51.39% at the floorplan (release 1.1's
   netlist), and its top at 54.3% placed, both judged without the spares.
+* Release 1.7's grade top is at 54.4% placed, as the grade's.
+* After the clock tree the global route keeps 2 tracks on release 1.6's top,
+  3 on release 1.7's 133 MHz top and 5 on its grade top. The first global
+  route of release 1.7's tops has none, and detailed routing clears them.
+
+Each row opens with the bound that the listed-miss check holds the measured
+figure to (``scripts/listed_misses.py``), so a figure worse than the listed
+one fails.
 
 Weaknesses that no check fails on
 ---------------------------------
+
+* Release 1.7's clean-stop runs do not aim a list start at the cycle of a
+  group boundary, reach pairing counts of +3 and -1 only, and drive neither a
+  core reset during a stop nor ENABLE set again while a stream is behind.
+* Release 1.7's grade top keeps +0.038 ns of setup slack on its scan_in ports
+  into tiles 2 and 3, where one input buffer drives a long wire.
+* The simulator's Verilator builds in ``tools/bench.mk`` missed an RTL
+  assertion failure that sign-off's Verilator build reported, so they do not
+  stand in for sign-off's bench check.
+* rst_core_n alone can leave OVF set for a result beat that never left, since
+  the overflow toggle fires when the beat enters the result port's register.
 
 * The 150 MHz grade's top global route ends with 10 tracks of overflow on 10
   gcell edges (77 at the first route), beside the node port at the inner

@@ -646,6 +646,51 @@ and fixes.
      - 0
      - tile 49.89% at the floorplan, top 53.6% placed
      - release_1_6, release_1_6_signoff.txt
+   * - top, release 1.7, first draft of the clean stop (the next count), 7.5 ns
+     - routed
+     - +0.299 (sign-off, tgt_valid into node_ready)
+     -
+     - +0.087 (sign-off)
+     - 2 tracks, 3 after the tree
+     -
+     -
+     - release_1_7
+   * - grade top, release 1.7, first draft, 6.666 ns
+     - routed
+     - -0.004 (sign-off, scan_in[14] into tile 3)
+     -
+     - +0.085 (sign-off)
+     - 3 tracks, 6 after the tree
+     -
+     -
+     - release_1_7
+   * - top, release 1.7, registered count, release 1.6's settings
+     - routed
+     - +0.211 (sign-off)
+     -
+     - +0.089 (sign-off)
+     - 4 tracks, 1 after the tree
+     -
+     -
+     - release_1_7
+   * - top, release 1.7, rise lane 74.4 um (working build)
+     - routed, SIGNOFF PASS (31)
+     - +0.526 (flat +0.367)
+     - 0
+     - +0.088 (flat +0.102)
+     - none, 3 tracks after the tree (listed)
+     - 0
+     - 53.7% placed
+     - release_1_7, fpe_top_r17_signoff.txt
+   * - grade top, release 1.7, registered count (working build)
+     - routed, SIGNOFF PASS (31)
+     - +0.038 (flat +0.207)
+     - 0
+     - +0.103 (flat +0.101)
+     - none, 5 tracks after the tree (listed)
+     - 0
+     - 54.4% placed (listed), 263,494 um2 routed
+     - release_1_7, fpe_top_150_r17_signoff.txt
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.

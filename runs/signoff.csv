@@ -159,6 +159,33 @@ fpe_top_150,setup_slack_ns,0.102925
 fpe_top_150,synth_cells,6022
 fpe_top_150,timed_endpoints,21992
 fpe_top_150,wire_length_um,2.22764e+06
+fpe_top_150_r17,bench_backpressure_held_cycles,600
+fpe_top_150_r17,bench_cycles,4294
+fpe_top_150_r17,bench_interactions_per_tile_cycle,1
+fpe_top_150_r17,bench_interactions_per_tile_cycle_backpressure,0.8884
+fpe_top_150_r17,bench_list_ovf_race_clear_delay,1
+fpe_top_150_r17,bench_list_ovf_race_event_slot,690
+fpe_top_150_r17,bench_ovf_race_clear_delay,1
+fpe_top_150_r17,bench_ovf_race_event_slot,29
+fpe_top_150_r17,bench_reset_cross_iterations,276
+fpe_top_150_r17,bench_settings_transfer_ns,90
+fpe_top_150_r17,bench_staged_records,3
+fpe_top_150_r17,bench_status_lag_max_ns,107.6
+fpe_top_150_r17,bench_status_lag_min_ns,52.8
+fpe_top_150_r17,bench_workload_span_cycles,3072
+fpe_top_150_r17,cell_area_um2,263494
+fpe_top_150_r17,core_area_um2,3.80303e+06
+fpe_top_150_r17,die_area_um2,8.43359e+06
+fpe_top_150_r17,excepted_endpoints,392
+fpe_top_150_r17,exceptions,28
+fpe_top_150_r17,hold_slack_ns,0.102609
+fpe_top_150_r17,max_delays_ns,6.666
+fpe_top_150_r17,period_ns,6.666
+fpe_top_150_r17,power_mw,273.677
+fpe_top_150_r17,setup_slack_ns,0.037931
+fpe_top_150_r17,synth_cells,6050
+fpe_top_150_r17,timed_endpoints,22020
+fpe_top_150_r17,wire_length_um,2.24854e+06
 fpe_top_base2,bench_backpressure_held_cycles,600
 fpe_top_base2,bench_cycles,4278
 fpe_top_base2,bench_interactions_per_tile_cycle,1
@@ -213,3 +240,30 @@ fpe_top_base3,setup_slack_ns,0.607567
 fpe_top_base3,synth_cells,5807
 fpe_top_base3,timed_endpoints,20711
 fpe_top_base3,wire_length_um,2.20071e+06
+fpe_top_r17,bench_backpressure_held_cycles,600
+fpe_top_r17,bench_cycles,4278
+fpe_top_r17,bench_interactions_per_tile_cycle,1
+fpe_top_r17,bench_interactions_per_tile_cycle_backpressure,0.8884
+fpe_top_r17,bench_list_ovf_race_clear_delay,1
+fpe_top_r17,bench_list_ovf_race_event_slot,776
+fpe_top_r17,bench_ovf_race_clear_delay,1
+fpe_top_r17,bench_ovf_race_event_slot,32
+fpe_top_r17,bench_reset_cross_iterations,276
+fpe_top_r17,bench_settings_transfer_ns,90
+fpe_top_r17,bench_staged_records,3
+fpe_top_r17,bench_status_lag_max_ns,100.1
+fpe_top_r17,bench_status_lag_min_ns,47.6
+fpe_top_r17,bench_workload_span_cycles,3072
+fpe_top_r17,cell_area_um2,251801
+fpe_top_r17,core_area_um2,3.80303e+06
+fpe_top_r17,die_area_um2,8.43359e+06
+fpe_top_r17,excepted_endpoints,392
+fpe_top_r17,exceptions,28
+fpe_top_r17,hold_slack_ns,0.088461
+fpe_top_r17,max_delays_ns,7.5
+fpe_top_r17,period_ns,7.5
+fpe_top_r17,power_mw,240.803
+fpe_top_r17,setup_slack_ns,0.525527
+fpe_top_r17,synth_cells,5830
+fpe_top_r17,timed_endpoints,20739
+fpe_top_r17,wire_length_um,2.19633e+06
