@@ -101,7 +101,8 @@ The engine is built in two speed grades from release 1.2's RTL. Both have the
 same ports, pins and function, cycle for cycle, and ck_fab at 10 ns. The
 133 MHz releases 1.5 and 1.6 change the function where the interface says so
 (Core reset indication, Status snapshot through a core reset); the 150 MHz
-grade does not carry those changes.
+grade does not carry those changes. Release 1.7 adds the clean stop (Where
+requests meet) to both grades.
 
 .. list-table::
    :header-rows: 1
@@ -111,11 +112,15 @@ grade does not carry those changes.
      - ck_core period
      - ck_fab period
    * - 133 MHz
-     - ``fpe_tile``, ``fpe_top`` (releases 1.0 to 1.2)
+     - ``fpe_tile``, ``fpe_top`` (releases 1.0 to 1.2), ``fpe_tile_base2``
+       and ``fpe_top_base2`` (1.4), ``fpe_top-eco2`` (1.5),
+       ``fpe_tile_base3`` and ``fpe_top_base3`` (1.6), ``fpe_tile_base3``
+       and ``fpe_top_r17`` (1.7)
      - 7.5 ns
      - 10 ns
    * - 150 MHz
-     - ``fpe_tile_150``, ``fpe_top_150``
+     - ``fpe_tile_150``, ``fpe_top_150`` (1.3), ``fpe_tile_150`` and
+       ``fpe_top_150_r17`` (1.7)
      - 6.666 ns
      - 10 ns
 
