@@ -48,6 +48,11 @@ Figures, at 133 MHz and at 150 MHz: top setup +0.526 and +0.038 ns, hold
 slack on its scan_in ports, the after-tree overflow of both tops, and the
 cases that the clean stop's runs do not drive (README, Weaknesses).
 
+Release 1.7 is commit ``a9b37cb``: from a clean clone of it ``make -j3
+signoff`` took 10,231 s with exit 0, twelve whole sign-offs PASS and eight
+hand-offs SIGNED (``runs/release_1_7.rst``). ``signoff run --release`` passed on both
+tops (``runs/release_1_7_signoff.txt``).
+
 Release 1.6
 ===========
 

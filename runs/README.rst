@@ -691,6 +691,17 @@ and fixes.
      - 0
      - 54.4% placed (listed), 263,494 um2 routed
      - release_1_7, fpe_top_150_r17_signoff.txt
+   * - all levels, release 1.7 from a clean clone of a9b37cb
+     - make signoff, exit 0 in 10,231 s: twelve whole sign-offs PASS, own
+       checks and eight hand-offs; release 1.7's layouts byte-identical to
+       the working build's
+     - top +0.526, grade top +0.038 (flat +0.367, +0.207)
+     - 0
+     - +0.088, +0.103 (flat +0.102, +0.101)
+     - none before the tree, 3 and 5 tracks after it (listed)
+     - 0
+     - top 53.7% placed, grade top 54.4% placed (listed)
+     - release_1_7
 
 The top's placed and global-route slacks rest on ideal clocks and on the tile's timing view, so they
 are estimates.

@@ -165,6 +165,27 @@ routed top, the four-state check, flat timing (+0.367 / +0.102 ns at 133
 MHz, +0.207 / +0.101 ns at 6.666 ns), both abstracts equal to release 1.2's,
 the overflow rows and the netlist runs.
 
+Release run
+===========
+
+``make -j3 signoff`` ran from a clean clone of ``a9b37cb`` in a folder beside
+the locked limits, with an empty build folder: 10,231 s, exit 0. It rebuilt
+every level of releases 1.1 to 1.7 and gave twelve whole sign-offs, each
+SIGNOFF PASS: fpe_tile (29 checks), fpe_top (31), fpe_top-eco1 (32),
+fpe_tile_150 (29), fpe_top_150 (31), fpe_tile_base2 (29), fpe_top_base2 (32),
+fpe_top-eco2 (33), fpe_tile_base3 (29), fpe_top_base3 (32), fpe_top_r17 (32:
+setup +0.526 ns, hold +0.088 ns, 240.8 mW, record check passed) and
+fpe_top_150_r17 (32: +0.038 ns, +0.103 ns, 273.68 mW, record check passed).
+The own checks of every release passed, ``checks-r17`` among them with the
+same figures as the working build, and the eight hand-offs were SIGNED,
+``handoff_1_7`` (30 files) and ``handoff_150_1_7`` (28 files) among them. The
+DEF and GDS of both release 1.7 tops and the DEF of both their tiles are
+byte-identical to the working build's.
+
+``make signoff-release-1.7`` then ran ``signoff run --release`` on both tops in
+the same build, one at a time: SIGNOFF PASS for fpe_top_r17 and for
+fpe_top_150_r17, 735 s in all (``runs/release_1_7_signoff.txt``).
+
 Not run or unchecked
 ====================
 
